@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts asynchronously, releases after two clock edges.
+module dsa_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic meta;
+  logic sync;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta <= 1'b0;
+      sync <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      sync <= meta;
+    end
+  end
+
+  // Test mode holds the reset inactive; scan data never drives it
+  assign rst_n_out = sync | test_mode;
+
+endmodule
