@@ -102,7 +102,9 @@ test-mode control, so the slice holds no synchronizer of its own.
      - first failing word of each SRAM, depth in [6:0]
 
 Slice request word. The offset is the hashed burst offset for bursts, ``B``
-for a metadata read and ``{B, d}`` for a metadata write. The payload is the
+for a metadata read and ``{B, d}`` for a metadata write. In metadata requests
+offset bit 21 gives the plane (0 depth, 1 stencil), so that the crossbar adds
+the right base. The payload is the
 fabric's, but a metadata read carries only ``{plane, entry[1:0], generation,
 d}`` in [4:0]; the crossbar adds the slice number as [7:5] of the fill tag and
 adds the base that the kind and surface select.

@@ -91,7 +91,9 @@ until the metadata clear pass after reset has ended in every slice, until a
 committed descriptor set has been loaded, and while a commit drains the block.
 Otherwise it falls only when the port's window is full.
 
-Ordering. Quads of one port that go to one slice keep their order. Quads of one
+Ordering. Consecutive quads of one port that belong to one tile and share every
+field but the quad position form a run, and leave for the slice in any order.
+Otherwise quads of one port that go to one slice keep their order. Quads of one
 port that go to different slices, and quads of different ports, may be
 reordered. Every rule below about "older" and "younger" quads refers to the
 order in which a slice receives them, which for two ports is free.
@@ -135,7 +137,10 @@ Burst offsets, in 64-byte units, before hashing:
 With ``hash_en`` set, the offset ``o`` becomes ``o ^ (o[9:5] ^ o[14:10])`` in
 its five low bits; the mapping stays one to one. The burst address is the
 plane's base plus the hashed offset. Its channel is ``address[1:0]`` and its
-bank ``address[4:2]``. Bases aligned to 2 KB keep the slice's bank choice
+bank ``address[4:2]``. A metadata request goes to the channel given by bits
+[1:0] of its 8-byte element address, reads and write-backs alike, so that both
+reach the fabric on one channel, and the fabric keeps the order of requests to
+one address within a channel. Bases aligned to 2 KB keep the slice's bank choice
 equal to the memory's.
 
 Metadata
@@ -144,7 +149,9 @@ Metadata
 Metadata holds one bit per quad and per plane: the bit is set once the quad has
 been written since the surface was cleared. A block's metadata is one 8-byte
 element at ``meta_base * 8 + B`` (8-byte units) of its plane's metadata area,
-little-endian:
+little-endian. Metadata addresses are taken modulo 2^34 of their unit, so
+software places the metadata areas within the first 64 GB.
+
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +187,9 @@ Four channels. A request is sent in a cycle with ``fab_req_valid[c]`` high;
 there is no ready. The block sends on channel ``c`` only while it holds a
 credit for it. Each channel starts with 8 credits after a core reset, spends
 one for each request and gets one back for each cycle in which
-``fab_req_credit[c]`` is high. A credit returned while the block already holds
-8 is ignored and sets ``credit_overflow`` in STATUS. The fabric end of every
+``fab_req_credit[c]`` is high. A credit returned while the counter holds 8 is ignored and
+sets ``credit_overflow`` in STATUS, even if a request spends a credit in the same
+cycle. The fabric end of every
 channel is reset with the core: a core reset drops requests in flight, and no
 fill arrives for a request made before it.
 
@@ -258,12 +266,16 @@ Outcomes where requests meet
      - may share one request; each quad is in exactly one request
    * - same burst address, different direction (R-W-R, W-R-W)
      - requests issue in the slice's order of the quads: a quad never joins a request that issues ahead of a request holding an older quad of the same address and other direction, nor one of another surface
+   * - two quads at one position of one burst, same direction
+     - the second goes into a new request, issued after the first
    * - same quad read after a write, same slice
      - the read's clear bit is 0: the write counts, cached or not
    * - same tile, reads behind a metadata miss
      - reads wait for the fill; later reads of other tiles may pass them, later reads of the same tile may not
    * - same metadata word in two slices
      - cannot happen: a pair of tiles goes to one slice
+   * - write-back and a later read of one metadata element
+     - the write-back leaves the slice first and both use one channel, so the read returns the written-back bits
    * - two misses on one pair
      - one metadata read; the second waits on the first entry
    * - all miss entries in use
@@ -296,7 +308,8 @@ Configuration ring
 ------------------
 
 The ring is one node: a packet on ``ring_in`` leaves on ``ring_out`` one
-``ring_clk`` cycle later, changed or not.
+``ring_clk`` cycle later, changed or not. The node takes packets from the third
+``ring_clk`` cycle after ``ring_rst_n`` rises; earlier ones are lost.
 
 .. list-table:: Ring word (``ring_in_data[47:0]``, ``ring_out_data[47:0]``)
    :header-rows: 1
@@ -314,8 +327,8 @@ The ring is one node: a packet on ``ring_in`` leaves on ``ring_out`` one
 
 A write or read with a hop count of 0 is for this block. A write is applied and
 leaves as command 0. A read leaves as a read response with the register's value
-in the data field. Other packets leave with the hop count less one; read
-responses pass unchanged.
+in the data field. Other packets, command 0 included, leave with the hop count
+less one; read responses pass unchanged. COMMIT reads as zero.
 
 .. list-table:: Registers
    :header-rows: 1
