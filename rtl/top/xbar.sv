@@ -1,0 +1,257 @@
+// Crossbar from the slice request ports to the fabric channels, and fills back to the slices.
+module xbar
+  import dsa_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+  input  logic                                   test_enable,
+  input  logic [SLICES-1:0]                      slice_req_valid,
+  output logic [SLICES-1:0]                      slice_req_ready,
+  input  logic [SLICES-1:0][SLICE_REQ_BITS-1:0]  slice_req_data,
+  input  logic [SLICES-1:0]                      slice_stale_fill,
+  output logic [SLICES-1:0]                      slice_fill_valid,
+  output logic [SLICES-1:0][31:0]                slice_fill_data,
+  output logic [SLICES-1:0][3:0]                 slice_fill_tag,
+  output logic [CHANNELS-1:0]                    fab_req_valid,
+  output logic [CHANNELS-1:0][FAB_REQ_BITS-1:0]  fab_req_data,
+  input  logic [CHANNELS-1:0]                    fab_req_credit,
+  input  logic [CHANNELS-1:0]                    fab_fill_valid,
+  input  logic [CHANNELS-1:0][FILL_BITS-1:0]     fab_fill_data,
+  input  logic [CHANNELS-1:0][FILL_TAG_BITS-1:0] fab_fill_tag,
+  output logic [CHANNELS-1:0][4:0]               base_select,
+  input  logic [CHANNELS-1:0][31:0]              base,
+  input  logic [7:0][1:0][1:0]                   burst_base_low,
+  output logic                                   credit_overflow,
+  output logic [7:0]                             stale_gray,
+  output logic                                   idle
+);
+
+  // SLICE INPUT REGISTERS
+  logic [SLICES-1:0]                     in_valid;
+  logic [SLICES-1:0]                     in_pop;
+  logic [SLICES-1:0][SLICE_REQ_BITS-1:0] in_data;
+  logic [SLICES-1:0]                     in_empty;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_input
+    skid_buffer #(
+      .WIDTH (SLICE_REQ_BITS)
+    ) u_input (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .open        (1'b1),
+      .in_valid    (slice_req_valid[s]),
+      .in_ready    (slice_req_ready[s]),
+      .in_data     (slice_req_data[s]),
+      .out_valid   (in_valid[s]),
+      .out_ready   (in_pop[s]),
+      .out_data    (in_data[s]),
+      .empty       (in_empty[s])
+    );
+  end
+
+  // CHANNEL OF EACH REQUEST
+  // Metadata bases are scaled by 8 or 16, so only a burst base moves address[1:0].
+  logic [SLICES-1:0][1:0] in_channel;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic       metadata;
+      logic       stencil;
+      logic [2:0] surface;
+      logic [1:0] base_low;
+      metadata      = in_data[s][59];
+      stencil       = in_data[s][58];
+      surface       = in_data[s][56:54];
+      base_low      = metadata ? 2'b00 : burst_base_low[surface][stencil];
+      in_channel[s] = in_data[s][33:32] + base_low;
+    end
+  end
+
+  // CREDITS
+  logic [CHANNELS-1:0]      credit_return;
+  logic [CHANNELS-1:0][3:0] credits;
+  logic [CHANNELS-1:0]      spend;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return   <= '0;
+      credit_overflow <= 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        credits[c] <= 4'(CREDITS);
+      end
+    end else begin
+      credit_return <= fab_req_credit;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (credit_return[c] && credits[c] == 4'(CREDITS)) begin
+          credit_overflow <= 1'b1;
+          credits[c]      <= credits[c] - 4'(spend[c]);
+        end else begin
+          credits[c]      <= credits[c] - 4'(spend[c]) + 4'(credit_return[c]);
+        end
+      end
+    end
+  end
+
+  // CHANNEL ARBITRATION
+  logic [CHANNELS-1:0][SLICES-1:0] channel_grant;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic [SLICES-1:0] channel_request;
+
+    always_comb begin
+      for (int s = 0; s < SLICES; s++) begin
+        channel_request[s] = in_valid[s] & (in_channel[s] == 2'(c));
+      end
+    end
+
+    rr_arbiter #(
+      .N (SLICES)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (channel_request),
+      .enable  (credits[c] != 4'd0),
+      .grant   (channel_grant[c])
+    );
+
+    assign spend[c] = |channel_grant[c];
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      in_pop[s] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        in_pop[s] = in_pop[s] | channel_grant[c][s];
+      end
+    end
+  end
+
+  // CHANNEL REGISTERS
+  logic [CHANNELS-1:0]                     mid_valid;
+  logic [CHANNELS-1:0][2:0]                mid_slice;
+  logic [CHANNELS-1:0][SLICE_REQ_BITS-1:0] mid_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mid_valid <= '0;
+    end else begin
+      mid_valid <= spend;
+    end
+  end
+
+  logic [CHANNELS-1:0][2:0]                granted_slice;
+  logic [CHANNELS-1:0][SLICE_REQ_BITS-1:0] granted_data;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      granted_slice[c] = '0;
+      granted_data[c]  = '0;
+      for (int s = 0; s < SLICES; s++) begin
+        granted_slice[c] = granted_slice[c] | ({3{channel_grant[c][s]}} & 3'(s));
+        granted_data[c]  = granted_data[c] | ({SLICE_REQ_BITS{channel_grant[c][s]}} & in_data[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mid_slice <= granted_slice;
+    mid_data  <= granted_data;
+  end
+
+  // BASE SELECTION
+  // A metadata read names its plane in the tag, a metadata write in offset[21]
+  logic [CHANNELS-1:0][2:0]  mid_kind;
+  logic [CHANNELS-1:0][21:0] mid_offset;
+  logic [CHANNELS-1:0][31:0] mid_payload;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic plane;
+      mid_kind[c]    = mid_data[c][59:57];
+      mid_offset[c]  = mid_data[c][53:32];
+      mid_payload[c] = mid_data[c][31:0];
+      if (!mid_kind[c][2]) begin
+        plane = mid_kind[c][1];
+      end else if (mid_kind[c] == KIND_META_READ) begin
+        plane = mid_payload[c][4];
+      end else begin
+        plane = mid_offset[c][21];
+      end
+      base_select[c] = {mid_data[c][56:54], mid_kind[c][2], plane};
+    end
+  end
+
+  // BASE ADDITION
+  // Addresses beyond 34 bits wrap
+  logic [CHANNELS-1:0][33:0] address;
+  logic [CHANNELS-1:0][31:0] payload;
+  logic [CHANNELS-1:0]       expect_valid;
+  logic [CHANNELS-1:0][2:0]  expect_slice;
+  logic [CHANNELS-1:0][2:0]  expect_slot;
+  logic [CHANNELS-1:0]       expect_generation;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!mid_kind[c][2]) begin
+        address[c] = {2'b00, base[c]} + {12'd0, mid_offset[c]};
+      end else if (mid_kind[c] == KIND_META_READ) begin
+        address[c] = {base[c][30:0], 3'b000} + {16'd0, mid_offset[c][17:0]};
+      end else begin
+        address[c] = {base[c][29:0], 4'b0000} + {15'd0, mid_offset[c][18:0]};
+      end
+
+      if (mid_kind[c] == KIND_META_READ) begin
+        payload[c] = {24'd0, mid_slice[c], mid_payload[c][4:0]};
+      end else begin
+        payload[c] = mid_payload[c];
+      end
+
+      expect_valid[c]      = mid_valid[c] & (mid_kind[c] == KIND_META_READ);
+      expect_slice[c]      = mid_slice[c];
+      expect_slot[c]       = mid_payload[c][4:2];
+      expect_generation[c] = mid_payload[c][1];
+    end
+  end
+
+  // FABRIC OUTPUT REGISTERS
+  logic [CHANNELS-1:0] out_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+    end else begin
+      out_valid <= mid_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      fab_req_data[c] <= {mid_kind[c], mid_slice[c], address[c], payload[c]};
+    end
+  end
+
+  assign fab_req_valid = out_valid & {CHANNELS{rst_n}};
+
+  // FILL RETURN
+  fill_router u_fill_router (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .expect_valid      (expect_valid),
+    .expect_slice      (expect_slice),
+    .expect_slot       (expect_slot),
+    .expect_generation (expect_generation),
+    .fab_fill_valid    (fab_fill_valid),
+    .fab_fill_data     (fab_fill_data),
+    .fab_fill_tag      (fab_fill_tag),
+    .slice_fill_valid  (slice_fill_valid),
+    .slice_fill_data   (slice_fill_data),
+    .slice_fill_tag    (slice_fill_tag),
+    .slice_stale_fill  (slice_stale_fill),
+    .stale_gray        (stale_gray)
+  );
+
+  assign idle = (&in_empty) & ~|mid_valid & ~|out_valid;
+
+endmodule
