@@ -252,7 +252,11 @@ A fill arrives in a cycle with ``fab_fill_valid[c]`` high and is always taken.
      - pair ``d``
 
 A fill whose tag names no outstanding read, or an outstanding read of the
-other generation, is dropped and counted in STATUS.
+other generation, is dropped and counted in STATUS. The generation changes once
+at the end of each core reset, so it guards against a fill that outlives one
+core reset. The fabric must drop every fill older than the last core reset; a
+fill that outlives two would be taken as current. The generation has no reset
+value, so it is unknown after power-up until the first core reset ends.
 
 Outcomes where requests meet
 ----------------------------
