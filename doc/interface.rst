@@ -256,7 +256,7 @@ other generation, is dropped and counted in STATUS. The generation changes once
 at the end of each core reset, so it guards against a fill that outlives one
 core reset. The fabric must drop every fill older than the last core reset; a
 fill that outlives two would be taken as current. The generation has no reset
-value, so it is unknown after power-up until the first core reset ends.
+value, since a reset must not clear it, so its power-up value is arbitrary.
 
 Outcomes where requests meet
 ----------------------------

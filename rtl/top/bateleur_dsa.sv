@@ -2,7 +2,7 @@
 module bateleur_dsa
   import dsa_pkg::*;
 #(
-  parameter int WINDOW_RUNS = 4
+  parameter int WINDOW_RUNS = 8
 ) (
   // QUAD PORTS
   input  logic [PORTS-1:0]                    quad_valid,
@@ -135,7 +135,7 @@ module bateleur_dsa
   logic [SLICES-1:0]                 slice_quad_ready;
   logic [SLICES-1:0][QUAD_USED-1:0]  slice_quad_data;
   logic [SLICES-1:0][DESC_BITS-1:0]  slice_quad_desc;
-  logic [SLICES-1:0][2:0]            dist_surface;
+  logic [SLICES-1:0][7:0]            dist_surface;
   logic [SLICES-1:0][DESC_BITS-1:0]  dist_desc;
   logic                              distributor_idle;
   logic                              top_idle;

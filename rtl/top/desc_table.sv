@@ -9,7 +9,7 @@ module desc_table
   input  logic [7:0][3:0][31:0]                ring_base,
   input  logic [7:0][DESC_BITS-1:0]            ring_desc,
   input  logic [2:0]                           ring_control,
-  input  logic [SLICES-1:0][2:0]               dist_surface,
+  input  logic [SLICES-1:0][7:0]               dist_surface,  // one-hot
   output logic [SLICES-1:0][DESC_BITS-1:0]     dist_desc,
   input  logic [CHANNELS-1:0][4:0]             xbar_select,   // {surface, base kind}
   output logic [CHANNELS-1:0][31:0]            xbar_base,
@@ -52,7 +52,7 @@ module desc_table
     for (int s = 0; s < SLICES; s++) begin
       dist_desc[s] = '0;
       for (int d = 0; d < 8; d++) begin
-        dist_desc[s] = dist_desc[s] | ({DESC_BITS{dist_surface[s] == 3'(d)}} & desc[d]);
+        dist_desc[s] = dist_desc[s] | ({DESC_BITS{dist_surface[s][d]}} & desc[d]);
       end
     end
     for (int c = 0; c < CHANNELS; c++) begin

@@ -1,4 +1,4 @@
-// Fill buffers per slice, indexed by plane and miss entry, and the stale fill count.
+// Fill slots per slice, one for each plane and miss entry, and the stale fill count.
 module fill_router
   import dsa_pkg::*;
 (
@@ -22,9 +22,11 @@ module fill_router
   localparam int SLOTS = 8;   // {plane, entry}
 
   // FILL INPUT REGISTERS
-  logic [CHANNELS-1:0]                     fill_valid;
-  logic [CHANNELS-1:0][FILL_BITS-1:0]      fill_data;
-  logic [CHANNELS-1:0][FILL_TAG_BITS-1:0]  fill_tag;
+  // Only the pair's half of the element is kept, so the half is picked on the way in.
+  logic [CHANNELS-1:0]       fill_valid;
+  logic [CHANNELS-1:0][5:0]  fill_target;       // {slice, plane, entry}
+  logic [CHANNELS-1:0]       fill_generation;
+  logic [CHANNELS-1:0][31:0] fill_half;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -35,64 +37,59 @@ module fill_router
   end
 
   always_ff @(posedge clk) begin
-    fill_data <= fab_fill_data;
-    fill_tag  <= fab_fill_tag;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fill_target[c]     <= fab_fill_tag[c][7:2];
+      fill_generation[c] <= fab_fill_tag[c][1];
+      fill_half[c]       <= fab_fill_tag[c][0] ? fab_fill_data[c][63:32] : fab_fill_data[c][31:0];
+    end
   end
 
   // SLOT STATE
-  logic [SLICES-1:0][SLOTS-1:0]       waiting;      // metadata read sent, fill not yet taken
-  logic [SLICES-1:0][SLOTS-1:0]       generation;
-  logic [SLICES-1:0][SLOTS-1:0]       full;
-  logic [SLICES-1:0][SLOTS-1:0][31:0] slot_data;
+  logic [SLICES*SLOTS-1:0] waiting;      // metadata read sent, fill not yet taken
+  logic [SLICES*SLOTS-1:0] generation;
+  logic [SLICES*SLOTS-1:0] full;
 
   // FILL MATCH
-  // Two fills for one slot in one cycle: the lower channel is taken, the other counts as stale.
-  logic [CHANNELS-1:0]                          fill_first;
-  logic [CHANNELS-1:0][SLICES-1:0][SLOTS-1:0]   fill_match;
-  logic [CHANNELS-1:0]                          fill_hit;
-  logic [CHANNELS-1:0][31:0]                    fill_half;
+  // Of two fills for one slot in one cycle the lower channel is taken and the other counts as stale.
+  logic [CHANNELS-1:0]                    fill_first;
+  logic [CHANNELS-1:0]                    fill_taken;
+  logic [CHANNELS-1:0][SLICES*SLOTS-1:0]  fill_hit;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       fill_first[c] = 1'b1;
       for (int k = 0; k < c; k++) begin
-        if (fill_valid[k] && fill_tag[k][7:2] == fill_tag[c][7:2]) begin
+        if (fill_valid[k] && fill_target[k] == fill_target[c]) begin
           fill_first[c] = 1'b0;
         end
       end
-      fill_hit[c] = 1'b0;
-      for (int s = 0; s < SLICES; s++) begin
-        for (int k = 0; k < SLOTS; k++) begin
-          fill_match[c][s][k] = fill_valid[c] & fill_first[c] & (fill_tag[c][7:2] == {3'(s), 3'(k)});
-          fill_hit[c] = fill_hit[c] | (fill_match[c][s][k] & waiting[s][k] & ~full[s][k]
-                      & (generation[s][k] == fill_tag[c][1]));
-        end
-      end
-      fill_half[c] = fill_tag[c][0] ? fill_data[c][63:32] : fill_data[c][31:0];
+      fill_taken[c] = fill_valid[c] & fill_first[c] & waiting[fill_target[c]]
+                    & (generation[fill_target[c]] == fill_generation[c]);
+      fill_hit[c]   = {{(SLICES*SLOTS-1){1'b0}}, fill_taken[c]} << fill_target[c];
     end
   end
 
   // SLOT UPDATE
-  logic [SLICES-1:0][SLOTS-1:0] slot_write;
-  logic [SLICES-1:0][SLOTS-1:0] slot_expect;
-  logic [SLICES-1:0][SLOTS-1:0] expect_value;
-  logic [SLICES-1:0][SLOTS-1:0] slot_drain;
+  logic [SLICES*SLOTS-1:0] slot_write;
+  logic [SLICES*SLOTS-1:0] slot_expect;
+  logic [SLICES*SLOTS-1:0] expect_value;
+  logic [SLICES*SLOTS-1:0] slot_drain;
 
   always_comb begin
+    slot_write   = '0;
+    slot_expect  = '0;
+    expect_value = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [SLICES*SLOTS-1:0] expected;
+      expected     = {{(SLICES*SLOTS-1){1'b0}}, expect_valid[c]} << {expect_slice[c], expect_slot[c]};
+      slot_write   = slot_write | fill_hit[c];
+      slot_expect  = slot_expect | expected;
+      expect_value = expect_value | ({(SLICES*SLOTS){expect_generation[c]}} & expected);
+    end
     for (int s = 0; s < SLICES; s++) begin
-      for (int k = 0; k < SLOTS; k++) begin
-        slot_write[s][k]   = 1'b0;
-        slot_expect[s][k]  = 1'b0;
-        expect_value[s][k] = 1'b0;
-        for (int c = 0; c < CHANNELS; c++) begin
-          logic expected;
-          expected           = expect_valid[c] & (expect_slice[c] == 3'(s)) & (expect_slot[c] == 3'(k));
-          slot_write[s][k]   = slot_write[s][k] | (fill_match[c][s][k] & fill_hit[c]);
-          slot_expect[s][k]  = slot_expect[s][k] | expected;
-          expect_value[s][k] = expect_value[s][k] | (expected & expect_generation[c]);
-        end
-      end
-      slot_drain[s] = full[s] & (~full[s] + 1'b1);
+      logic [SLOTS-1:0] slice_full;
+      slice_full                    = full[SLOTS*s +: SLOTS];
+      slot_drain[SLOTS*s +: SLOTS]  = slice_full & (~slice_full + 1'b1);
     end
   end
 
@@ -107,41 +104,40 @@ module fill_router
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      for (int k = 0; k < SLOTS; k++) begin
-        if (slot_expect[s][k]) begin
-          generation[s][k] <= expect_value[s][k];
-        end
+    for (int i = 0; i < SLICES * SLOTS; i++) begin
+      if (slot_expect[i]) begin
+        generation[i] <= expect_value[i];
       end
     end
   end
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    for (genvar k = 0; k < SLOTS; k++) begin : g_slot
-      logic        slot_clk;
-      logic [31:0] write_data;
-      logic [31:0] value;
+  // SLOT DATA
+  logic [SLICES*SLOTS-1:0][31:0] slot_data;
 
-      always_comb begin
-        write_data = '0;
-        for (int c = 0; c < CHANNELS; c++) begin
-          write_data = write_data | ({32{fill_match[c][s][k]}} & fill_half[c]);
-        end
+  for (genvar i = 0; i < SLICES * SLOTS; i++) begin : g_slot
+    logic        slot_clk;
+    logic [31:0] write_data;
+    logic [31:0] value;
+
+    always_comb begin
+      write_data = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        write_data = write_data | ({32{fill_hit[c][i]}} & fill_half[c]);
       end
-
-      dsa_clock_gate u_slot_gate (
-        .clk         (clk),
-        .enable      (slot_write[s][k]),
-        .test_enable (test_enable),
-        .gated_clk   (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        value <= write_data;
-      end
-
-      assign slot_data[s][k] = value;
     end
+
+    dsa_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_write[i]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      value <= write_data;
+    end
+
+    assign slot_data[i] = value;
   end
 
   // SLICE FILL REGISTERS
@@ -153,8 +149,8 @@ module fill_router
       drain_data[s] = '0;
       drain_tag[s]  = '0;
       for (int k = 0; k < SLOTS; k++) begin
-        drain_data[s] = drain_data[s] | ({32{slot_drain[s][k]}} & slot_data[s][k]);
-        drain_tag[s]  = drain_tag[s] | ({4{slot_drain[s][k]}} & {3'(k), generation[s][k]});
+        drain_data[s] = drain_data[s] | ({32{slot_drain[SLOTS*s+k]}} & slot_data[SLOTS*s+k]);
+        drain_tag[s]  = drain_tag[s] | ({4{slot_drain[SLOTS*s+k]}} & {3'(k), generation[SLOTS*s+k]});
       end
     end
   end
@@ -164,7 +160,7 @@ module fill_router
       slice_fill_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        slice_fill_valid[s] <= |full[s];
+        slice_fill_valid[s] <= |full[SLOTS*s +: SLOTS];
       end
     end
   end
@@ -177,15 +173,15 @@ module fill_router
   // STALE COUNT
   // The Gray copy steps by one a cycle behind the binary count, so the ring domain reads
   // it through plain per-bit synchronizers.
-  logic [SLICES-1:0]       slice_stale;
-  logic [CHANNELS-1:0]     fill_stale;
-  logic [3:0]              stale_events;
-  logic [7:0]              stale_total;
-  logic [8:0]              stale_sum;
-  logic [7:0]              stale_follow;
-  logic [7:0]              stale_follow_next;
+  logic [SLICES-1:0]   slice_stale;
+  logic [CHANNELS-1:0] fill_stale;
+  logic [3:0]          stale_events;
+  logic [7:0]          stale_total;
+  logic [8:0]          stale_sum;
+  logic [7:0]          stale_follow;
+  logic [7:0]          stale_follow_next;
 
-  assign fill_stale = fill_valid & ~fill_hit;
+  assign fill_stale = fill_valid & ~fill_taken;
 
   always_comb begin
     stale_events = '0;

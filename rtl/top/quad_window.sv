@@ -1,103 +1,168 @@
-// Run window of one quad port: quads of one tile merge into a run, and runs leave in order per slice.
+// Run window of one quad port: quads of one tile gather into a run, and each run leaves whole for its slice.
 module quad_window
   import dsa_pkg::*;
 #(
-  parameter int RUNS = 4
+  parameter int  RUNS     = 8,
+  localparam int KEY_BITS = 42      // {quad[48:16], quad[13:5]}
 ) (
-  input  logic                                clk,
-  input  logic                                rst_n,
-  input  logic                                test_enable,
-  input  logic                                in_valid,
-  output logic                                in_ready,
-  input  logic [QUAD_USED-1:0]                in_quad,
-  output logic [SLICES-1:0]                   request,     // a run waits for the slice
-  output logic [SLICES-1:0][RUNS-1:0]         head,        // oldest run for each slice
-  output logic [RUNS-1:0][QUAD_USED-1:0]      run_quad,    // next quad of each run
-  input  logic [SLICES-1:0]                   grant,
-  output logic                                empty
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_enable,
+
+  // PORT REGISTER
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic [QUAD_USED-1:0]    in_quad,
+
+  // SLICE STATE
+  input  logic [SLICES-1:0]       slice_held,       // the slice holds a run
+  input  logic [SLICES-1:0]       slice_busy,       // the slice is expected to hold a run next cycle
+
+  // OFFER OF ONE RUN TO ONE SLICE
+  output logic [SLICES-1:0]       offer,            // registered, one-hot
+  output logic                    lane_valid,
+  output logic [KEY_BITS-1:0]     lane_key,
+  output logic [SLICES-1:0]       lane_surface,     // one-hot
+  output logic [15:0]             lane_mask,
+  input  logic                    lane_taken,
+
+  // QUAD JOINING THE RUN THAT A SLICE HOLDS
+  output logic [SLICES-1:0]       join_slice,
+  output logic [3:0]              join_position,
+
+  output logic                    empty
 );
 
-  localparam int KEY_BITS = QUAD_USED - 4;
-
-  // RUN STATE
-  logic [RUNS-1:0][SLICES-1:0] run_slice;    // one-hot slice, zero while free
-  logic [RUNS-1:0][15:0]       run_mask;     // quads of the tile still to send
-  logic [RUNS-1:0][KEY_BITS-1:0] run_key;
-  logic [RUNS-1:0][RUNS-1:0]   older;        // older[i][j]: run i came before run j
-  logic [RUNS-1:0]             youngest;     // one-hot
+  localparam int KEY_SURFACE = SURFACE_LSB - 7;
+  localparam int INDEX_BITS  = $clog2(RUNS);
 
   // INCOMING QUAD
   logic [KEY_BITS-1:0] in_key;
-  logic [3:0]          in_position;
+  logic [KEY_BITS+2:0] in_tile;      // key and qx[4:2]
+  logic [3:0]          in_position;  // {qy[1:0], qx[1:0]}
   logic [15:0]         in_bit;
   logic [SLICES-1:0]   in_slice;
   logic                in_drop;
 
-  assign in_key      = {in_quad[QUAD_USED-1:16], in_quad[13:2]};
+  assign in_key      = {in_quad[QUAD_USED-1:16], in_quad[13:5]};
+  assign in_tile     = {in_key, in_quad[4:2]};
   assign in_position = {in_quad[15:14], in_quad[1:0]};
   assign in_bit      = 16'd1 << in_position;
   assign in_slice    = SLICES'(1) << (in_quad[4:2] ^ in_quad[18:16]);
-  assign in_drop     = (in_quad[PLANES_LSB+1:PLANES_LSB] == 2'b00);
+  assign in_drop     = (in_quad[PLANES_LSB +: 2] == 2'b00);
+
+  // RUN STATE
+  logic [RUNS-1:0][SLICES-1:0]     run_slice;    // one-hot slice, zero while free
+  logic [RUNS-1:0][KEY_BITS-1:0]   run_key;
+  logic [RUNS-1:0][15:0]           run_mask;
+  logic [RUNS-1:0]                 has_pred;     // an older run for the same slice waits
+  logic [RUNS-1:0][INDEX_BITS-1:0] pred;         // that run
+  logic [SLICES-1:0][INDEX_BITS-1:0] tail;       // youngest run for each slice
+
+  // YOUNGEST RUN
+  // A quad joins the youngest run while it waits here or while its slice still holds it.
+  logic [KEY_BITS+2:0] last_tile;
+  logic [3:0]          last_position;
+  logic [RUNS-1:0]     young_run;
+  logic [SLICES-1:0]   young_slice;
 
   // JOIN OR ALLOCATE
   logic [RUNS-1:0] run_free;
   logic [RUNS-1:0] alloc_pick;
-  logic [RUNS-1:0] join_match;
-  logic            any_free;
+  logic            young_alive;
   logic            join_ok;
   logic            write;
-  logic [RUNS-1:0] join_here;
-  logic [RUNS-1:0] alloc_here;
+  logic            join_now;
+  logic            alloc;
+  logic [RUNS-1:0] join_run;
+  logic [RUNS-1:0] alloc_run;
 
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
-      run_free[r]   = ~|run_slice[r];
-      join_match[r] = youngest[r] & ~run_free[r] & (run_key[r] == in_key) & ~|(run_mask[r] & in_bit);
+      run_free[r] = ~|run_slice[r];
     end
   end
 
-  assign alloc_pick = run_free & (~run_free + 1'b1);
-  assign any_free   = |run_free;
-  assign join_ok    = |join_match;
-  assign in_ready   = in_drop | join_ok | any_free;
-  assign write      = in_valid & in_ready & ~in_drop;
-  assign join_here  = {RUNS{write}} & join_match;
-  assign alloc_here = {RUNS{write & ~join_ok}} & alloc_pick;
+  assign alloc_pick  = run_free & (~run_free + 1'b1);
+  assign young_alive = (|young_run) | (|(young_slice & slice_held));
+  assign join_ok     = young_alive & (in_tile == last_tile) & (in_position > last_position);
+  assign in_ready    = in_drop | join_ok | (|run_free);
+  assign write       = in_valid & in_ready & ~in_drop;
+  assign join_now    = write & join_ok;
+  assign alloc       = write & ~join_ok;
+  assign join_run    = {RUNS{join_now}} & young_run;
+  assign alloc_run   = {RUNS{alloc}} & alloc_pick;
 
-  // HEADS PER SLICE
+  assign join_slice    = {SLICES{join_now}} & young_slice;
+  assign join_position = in_position;
+
+  // HEADS
+  logic [RUNS-1:0]   head;
+  logic [SLICES-1:0] request;    // a run waits for the slice
+
   always_comb begin
+    request = '0;
+    for (int r = 0; r < RUNS; r++) begin
+      head[r] = ~run_free[r] & ~has_pred[r];
+      request = request | run_slice[r];
+    end
+  end
+
+  // LANE
+  logic [RUNS-1:0] lane_run;
+  logic [RUNS-1:0] remove;
+  logic [2:0]      lane_surface_code;
+
+  always_comb begin
+    lane_key  = '0;
+    lane_mask = '0;
+    for (int r = 0; r < RUNS; r++) begin
+      lane_run[r] = head[r] & (|(run_slice[r] & offer));
+      lane_key    = lane_key | ({KEY_BITS{lane_run[r]}} & run_key[r]);
+      lane_mask   = lane_mask | ({16{lane_run[r]}} & run_mask[r]);
+    end
+    // A quad that joins the run in the cycle it leaves goes with it
+    if (|(lane_run & join_run)) begin
+      lane_mask = lane_mask | in_bit;
+    end
+  end
+
+  assign lane_valid        = |lane_run;
+  assign lane_surface_code = lane_key[KEY_SURFACE +: 3];
+  assign lane_surface      = SLICES'(1) << lane_surface_code;
+  assign remove            = {RUNS{lane_taken}} & lane_run;
+
+  // ORDER OF RUNS FOR ONE SLICE
+  logic [INDEX_BITS-1:0] alloc_index;
+  logic [INDEX_BITS-1:0] in_tail;
+  logic                  in_has_pred;
+
+  always_comb begin
+    alloc_index = '0;
+    in_tail     = '0;
+    for (int r = 0; r < RUNS; r++) begin
+      alloc_index = alloc_index | ({INDEX_BITS{alloc_pick[r]}} & INDEX_BITS'(r));
+    end
     for (int s = 0; s < SLICES; s++) begin
-      request[s] = 1'b0;
-      for (int r = 0; r < RUNS; r++) begin
-        request[s] = request[s] | run_slice[r][s];
-        head[s][r] = run_slice[r][s];
-        for (int j = 0; j < RUNS; j++) begin
-          if (j != r) begin
-            head[s][r] = head[s][r] & ~(older[j][r] & run_slice[j][s]);
-          end
-        end
-      end
+      in_tail = in_tail | ({INDEX_BITS{in_slice[s]}} & tail[s]);
     end
   end
 
-  // NEXT QUAD OF EACH RUN
-  logic [RUNS-1:0][15:0] low_bit;
-  logic [RUNS-1:0][3:0]  low_position;
-  logic [RUNS-1:0]       last_quad;
-  logic [RUNS-1:0]       dispatched;
+  // The tail leaving now was also the head, so the new run has no older run
+  assign in_has_pred = (|(request & in_slice)) & ~remove[in_tail];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < RUNS; r++) begin
-      low_bit[r]      = run_mask[r] & (~run_mask[r] + 1'b1);
-      last_quad[r]    = ((run_mask[r] & (run_mask[r] - 1'b1)) == 16'd0);
-      low_position[r] = '0;
-      for (int b = 0; b < 16; b++) begin
-        low_position[r] = low_position[r] | ({4{low_bit[r][b]}} & 4'(b));
+      if (alloc_run[r]) begin
+        has_pred[r] <= in_has_pred;
+        pred[r]     <= in_tail;
+      end else if (remove[pred[r]]) begin
+        has_pred[r] <= 1'b0;
       end
-      run_quad[r]   = {run_key[r][KEY_BITS-1:12], low_position[r][3:2], run_key[r][11:0], low_position[r][1:0]};
-      dispatched[r] = 1'b0;
-      for (int s = 0; s < SLICES; s++) begin
-        dispatched[r] = dispatched[r] | (grant[s] & head[s][r]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (alloc && in_slice[s]) begin
+        tail[s] <= alloc_index;
       end
     end
   end
@@ -106,47 +171,26 @@ module quad_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_slice <= '0;
-      run_mask  <= '0;
-      youngest  <= '0;
     end else begin
       for (int r = 0; r < RUNS; r++) begin
-        if (alloc_here[r]) begin
+        if (alloc_run[r]) begin
           run_slice[r] <= in_slice;
-        end else if (dispatched[r] & last_quad[r] & ~join_here[r]) begin
+        end else if (remove[r]) begin
           run_slice[r] <= '0;
         end
-        run_mask[r] <= (run_mask[r] & ~(dispatched[r] ? low_bit[r] : 16'd0)) | ((join_here[r] | alloc_here[r]) ? in_bit : 16'd0);
-      end
-      if (write & ~join_ok) begin
-        youngest <= alloc_pick;
       end
     end
   end
 
-  // A new run is younger than every other run
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      older <= '0;
-    end else begin
-      for (int r = 0; r < RUNS; r++) begin
-        if (alloc_here[r]) begin
-          for (int j = 0; j < RUNS; j++) begin
-            older[r][j] <= 1'b0;
-            older[j][r] <= (j != r);
-          end
-        end
-      end
-    end
-  end
-
-  // RUN FIELDS
-  for (genvar r = 0; r < RUNS; r++) begin : g_key
+  for (genvar r = 0; r < RUNS; r++) begin : g_run
     logic                key_clk;
+    logic                mask_clk;
     logic [KEY_BITS-1:0] key;
+    logic [15:0]         mask;
 
     dsa_clock_gate u_key_gate (
       .clk         (clk),
-      .enable      (alloc_here[r]),
+      .enable      (alloc_run[r]),
       .test_enable (test_enable),
       .gated_clk   (key_clk)
     );
@@ -155,7 +199,76 @@ module quad_window
       key <= in_key;
     end
 
-    assign run_key[r] = key;
+    dsa_clock_gate u_mask_gate (
+      .clk         (clk),
+      .enable      (alloc_run[r] | join_run[r]),
+      .test_enable (test_enable),
+      .gated_clk   (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      mask <= in_bit | (mask & {16{~alloc_run[r]}});
+    end
+
+    assign run_key[r]  = key;
+    assign run_mask[r] = mask;
+  end
+
+  // YOUNGEST UPDATE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      young_run   <= '0;
+      young_slice <= '0;
+    end else if (alloc) begin
+      young_run   <= alloc_pick;
+      young_slice <= '0;
+    end else if (|(young_run & remove)) begin
+      young_run   <= '0;
+      young_slice <= offer;
+    end else begin
+      young_slice <= young_slice & slice_held;
+    end
+  end
+
+  logic tile_clk;
+
+  dsa_clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    last_tile     <= in_tile;
+    last_position <= in_position;
+  end
+
+  // NEXT OFFER
+  // Offers are chosen a cycle ahead from the slices expected to be free, so the
+  // arbitration into the staging registers starts from a register. An offer that
+  // no longer fits when it is made is checked and dropped in its own cycle.
+  logic [SLICES-1:0] candidate;
+  logic [SLICES-1:0] offer_next;
+
+  assign candidate = (request | ({SLICES{alloc}} & in_slice)) & ~slice_busy;
+
+  rr_arbiter #(
+    .N (SLICES)
+  ) u_offer_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (candidate),
+    .advance (1'b1),
+    .grant   (offer_next)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer <= '0;
+    end else begin
+      offer <= offer_next;
+    end
   end
 
   assign empty = &run_free;

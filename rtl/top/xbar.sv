@@ -51,20 +51,22 @@ module xbar
   end
 
   // CHANNEL OF EACH REQUEST
-  // Metadata bases are scaled by 8 or 16, so only a burst base moves address[1:0].
+  // A burst goes by address[1:0] after its base is added. A metadata request goes by
+  // bits [1:0] of its 8-byte element, which a write carries in offset[2:1], and its
+  // base is scaled by 8 or 16, so it cannot move them.
   logic [SLICES-1:0][1:0] in_channel;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      logic       metadata;
-      logic       stencil;
+      logic [2:0] kind;
       logic [2:0] surface;
+      logic [1:0] offset_low;
       logic [1:0] base_low;
-      metadata      = in_data[s][59];
-      stencil       = in_data[s][58];
-      surface       = in_data[s][56:54];
-      base_low      = metadata ? 2'b00 : burst_base_low[surface][stencil];
-      in_channel[s] = in_data[s][33:32] + base_low;
+      kind       = in_data[s][59:57];
+      surface    = in_data[s][56:54];
+      offset_low = (kind == KIND_META_WRITE) ? in_data[s][34:33] : in_data[s][33:32];
+      base_low   = kind[2] ? 2'b00 : burst_base_low[surface][kind[1]];
+      in_channel[s] = offset_low + base_low;
     end
   end
 
@@ -105,15 +107,22 @@ module xbar
       end
     end
 
+    logic              has_credit;
+    logic [SLICES-1:0] pick;
+
+    assign has_credit = (credits[c] != 4'd0);
+
     rr_arbiter #(
       .N (SLICES)
     ) u_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
       .request (channel_request),
-      .enable  (credits[c] != 4'd0),
-      .grant   (channel_grant[c])
+      .advance (has_credit),
+      .grant   (pick)
     );
+
+    assign channel_grant[c] = {SLICES{has_credit}} & pick;
 
     assign spend[c] = |channel_grant[c];
   end
