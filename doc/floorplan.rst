@@ -1,0 +1,467 @@
+Bateleur-DSA floorplan
+======================
+
+The block is one top, ``bateleur_dsa``, with eight copies of the hardened
+slice ``dsa_slice`` in two rows of four. Between the rows runs the arm of the
+spine, and between columns 2 and 3 the trunk runs from the south edge to the
+north edge. Every top port sits on the south edge at the foot of the trunk,
+and every slice port sits on the slice's short edge facing the arm. The
+figures below are those of the runs in ``runs/``; the flow recomputes every
+size from the netlist it is given.
+
+Slice
+-----
+
+Outline
+~~~~~~~
+
+The slice is 1 wide by 1.6 high at 54% utilization, counted as cells and
+macros over the core. We size it from the netlist as it will be after scan:
+every ``DFFHQN`` is counted at the area of its ``SDFH`` twin, and each chain
+gets one ``DLLx1`` lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - second synthesis
+   * - cells, after scan (3,832 flops as ``SDFH``, 4 lockup latches)
+     - 3,660 um2
+   * - SRAMs, 2 x 16.72 x 21.6 um
+     - 722 um2
+   * - core at 54%
+     - 70.90 x 114.48 um (424 rows of 1,313 sites)
+   * - die
+     - 75.22 x 118.80 um, height over width 1.579
+
+The core is inset 2.16 um from the die on every side. Rows come in steps of
+eight (2.16 um), so that an SRAM flush with the north core edge keeps its M4
+pins on the M4 tracks (2.16 um is a multiple of the 0.27 um row, the
+0.054 um site and the 0.048 um M4 pitch). Of the two row counts next to the
+ideal height, the flow takes the one whose outline comes nearer 1:1.6, and
+the site count then restores the area. A step is 1.8% of the height, so the
+outline stays within 2% of 1.6.
+
+SRAMs and keep-outs
+~~~~~~~~~~~~~~~~~~~
+
+Both ``fakeram7_128x64`` sit in the north corners, flush with the north core
+edge and with the west or east core edge, away from the port edge. Their pins
+are on the west edge of the LEF (M4), so the west SRAM is placed ``MY``
+(``FN`` in the DEF) and the east one ``R0``: both face the logic in the
+middle. The flow finds them by master name and places them in name order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - keep-out
+     - size
+     - purpose
+   * - hard halo (rows cut by the tap step)
+     - 0.54 um each side
+     - room for the SRAM grid's vias and pin access
+   * - soft band in front of the pins
+     - 4.32 um deep, 21.6 um high
+     - room for hold buffers on the SRAM inputs
+
+Each SRAM input needs about five hold buffers at every corner. With 73 data
+and control inputs and ``BUFx2`` at 0.073 um2, that is 27 um2 per SRAM, or
+29% of the band. The band is a soft blockage, so global placement keeps logic
+out while later repairs may place buffers in it.
+
+Pins
+~~~~
+
+The slice's 225 signal pins are on M5 along the south edge (the short edge),
+spread evenly between 3 um corner margins and snapped to the M5 tracks. They
+run west to east in the order in which the top's staging registers and
+crossbar serve them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - pins
+   * - quad input
+     - ``quad_valid``, ``quad_ready``, ``quad_data``
+     - 51
+   * - descriptor
+     - ``quad_desc``
+     - 38
+   * - request
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - 62
+   * - fill
+     - ``fill_valid``, ``fill_tag``, ``fill_data``, ``stale_fill``
+     - 38
+   * - config
+     - ``cfg_hash_en``, ``cfg_bank_window``, ``flush_req``, ``flush_done``, ``clean``
+     - 6
+   * - BIST
+     - ``bist_run``, ``bist_done``, ``bist_fail``, ``bist_fail_addr``
+     - 18
+   * - test
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 12
+
+Bus bits run from bit 0 in the west. The upper row holds the slice ``N``
+and the lower row ``FS``, which flips only north and south, so the
+west-to-east order is the same in both rows. ``flow/pin_plan.py`` holds this order, and
+the floorplan check reads it from there.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um (rails)
+     - cell rails
+   * - M5
+     - 0.12 um, pairs 0.072 um apart
+     - 2.16 um
+     - straps, also over the SRAMs, where they take the SRAMs' M4 rails
+   * - M6
+     - 0.288 um, pairs 0.096 um apart
+     - 4.32 um
+     - straps and the slice's supply pins
+
+Signals route on M2 to M6 (M1 holds the cells' pins and rails), and nothing
+of the slice lies above M6, so the top joins the M6 pins from M7.
+
+The slice's share of the drop is 0.4% (below). With the timer's default
+activity, the placed slice draws about 18 mW and its drop is estimated at
+1.2% to 1.3%, peaking over a dense cluster of adders; an M5 pitch of 1.08 um
+halves that. We keep 2.16 um until the workload's activity is known (run records
+"Slice, first placement" and "Slice grid pitch").
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The two slice rows and the arm set the height, and the 2:1 outline sets the
+width. The trunk takes what four slices and two channels leave:
+
+.. code-block:: text
+
+   height = 2 * slice height + arm + 2 * 2.16 um, rounded up to 2.16 um
+   width  = 2 * height
+   trunk  = width - 2 * 2.16 um - 4 * slice width - 2 * channel
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - second synthesis
+   * - slice
+     - 75.22 x 118.80 um
+   * - arm
+     - 69.12 um
+   * - die
+     - 622.08 x 311.04 um
+   * - trunk
+     - 299.59 um
+   * - channels
+     - 8.59 um (8.64 um before the snap of the slice origins)
+
+Slices are placed by query on the master ``dsa_slice`` and ordered by the
+index in their instance names: slices 0 to 3 west to east in the upper row,
+4 to 7 in the lower row. Their origins are kept on a 0.432 um step, which
+both the M5 pitch (0.048 um) and the site (0.054 um) divide, so the slices'
+M5 pins land on the top's M5 tracks in either orientation. The channels
+between neighbouring slices in a row are set to 8.64 um, within the 12 um
+limit.
+They hold no cells: the tap step drops row pieces under 14 um.
+
+The arm started at 69.12 um, the nearest step to 70 um. At the trunk end it
+carries the ports of the four slices on that side, about 860 signals. It has
+1,440 M4 tracks and 1,080 M6 tracks, so half the tracks suffice. The first
+global route of the top left at most 6 gcell edges over their adjusted
+capacity, all with free tracks, so we keep 69.12 um.
+
+Pins
+~~~~
+
+All 1,420 top ports are on M5 along the south edge at the foot of the
+trunk, between 10 um margins from the trunk's sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - group
+     - pins
+   * - 1 to 8
+     - quad port ``p``: ``quad_valid[p]``, ``quad_ready[p]``, ``quad_data[80p+79:80p]``
+     - 8 x 82
+   * - 9 to 12
+     - fabric channel ``c``: ``fab_req_valid``, ``fab_req_credit``, ``fab_req_data``, ``fab_fill_valid``, ``fab_fill_tag``, ``fab_fill_data``
+     - 4 x 147
+   * - 13
+     - ring: ``ring_in_*``, ``ring_out_*``, ``ring_clk``, ``ring_rst_n``
+     - 100
+   * - 14
+     - TAP: ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 5
+   * - 15
+     - clock: ``clk``, ``rst_n``
+     - 2
+   * - 16
+     - scan: ``scan_clk``, ``scan_en``, ``test_mode``, ``capture_domain``, ``scan_in``, ``scan_out``
+     - 69
+
+Unit placement
+~~~~~~~~~~~~~~
+
+The quad ingress, distributor and crossbar need no guide: their ports pull
+them to the foot of the trunk, and their slice side pulls them up to the arm.
+Descriptors, ring nodes, TAP and BIST control get a region over the trunk
+north of the arm. Their registers are found by their unit's instance name,
+and a logic cell joins them when most of its neighbours already belong
+(three passes). Commit control stays free, because it gates the
+distributor's ports.
+
+Note that the placer keeps every other cell out of a region. A first version
+also fenced the south units into the trunk below the arm; all unnamed logic
+was then squeezed into the arms and the first global route overflowed badly
+(run record "Top unit regions"). So only the north units are fenced.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - cell rails in the trunk and the arm
+   * - M5, M6
+     - as in the slice
+     - 2.16 um, 4.32 um
+     - straps over the top's rows, stopped at the slices
+   * - M7
+     - 0.544 um, pairs 0.544 um apart
+     - 10.8 um
+     - straps over everything; they take the slices' M6 pins
+   * - M8
+     - 1.6 um, pairs 1.6 um apart
+     - 10.8 um
+     - straps
+   * - M9
+     - 1.6 um, VDD and VSS 25 um apart
+     - 50 um
+     - straps under the bumps, and the block's supply pins
+
+Each rail has a bump every 50 um along its own M9 straps, the VSS array
+offset by 25 um in both directions, so both arrays are on a 50 um square
+grid over the whole block. The flow writes their places to ``bumps.csv`` in
+the top's build folder, for the sign-off run's feed points. Vias from M6 to
+M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um,
+because the default via arrays break the kit's via spacing; no DRC has run on
+the grid yet.
+
+IR drop split
+~~~~~~~~~~~~~
+
+The specification's limit is 3% at 1.25 times the workload's power, which is
+2.4% at the workload's own power. The levels' drops add, so it is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - path
+     - share
+     - at 0.63 V
+   * - top
+     - bumps to the slices' M6 pins
+     - 2.0%
+     - 12.6 mV
+   * - slice
+     - M6 pins to the cells
+     - 0.4%
+     - 2.5 mV
+
+Scan
+----
+
+Every flop is on a chain but the clock controllers' own flops
+(``u_core_occ``, ``u_ring_occ``, ``u_tap_occ``). After the floorplan, each
+``DFFHQNx1`` to ``x3`` becomes the ``SDFHx1`` to ``x3`` of the same threshold
+voltage; the flops with an asynchronous reset (``DFFASRHQNx1``: TAP and reset
+synchronizers) keep their cell and get an ``AO22`` mux on D. Until the
+stitch each scan input takes its flop's own data net, so no endpoint is left
+open.
+
+After the first global placement, chains are ordered by place:
+
+* Slice: four chains. The flops are cut into four vertical stripes of equal
+  count, west to east. Each chain runs up the west half of its stripe and
+  down the east half in 2.16 um bands, so both ends lie near the south edge.
+  A ``DLLx1`` on the last flop's clock ends each chain before ``scan_out``.
+* Top: 32 chains, chain ``k`` ending in chain ``k mod 4`` of slice
+  ``k div 4``. The top's flops are swept over the trunk clock by clock
+  (``clk``, then ``ring_clk``, then ``tck``) and cut into 32 segments of
+  equal count. A ``DLLx1`` follows every change of clock and closes each
+  segment before it enters its slice, so a lockup latch stands wherever a
+  chain enters or leaves a slice or changes clock domain.
+
+The stitch writes ``chain_map.csv`` (chain, order, flop, clock domain,
+kind, inverts) beside each level's databases; the top's map lists each slice
+chain in full under the slice's instance name. Every ``SDFH`` and every muxed
+flop inverts from scan input to ``QN`` in the kit's cell models, and the
+lockup latches do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan elements
+     - chains
+     - flops a chain
+   * - slice
+     - 3,832
+     - 4
+     - 958
+   * - top
+     - 14,391 of its own (24 controller flops left off)
+     - 32
+     - 449 to 450, then a slice chain: 1,407 to 1,408
+
+The top chains are 0.1% apart and 92 flops under the limit of 1,500. With
+four chains a slice, 368 more flops in the slice (92 a chain) or about 2,900
+more in the top would break it; the first slice synthesis left only 21.
+
+Flow
+----
+
+Each stage reads the database of the one before and writes its own, so make
+restarts from the stage that changed. The scripts are in ``flow/``, the make
+rules in ``tools/pnr.mk``, the results in ``build/pnr/<level>/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - result
+   * - floorplan
+     - ``flow/<level>/floorplan.tcl``
+     - ``1_floorplan.odb``
+   * - scan swap
+     - ``flow/scan_swap.tcl``
+     - ``2_scan_swap.odb``
+   * - macros, pins, taps (and the north region)
+     - ``flow/<level>/macros.tcl``
+     - ``3_macros.odb``
+   * - power grid (and bumps)
+     - ``flow/<level>/pdn.tcl``
+     - ``4_pdn.odb``
+   * - global placement, legalized
+     - ``flow/global_place.tcl``
+     - ``5_global_place.odb``, ``global_place.def``
+   * - scan stitch
+     - ``flow/scan_stitch.tcl``
+     - ``6_scan_stitch.odb``, ``chain_map.csv``
+   * - placement again, repair, detailed placement
+     - ``flow/detail_place.tcl``
+     - ``7_place.odb``
+   * - first global route
+     - ``flow/global_route.tcl``
+     - ``8_global_route.odb``
+   * - reports and views
+     - ``flow/report.tcl``
+     - ``placed.def``, ``placed.v``, LEF, timing model
+
+The power grid follows macro and pin placement because the grid generator
+cuts its straps around the placed macros and builds their macro grids from
+their places.
+
+``make place-slice`` runs the slice through global placement and the
+floorplan check, as CI does. It stops on a constraint that matches nothing
+(any timer warning while the constraints are read), on an unconstrained
+endpoint, unclocked register or loop (``check_setup``), on an illegal
+placement of macros, taps or cells (``check_placement`` after legalizing),
+and on an open supply (``check_power_grid`` on both rails, and every supply
+pin on a supply net of its kind). ``make pnr-slice`` and ``make pnr-top``
+go on to the placed databases, reports and views; ``make pnr-pictures``
+draws them.
+
+Timing is reported at SS with ideal clocks and the constraints of
+``constraints/<level>/func.sdc``, which carry the 28 ps setup uncertainty
+and the 5% derates.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads a level's DEF, its LEFs and the flow's
+settings, and fails unless every item holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - settings
+     - utilization 54%, aspect 1.6, 4 chains
+     -
+   * - outline
+     - height over width 1.6 within 2%
+     - 0.5 within 2%
+   * - utilization
+     - 53.5% to 60% after placement
+     -
+   * - macro orientation
+     - SRAMs flush north and west (``FN``) or east (``N``)
+     - two rows of four slices, lower ``FS``, upper ``N``, trunk in the middle
+   * - channels
+     -
+     - at most 12 um
+   * - keep-outs
+     - no cell in an SRAM halo, logic under 10% of each hold band
+     - no cell over a slice
+   * - pin side, layer and order
+     - south edge, M5, the order above
+     - south edge within the trunk, M5, the order above
+   * - routing layers
+     - flow and pins up to M6, supply pins on M6 only
+     - flow and pins up to M7, grid on M8 and M9
+   * - chains
+     - 4 chains, lengths within 2%, at most 1,500, every scan flop once,
+       traced pin to pin, ended by a lockup latch
+     - the same with 32 chains, each entering its slice through a lockup latch
+
+The utilization band allows 6 points for taps and repair before the clock
+tree. ``make check-floorplan-test`` runs the check on
+``tests/cases/slice_pin_north.def``, a slice with ``scan_out[0]`` on the
+north edge, and passes only if the check refuses it.
+
+Open points
+-----------
+
+* The slice misses its placed timing target (-231.0 ps against -47 ps),
+  mainly on gate paths from port to port; the worst paths are listed in the
+  run records "Slice, first placement" and "Second slice synthesis".
+* The slice's estimated drop is over its share; the workload's activity
+  decides the M5 pitch.
+* The top's functional constraints time the chain ends like data ports,
+  and the port gating cone of the distributor runs through 26 to 34 levels
+  (run records "Top, first placement" and "Second slice synthesis").
+* The top chains are 92 flops under their limit.
+* The slice abstract and timing model are written from the placed slice, so
+  the top's figures change once the slice is routed.

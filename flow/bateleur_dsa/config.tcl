@@ -1,0 +1,50 @@
+# DESIGN
+set ::env(DESIGN_NAME) bateleur_dsa
+set ::env(SLICE_MASTER) dsa_slice
+set ::env(ADDITIONAL_LEFS) [list $::env(SLICE_LEF)]
+# The SRAM's view is read here too, as sign-off reads it at this level, so
+# the constraints' derate on the SRAM finds its cell.
+set ::env(ADDITIONAL_LIBS) [list $::env(SLICE_LIB) $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib]
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# FLOORPLAN
+set ::env(CORE_ASPECT_RATIO) 0.5
+set ::env(CORE_MARGIN) 2.16
+set ::env(ARM_HEIGHT) 69.12
+set ::env(CHANNEL_WIDTH) 8.64
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(MAKE_TRACKS) $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MACROS AND PINS
+set ::env(MACRO_PLACE_HALO) {1.08 1.08}
+set ::env(PIN_LAYER) M5
+set ::env(PIN_CORNER_MARGIN) 10.0
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+set ::env(TAP_ROW_MIN_WIDTH) 14
+
+# NORTH REGION
+set ::env(NORTH_UNITS) {^(u_desc_table|u_cfg_ring|u_tap|u_mbist_ctrl)\.}
+set ::env(REGION_GROW_PASSES) 3
+
+# POWER GRID
+set ::env(PDN_M5_PITCH) 2.16
+set ::env(PDN_M6_PITCH) 4.32
+set ::env(PDN_M7_PITCH) 10.8
+set ::env(PDN_M8_PITCH) 10.8
+set ::env(BUMP_PITCH) 50.0
+
+# SCAN
+set ::env(SCAN_CHAINS) 32
+set ::env(SLICE_CHAINS) 4
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_CLOCK_PORT) scan_clk
+set ::env(SCAN_IN_PORT) scan_in
+set ::env(SCAN_OUT_PORT) scan_out
+set ::env(SCAN_EXCLUDE) {^u_(core|ring|tap)_occ\.}
+set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(PLACE_DENSITY) 0.45

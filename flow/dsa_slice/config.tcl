@@ -1,0 +1,40 @@
+# DESIGN
+set ::env(DESIGN_NAME) dsa_slice
+set ::env(ADDITIONAL_LEFS) [list $::env(PLATFORM_DIR)/lef/fakeram7_128x64.lef]
+set ::env(ADDITIONAL_LIBS) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib]
+set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# FLOORPLAN
+set ::env(CORE_UTILIZATION) 54
+set ::env(CORE_ASPECT_RATIO) 1.6
+set ::env(CORE_MARGIN) 2.16
+set ::env(PLACE_SITE) asap7sc7p5t
+set ::env(MAKE_TRACKS) $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MACROS AND PINS
+set ::env(SRAM_MASTER) fakeram7_128x64
+set ::env(MACRO_PLACE_HALO) {0.54 0.54}
+set ::env(MACRO_HOLD_BAND) 4.32
+set ::env(PIN_LAYER) M5
+set ::env(PIN_CORNER_MARGIN) 3.0
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAP_DISTANCE) 25
+
+# POWER GRID
+set ::env(PDN_M5_PITCH) 2.16
+set ::env(PDN_M6_PITCH) 4.32
+set ::env(SRAM_POWER) 0.003
+
+# SCAN
+set ::env(SCAN_CHAINS) 4
+set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(SCAN_CLOCK_PORT) scan_clk
+set ::env(SCAN_IN_PORT) scan_in
+set ::env(SCAN_OUT_PORT) scan_out
+set ::env(SCAN_EXCLUDE) {}
+set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
+
+# PLACEMENT
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M6
+set ::env(PLACE_DENSITY) 0.62
