@@ -95,8 +95,10 @@ module bateleur_dsa
     .test_enable       (test_enable)
   );
 
-  // Chains are stitched in the layout
-  assign scan_out = '0;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0] slice_scan_out;
+
+  // Each top chain ends in a slice chain; the layout stitches the top segment ahead of it
+  assign scan_out = slice_scan_out;
 
   // QUAD PORTS
   logic                            ports_open;
@@ -135,8 +137,8 @@ module bateleur_dsa
   logic [SLICES-1:0]                 slice_quad_ready;
   logic [SLICES-1:0][QUAD_USED-1:0]  slice_quad_data;
   logic [SLICES-1:0][DESC_BITS-1:0]  slice_quad_desc;
-  logic [SLICES-1:0][7:0]            dist_surface;
-  logic [SLICES-1:0][DESC_BITS-1:0]  dist_desc;
+  logic [1:0][7:0]                   dist_surface;
+  logic [1:0][DESC_BITS-1:0]         dist_desc;
   logic                              distributor_idle;
   logic                              top_idle;
 
@@ -171,7 +173,7 @@ module bateleur_dsa
   logic                      desc_load;
   logic                      credit_overflow;
   logic [7:0]                stale_gray;
-  logic [CHANNELS-1:0][4:0]  xbar_base_select;
+  logic [CHANNELS-1:0][31:0] xbar_base_select;
   logic [CHANNELS-1:0][31:0] xbar_base;
   logic [7:0][1:0][1:0]      burst_base_low;
   logic                      cfg_hash_en;
@@ -318,37 +320,238 @@ module bateleur_dsa
   );
 
   // SLICES
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [SLICE_CHAINS-1:0] unused_scan_out;
+  // Named instances, not a generate loop, so that every level's scripts and
+  // reports share the names u_slice_0 to u_slice_7.
+  dsa_slice u_slice_0 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[0]),
+    .quad_valid      (slice_quad_valid[0]),
+    .quad_ready      (slice_quad_ready[0]),
+    .quad_data       (slice_quad_data[0]),
+    .quad_desc       (slice_quad_desc[0]),
+    .req_valid       (slice_req_valid[0]),
+    .req_ready       (slice_req_ready[0]),
+    .req_data        (slice_req_data[0]),
+    .fill_valid      (slice_fill_valid[0]),
+    .fill_data       (slice_fill_data[0]),
+    .fill_tag        (slice_fill_tag[0]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[0]),
+    .clean           (slice_clean[0]),
+    .stale_fill      (slice_stale_fill[0]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[0]),
+    .bist_fail       (bist_fail[0]),
+    .bist_fail_addr  (bist_fail_addr[0])
+  );
 
-    dsa_slice u_slice (
-      .clk             (core_clk),
-      .rst_n           (core_rst_n),
-      .test_mode       (test_mode),
-      .scan_en         (test_enable),
-      .scan_in         (scan_in[SLICE_CHAINS*s +: SLICE_CHAINS]),
-      .scan_out        (unused_scan_out),
-      .quad_valid      (slice_quad_valid[s]),
-      .quad_ready      (slice_quad_ready[s]),
-      .quad_data       (slice_quad_data[s]),
-      .quad_desc       (slice_quad_desc[s]),
-      .req_valid       (slice_req_valid[s]),
-      .req_ready       (slice_req_ready[s]),
-      .req_data        (slice_req_data[s]),
-      .fill_valid      (slice_fill_valid[s]),
-      .fill_data       (slice_fill_data[s]),
-      .fill_tag        (slice_fill_tag[s]),
-      .cfg_hash_en     (cfg_hash_en),
-      .cfg_bank_window (cfg_bank_window),
-      .flush_req       (flush_req),
-      .flush_done      (slice_flush_done[s]),
-      .clean           (slice_clean[s]),
-      .stale_fill      (slice_stale_fill[s]),
-      .bist_run        (bist_run),
-      .bist_done       (bist_done[s]),
-      .bist_fail       (bist_fail[s]),
-      .bist_fail_addr  (bist_fail_addr[s])
-    );
-  end
+  dsa_slice u_slice_1 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[1]),
+    .quad_valid      (slice_quad_valid[1]),
+    .quad_ready      (slice_quad_ready[1]),
+    .quad_data       (slice_quad_data[1]),
+    .quad_desc       (slice_quad_desc[1]),
+    .req_valid       (slice_req_valid[1]),
+    .req_ready       (slice_req_ready[1]),
+    .req_data        (slice_req_data[1]),
+    .fill_valid      (slice_fill_valid[1]),
+    .fill_data       (slice_fill_data[1]),
+    .fill_tag        (slice_fill_tag[1]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[1]),
+    .clean           (slice_clean[1]),
+    .stale_fill      (slice_stale_fill[1]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[1]),
+    .bist_fail       (bist_fail[1]),
+    .bist_fail_addr  (bist_fail_addr[1])
+  );
+
+  dsa_slice u_slice_2 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[2]),
+    .quad_valid      (slice_quad_valid[2]),
+    .quad_ready      (slice_quad_ready[2]),
+    .quad_data       (slice_quad_data[2]),
+    .quad_desc       (slice_quad_desc[2]),
+    .req_valid       (slice_req_valid[2]),
+    .req_ready       (slice_req_ready[2]),
+    .req_data        (slice_req_data[2]),
+    .fill_valid      (slice_fill_valid[2]),
+    .fill_data       (slice_fill_data[2]),
+    .fill_tag        (slice_fill_tag[2]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[2]),
+    .clean           (slice_clean[2]),
+    .stale_fill      (slice_stale_fill[2]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[2]),
+    .bist_fail       (bist_fail[2]),
+    .bist_fail_addr  (bist_fail_addr[2])
+  );
+
+  dsa_slice u_slice_3 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[3]),
+    .quad_valid      (slice_quad_valid[3]),
+    .quad_ready      (slice_quad_ready[3]),
+    .quad_data       (slice_quad_data[3]),
+    .quad_desc       (slice_quad_desc[3]),
+    .req_valid       (slice_req_valid[3]),
+    .req_ready       (slice_req_ready[3]),
+    .req_data        (slice_req_data[3]),
+    .fill_valid      (slice_fill_valid[3]),
+    .fill_data       (slice_fill_data[3]),
+    .fill_tag        (slice_fill_tag[3]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[3]),
+    .clean           (slice_clean[3]),
+    .stale_fill      (slice_stale_fill[3]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[3]),
+    .bist_fail       (bist_fail[3]),
+    .bist_fail_addr  (bist_fail_addr[3])
+  );
+
+  dsa_slice u_slice_4 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*4 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[4]),
+    .quad_valid      (slice_quad_valid[4]),
+    .quad_ready      (slice_quad_ready[4]),
+    .quad_data       (slice_quad_data[4]),
+    .quad_desc       (slice_quad_desc[4]),
+    .req_valid       (slice_req_valid[4]),
+    .req_ready       (slice_req_ready[4]),
+    .req_data        (slice_req_data[4]),
+    .fill_valid      (slice_fill_valid[4]),
+    .fill_data       (slice_fill_data[4]),
+    .fill_tag        (slice_fill_tag[4]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[4]),
+    .clean           (slice_clean[4]),
+    .stale_fill      (slice_stale_fill[4]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[4]),
+    .bist_fail       (bist_fail[4]),
+    .bist_fail_addr  (bist_fail_addr[4])
+  );
+
+  dsa_slice u_slice_5 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*5 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[5]),
+    .quad_valid      (slice_quad_valid[5]),
+    .quad_ready      (slice_quad_ready[5]),
+    .quad_data       (slice_quad_data[5]),
+    .quad_desc       (slice_quad_desc[5]),
+    .req_valid       (slice_req_valid[5]),
+    .req_ready       (slice_req_ready[5]),
+    .req_data        (slice_req_data[5]),
+    .fill_valid      (slice_fill_valid[5]),
+    .fill_data       (slice_fill_data[5]),
+    .fill_tag        (slice_fill_tag[5]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[5]),
+    .clean           (slice_clean[5]),
+    .stale_fill      (slice_stale_fill[5]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[5]),
+    .bist_fail       (bist_fail[5]),
+    .bist_fail_addr  (bist_fail_addr[5])
+  );
+
+  dsa_slice u_slice_6 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*6 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[6]),
+    .quad_valid      (slice_quad_valid[6]),
+    .quad_ready      (slice_quad_ready[6]),
+    .quad_data       (slice_quad_data[6]),
+    .quad_desc       (slice_quad_desc[6]),
+    .req_valid       (slice_req_valid[6]),
+    .req_ready       (slice_req_ready[6]),
+    .req_data        (slice_req_data[6]),
+    .fill_valid      (slice_fill_valid[6]),
+    .fill_data       (slice_fill_data[6]),
+    .fill_tag        (slice_fill_tag[6]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[6]),
+    .clean           (slice_clean[6]),
+    .stale_fill      (slice_stale_fill[6]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[6]),
+    .bist_fail       (bist_fail[6]),
+    .bist_fail_addr  (bist_fail_addr[6])
+  );
+
+  dsa_slice u_slice_7 (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
+    .scan_en         (test_enable),
+    .scan_in         (scan_in[SLICE_CHAINS*7 +: SLICE_CHAINS]),
+    .scan_out        (slice_scan_out[7]),
+    .quad_valid      (slice_quad_valid[7]),
+    .quad_ready      (slice_quad_ready[7]),
+    .quad_data       (slice_quad_data[7]),
+    .quad_desc       (slice_quad_desc[7]),
+    .req_valid       (slice_req_valid[7]),
+    .req_ready       (slice_req_ready[7]),
+    .req_data        (slice_req_data[7]),
+    .fill_valid      (slice_fill_valid[7]),
+    .fill_data       (slice_fill_data[7]),
+    .fill_tag        (slice_fill_tag[7]),
+    .cfg_hash_en     (cfg_hash_en),
+    .cfg_bank_window (cfg_bank_window),
+    .flush_req       (flush_req),
+    .flush_done      (slice_flush_done[7]),
+    .clean           (slice_clean[7]),
+    .stale_fill      (slice_stale_fill[7]),
+    .bist_run        (bist_run),
+    .bist_done       (bist_done[7]),
+    .bist_fail       (bist_fail[7]),
+    .bist_fail_addr  (bist_fail_addr[7])
+  );
 
 endmodule

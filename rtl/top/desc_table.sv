@@ -9,9 +9,9 @@ module desc_table
   input  logic [7:0][3:0][31:0]                ring_base,
   input  logic [7:0][DESC_BITS-1:0]            ring_desc,
   input  logic [2:0]                           ring_control,
-  input  logic [SLICES-1:0][7:0]               dist_surface,  // one-hot
-  output logic [SLICES-1:0][DESC_BITS-1:0]     dist_desc,
-  input  logic [CHANNELS-1:0][4:0]             xbar_select,   // {surface, base kind}
+  input  logic [1:0][7:0]                      dist_surface,  // one-hot, one per distributor bus
+  output logic [1:0][DESC_BITS-1:0]            dist_desc,
+  input  logic [CHANNELS-1:0][31:0]            xbar_select,   // one-hot {surface, base kind}
   output logic [CHANNELS-1:0][31:0]            xbar_base,
   output logic [7:0][1:0][1:0]                 burst_base_low,
   output logic                                 cfg_hash_en,
@@ -47,19 +47,19 @@ module desc_table
   end
 
   // READ MUXES
-  // Written as decoded AND-OR selects, which map far smaller than indexed reads
+  // The callers decode their selects a stage earlier, so each read is a one-hot AND-OR
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      dist_desc[s] = '0;
+    for (int b = 0; b < 2; b++) begin
+      dist_desc[b] = '0;
       for (int d = 0; d < 8; d++) begin
-        dist_desc[s] = dist_desc[s] | ({DESC_BITS{dist_surface[s][d]}} & desc[d]);
+        dist_desc[b] = dist_desc[b] | ({DESC_BITS{dist_surface[b][d]}} & desc[d]);
       end
     end
     for (int c = 0; c < CHANNELS; c++) begin
       xbar_base[c] = '0;
       for (int d = 0; d < 8; d++) begin
         for (int k = 0; k < 4; k++) begin
-          xbar_base[c] = xbar_base[c] | ({32{xbar_select[c] == 5'(4 * d + k)}} & base[d][k]);
+          xbar_base[c] = xbar_base[c] | ({32{xbar_select[c][4*d+k]}} & base[d][k]);
         end
       end
     end

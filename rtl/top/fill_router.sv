@@ -50,22 +50,27 @@ module fill_router
   logic [SLICES*SLOTS-1:0] full;
 
   // FILL MATCH
-  // Of two fills for one slot in one cycle the lower channel is taken and the other counts as stale.
+  // Of two fills for one slot in one cycle the lower channel is taken and the other counts
+  // as stale. Each slot checks its own state against the fills aimed at it, so that no
+  // decision is broadcast back to all slots.
   logic [CHANNELS-1:0]                    fill_first;
-  logic [CHANNELS-1:0]                    fill_taken;
+  logic [CHANNELS-1:0][SLICES*SLOTS-1:0]  fill_aim;     // one-hot, first fill for the slot
   logic [CHANNELS-1:0][SLICES*SLOTS-1:0]  fill_hit;
+  logic [CHANNELS-1:0]                    fill_taken;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      fill_first[c] = 1'b1;
+      fill_first[c] = fill_valid[c];
       for (int k = 0; k < c; k++) begin
         if (fill_valid[k] && fill_target[k] == fill_target[c]) begin
           fill_first[c] = 1'b0;
         end
       end
-      fill_taken[c] = fill_valid[c] & fill_first[c] & waiting[fill_target[c]]
-                    & (generation[fill_target[c]] == fill_generation[c]);
-      fill_hit[c]   = {{(SLICES*SLOTS-1){1'b0}}, fill_taken[c]} << fill_target[c];
+      for (int i = 0; i < SLICES * SLOTS; i++) begin
+        fill_aim[c][i] = fill_first[c] & (fill_target[c] == 6'(i));
+      end
+      fill_hit[c]   = fill_aim[c] & waiting & ~(generation ^ {(SLICES*SLOTS){fill_generation[c]}});
+      fill_taken[c] = |fill_hit[c];
     end
   end
 
@@ -122,7 +127,7 @@ module fill_router
     always_comb begin
       write_data = '0;
       for (int c = 0; c < CHANNELS; c++) begin
-        write_data = write_data | ({32{fill_hit[c][i]}} & fill_half[c]);
+        write_data = write_data | ({32{fill_aim[c][i]}} & fill_half[c]);
       end
     end
 
@@ -174,14 +179,12 @@ module fill_router
   // The Gray copy steps by one a cycle behind the binary count, so the ring domain reads
   // it through plain per-bit synchronizers.
   logic [SLICES-1:0]   slice_stale;
-  logic [CHANNELS-1:0] fill_stale;
+  logic [CHANNELS-1:0] fill_stale;     // registered, so the count starts from flops
   logic [3:0]          stale_events;
   logic [7:0]          stale_total;
   logic [8:0]          stale_sum;
   logic [7:0]          stale_follow;
   logic [7:0]          stale_follow_next;
-
-  assign fill_stale = fill_valid & ~fill_taken;
 
   always_comb begin
     stale_events = '0;
@@ -199,11 +202,13 @@ module fill_router
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slice_stale  <= '0;
+      fill_stale   <= '0;
       stale_total  <= '0;
       stale_follow <= '0;
       stale_gray   <= '0;
     end else begin
       slice_stale  <= slice_stale_fill;
+      fill_stale   <= fill_valid & ~fill_taken;
       stale_total  <= stale_sum[8] ? 8'hff : stale_sum[7:0];
       stale_follow <= stale_follow_next;
       stale_gray   <= stale_follow_next ^ (stale_follow_next >> 1);

@@ -16,24 +16,27 @@ module quad_window
 
   // SLICE STATE
   input  logic [SLICES-1:0]       slice_held,       // the slice holds a run
-  input  logic [SLICES-1:0]       slice_busy,       // the slice is expected to hold a run next cycle
 
-  // OFFER OF ONE RUN TO ONE SLICE
-  output logic [SLICES-1:0]       offer,            // registered, one-hot
+  // RUN FOR ONE SLICE ON THE LANE
+  output logic [SLICES-1:0]       avail,            // a run may wait for the slice next cycle
+  input  logic [SLICES-1:0]       lane_slice,       // one-hot
   output logic                    lane_valid,
   output logic [KEY_BITS-1:0]     lane_key,
-  output logic [SLICES-1:0]       lane_surface,     // one-hot
-  output logic [15:0]             lane_mask,
+  output logic [7:0]              lane_surface,     // one-hot
+  output logic [3:0]              lane_position,    // first quad of the run
+  output logic [15:0]             lane_rest,        // the quads after it
+  output logic                    lane_more,        // the run has more than one quad
   input  logic                    lane_taken,
 
   // QUAD JOINING THE RUN THAT A SLICE HOLDS
   output logic [SLICES-1:0]       join_slice,
   output logic [3:0]              join_position,
+  output logic [SLICES-1:0]       join_pending,     // a quad waits that may join
 
   output logic                    empty
 );
 
-  localparam int KEY_SURFACE = SURFACE_LSB - 7;
+  localparam int KEY_SURFACE = SURFACE_LSB - 7;   // quad bits 16 and up sit 7 lower in the key
   localparam int INDEX_BITS  = $clog2(RUNS);
 
   // INCOMING QUAD
@@ -52,9 +55,12 @@ module quad_window
   assign in_drop     = (in_quad[PLANES_LSB +: 2] == 2'b00);
 
   // RUN STATE
-  logic [RUNS-1:0][SLICES-1:0]     run_slice;    // one-hot slice, zero while free
+  logic [RUNS-1:0]                 run_valid;
+  logic [RUNS-1:0][SLICES-1:0]     run_slice;    // one-hot
   logic [RUNS-1:0][KEY_BITS-1:0]   run_key;
-  logic [RUNS-1:0][15:0]           run_mask;
+  logic [RUNS-1:0][3:0]            run_first;    // position of the first quad
+  logic [RUNS-1:0][15:0]           run_rest;     // the quads after the first
+  logic [RUNS-1:0]                 run_more;
   logic [RUNS-1:0]                 has_pred;     // an older run for the same slice waits
   logic [RUNS-1:0][INDEX_BITS-1:0] pred;         // that run
   logic [SLICES-1:0][INDEX_BITS-1:0] tail;       // youngest run for each slice
@@ -79,7 +85,7 @@ module quad_window
 
   always_comb begin
     for (int r = 0; r < RUNS; r++) begin
-      run_free[r] = ~|run_slice[r];
+      run_free[r] = ~run_valid[r];
     end
   end
 
@@ -95,6 +101,7 @@ module quad_window
 
   assign join_slice    = {SLICES{join_now}} & young_slice;
   assign join_position = in_position;
+  assign join_pending  = {SLICES{in_valid}} & young_slice;
 
   // HEADS
   logic [RUNS-1:0]   head;
@@ -103,33 +110,40 @@ module quad_window
   always_comb begin
     request = '0;
     for (int r = 0; r < RUNS; r++) begin
-      head[r] = ~run_free[r] & ~has_pred[r];
-      request = request | run_slice[r];
+      head[r] = run_valid[r] & ~has_pred[r];
+      request = request | ({SLICES{run_valid[r]}} & run_slice[r]);
     end
   end
 
   // LANE
+  // Quads join a run in rising position, so the first quad of a run is its lowest and
+  // is kept apart from the rest.
   logic [RUNS-1:0] lane_run;
   logic [RUNS-1:0] remove;
+  logic            lane_join;
   logic [2:0]      lane_surface_code;
 
   always_comb begin
-    lane_key  = '0;
-    lane_mask = '0;
+    lane_key      = '0;
+    lane_position = '0;
+    lane_rest     = '0;
+    lane_more     = 1'b0;
     for (int r = 0; r < RUNS; r++) begin
-      lane_run[r] = head[r] & (|(run_slice[r] & offer));
-      lane_key    = lane_key | ({KEY_BITS{lane_run[r]}} & run_key[r]);
-      lane_mask   = lane_mask | ({16{lane_run[r]}} & run_mask[r]);
+      lane_run[r]   = head[r] & (|(run_slice[r] & lane_slice));
+      lane_key      = lane_key | ({KEY_BITS{lane_run[r]}} & run_key[r]);
+      lane_position = lane_position | ({4{lane_run[r]}} & run_first[r]);
+      lane_rest     = lane_rest | ({16{lane_run[r]}} & run_rest[r]);
+      lane_more     = lane_more | (lane_run[r] & run_more[r]);
     end
     // A quad that joins the run in the cycle it leaves goes with it
-    if (|(lane_run & join_run)) begin
-      lane_mask = lane_mask | in_bit;
-    end
+    lane_join = |(lane_run & join_run);
+    lane_rest = lane_rest | ({16{lane_join}} & in_bit);
+    lane_more = lane_more | lane_join;
   end
 
   assign lane_valid        = |lane_run;
   assign lane_surface_code = lane_key[KEY_SURFACE +: 3];
-  assign lane_surface      = SLICES'(1) << lane_surface_code;
+  assign lane_surface      = 8'd1 << lane_surface_code;
   assign remove            = {RUNS{lane_taken}} & lane_run;
 
   // ORDER OF RUNS FOR ONE SLICE
@@ -155,7 +169,6 @@ module quad_window
     for (int r = 0; r < RUNS; r++) begin
       if (alloc_run[r]) begin
         has_pred[r] <= in_has_pred;
-        pred[r]     <= in_tail;
       end else if (remove[pred[r]]) begin
         has_pred[r] <= 1'b0;
       end
@@ -170,23 +183,21 @@ module quad_window
   // RUN UPDATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_slice <= '0;
+      run_valid <= '0;
     end else begin
-      for (int r = 0; r < RUNS; r++) begin
-        if (alloc_run[r]) begin
-          run_slice[r] <= in_slice;
-        end else if (remove[r]) begin
-          run_slice[r] <= '0;
-        end
-      end
+      run_valid <= (run_valid & ~remove) | alloc_run;
     end
   end
 
   for (genvar r = 0; r < RUNS; r++) begin : g_run
-    logic                key_clk;
-    logic                mask_clk;
-    logic [KEY_BITS-1:0] key;
-    logic [15:0]         mask;
+    logic                  key_clk;
+    logic                  rest_clk;
+    logic [KEY_BITS-1:0]   key;
+    logic [SLICES-1:0]     slice;
+    logic [INDEX_BITS-1:0] older_run;
+    logic [3:0]            first;
+    logic [15:0]           rest;
+    logic                  more;
 
     dsa_clock_gate u_key_gate (
       .clk         (clk),
@@ -196,22 +207,30 @@ module quad_window
     );
 
     always_ff @(posedge key_clk) begin
-      key <= in_key;
+      key       <= in_key;
+      slice     <= in_slice;
+      older_run <= in_tail;
+      first     <= in_position;
     end
 
-    dsa_clock_gate u_mask_gate (
+    dsa_clock_gate u_rest_gate (
       .clk         (clk),
       .enable      (alloc_run[r] | join_run[r]),
       .test_enable (test_enable),
-      .gated_clk   (mask_clk)
+      .gated_clk   (rest_clk)
     );
 
-    always_ff @(posedge mask_clk) begin
-      mask <= in_bit | (mask & {16{~alloc_run[r]}});
+    always_ff @(posedge rest_clk) begin
+      rest <= {16{~alloc_run[r]}} & (rest | in_bit);
+      more <= ~alloc_run[r];
     end
 
-    assign run_key[r]  = key;
-    assign run_mask[r] = mask;
+    assign run_key[r]   = key;
+    assign run_slice[r] = slice;
+    assign pred[r]      = older_run;
+    assign run_first[r] = first;
+    assign run_rest[r]  = rest;
+    assign run_more[r]  = more;
   end
 
   // YOUNGEST UPDATE
@@ -224,7 +243,7 @@ module quad_window
       young_slice <= '0;
     end else if (|(young_run & remove)) begin
       young_run   <= '0;
-      young_slice <= offer;
+      young_slice <= lane_slice;
     end else begin
       young_slice <= young_slice & slice_held;
     end
@@ -244,32 +263,10 @@ module quad_window
     last_position <= in_position;
   end
 
-  // NEXT OFFER
-  // Offers are chosen a cycle ahead from the slices expected to be free, so the
-  // arbitration into the staging registers starts from a register. An offer that
-  // no longer fits when it is made is checked and dropped in its own cycle.
-  logic [SLICES-1:0] candidate;
-  logic [SLICES-1:0] offer_next;
-
-  assign candidate = (request | ({SLICES{alloc}} & in_slice)) & ~slice_busy;
-
-  rr_arbiter #(
-    .N (SLICES)
-  ) u_offer_arbiter (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (candidate),
-    .advance (1'b1),
-    .grant   (offer_next)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offer <= '0;
-    end else begin
-      offer <= offer_next;
-    end
-  end
+  // RUNS NEXT CYCLE
+  // The quad in the port register counts as a run for its slice, though it may yet
+  // join a run or wait. A choice made on it is checked when it is used.
+  assign avail = request | ({SLICES{in_valid & ~in_drop}} & in_slice);
 
   assign empty = &run_free;
 

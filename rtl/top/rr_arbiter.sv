@@ -11,14 +11,24 @@ module rr_arbiter #(
 
   logic [N-1:0] priority_mask;   // requesters after the last grant
   logic [N-1:0] masked;
-  logic [N-1:0] masked_first;
-  logic [N-1:0] plain_first;
+  logic [N-1:0] masked_below;
+  logic [N-1:0] plain_below;
   logic [N-1:0] mask_next;
 
-  assign masked       = request & priority_mask;
-  assign masked_first = masked & (~masked + 1'b1);
-  assign plain_first  = request & (~request + 1'b1);
-  assign grant        = (|masked) ? masked_first : plain_first;
+  // FIRST REQUESTER
+  // The OR of the lower requests is built as a prefix tree rather than a carry chain.
+  assign masked = request & priority_mask;
+
+  always_comb begin
+    masked_below = masked << 1;
+    plain_below  = request << 1;
+    for (int shift = 1; shift < N; shift = shift * 2) begin
+      masked_below = masked_below | (masked_below << shift);
+      plain_below  = plain_below | (plain_below << shift);
+    end
+  end
+
+  assign grant = (|masked) ? (masked & ~masked_below) : (request & ~plain_below);
 
   // PRIORITY UPDATE
   always_comb begin

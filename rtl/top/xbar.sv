@@ -18,7 +18,7 @@ module xbar
   input  logic [CHANNELS-1:0]                    fab_fill_valid,
   input  logic [CHANNELS-1:0][FILL_BITS-1:0]     fab_fill_data,
   input  logic [CHANNELS-1:0][FILL_TAG_BITS-1:0] fab_fill_tag,
-  output logic [CHANNELS-1:0][4:0]               base_select,
+  output logic [CHANNELS-1:0][31:0]              base_select,   // one-hot
   input  logic [CHANNELS-1:0][31:0]              base,
   input  logic [7:0][1:0][1:0]                   burst_base_low,
   output logic                                   credit_overflow,
@@ -27,6 +27,7 @@ module xbar
 );
 
   // SLICE INPUT REGISTERS
+  // Nothing stands before them, since the request arrives late across the spine.
   logic [SLICES-1:0]                     in_valid;
   logic [SLICES-1:0]                     in_pop;
   logic [SLICES-1:0][SLICE_REQ_BITS-1:0] in_data;
@@ -50,23 +51,27 @@ module xbar
     );
   end
 
-  // CHANNEL OF EACH REQUEST
+  // CHANNEL AND BASE OF EACH REQUEST
   // A burst goes by address[1:0] after its base is added. A metadata request goes by
   // bits [1:0] of its 8-byte element, which a write carries in offset[2:1], and its
   // base is scaled by 8 or 16, so it cannot move them.
   logic [SLICES-1:0][1:0] in_channel;
+  logic [SLICES-1:0][4:0] in_base;      // {surface, metadata, plane}
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       logic [2:0] kind;
       logic [2:0] surface;
+      logic       plane;
       logic [1:0] offset_low;
       logic [1:0] base_low;
-      kind       = in_data[s][59:57];
-      surface    = in_data[s][56:54];
-      offset_low = (kind == KIND_META_WRITE) ? in_data[s][34:33] : in_data[s][33:32];
-      base_low   = kind[2] ? 2'b00 : burst_base_low[surface][kind[1]];
+      kind          = in_data[s][59:57];
+      surface       = in_data[s][56:54];
+      plane         = kind[2] ? in_data[s][53] : kind[1];
+      offset_low    = (kind == KIND_META_WRITE) ? in_data[s][34:33] : in_data[s][33:32];
+      base_low      = kind[2] ? 2'b00 : burst_base_low[surface][kind[1]];
       in_channel[s] = offset_low + base_low;
+      in_base[s]    = {surface, kind[2], plane};
     end
   end
 
@@ -96,6 +101,7 @@ module xbar
   end
 
   // CHANNEL ARBITRATION
+  logic [CHANNELS-1:0][SLICES-1:0] channel_pick;    // steers the channel register whether or not a credit is held
   logic [CHANNELS-1:0][SLICES-1:0] channel_grant;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -107,8 +113,7 @@ module xbar
       end
     end
 
-    logic              has_credit;
-    logic [SLICES-1:0] pick;
+    logic has_credit;
 
     assign has_credit = (credits[c] != 4'd0);
 
@@ -119,10 +124,10 @@ module xbar
       .rst_n   (rst_n),
       .request (channel_request),
       .advance (has_credit),
-      .grant   (pick)
+      .grant   (channel_pick[c])
     );
 
-    assign channel_grant[c] = {SLICES{has_credit}} & pick;
+    assign channel_grant[c] = {SLICES{has_credit}} & channel_pick[c];
 
     assign spend[c] = |channel_grant[c];
   end
@@ -137,9 +142,14 @@ module xbar
   end
 
   // CHANNEL REGISTERS
+  // The base that the kind, plane and surface pick is decoded here, so that the next
+  // stage only selects it and adds. A metadata request names its plane in offset[21].
   logic [CHANNELS-1:0]                     mid_valid;
   logic [CHANNELS-1:0][2:0]                mid_slice;
   logic [CHANNELS-1:0][SLICE_REQ_BITS-1:0] mid_data;
+  logic [CHANNELS-1:0][31:0]               mid_base_select;   // one-hot {surface, metadata, plane}
+  logic [CHANNELS-1:0]                     mid_meta_read;
+  logic [CHANNELS-1:0]                     mid_meta_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,48 +161,57 @@ module xbar
 
   logic [CHANNELS-1:0][2:0]                granted_slice;
   logic [CHANNELS-1:0][SLICE_REQ_BITS-1:0] granted_data;
+  logic [CHANNELS-1:0][31:0]               granted_select;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
+      logic [4:0] granted_base;
       granted_slice[c] = '0;
       granted_data[c]  = '0;
+      granted_base     = '0;
       for (int s = 0; s < SLICES; s++) begin
-        granted_slice[c] = granted_slice[c] | ({3{channel_grant[c][s]}} & 3'(s));
-        granted_data[c]  = granted_data[c] | ({SLICE_REQ_BITS{channel_grant[c][s]}} & in_data[s]);
+        granted_slice[c] = granted_slice[c] | ({3{channel_pick[c][s]}} & 3'(s));
+        granted_data[c]  = granted_data[c] | ({SLICE_REQ_BITS{channel_pick[c][s]}} & in_data[s]);
+        granted_base     = granted_base | ({5{channel_pick[c][s]}} & in_base[s]);
       end
+      granted_select[c] = 32'd1 << granted_base;
     end
   end
 
   always_ff @(posedge clk) begin
-    mid_slice <= granted_slice;
-    mid_data  <= granted_data;
-  end
-
-  // BASE SELECTION
-  // A metadata read names its plane in the tag, a metadata write in offset[21]
-  logic [CHANNELS-1:0][2:0]  mid_kind;
-  logic [CHANNELS-1:0][21:0] mid_offset;
-  logic [CHANNELS-1:0][31:0] mid_payload;
-
-  always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic plane;
-      mid_kind[c]    = mid_data[c][59:57];
-      mid_offset[c]  = mid_data[c][53:32];
-      mid_payload[c] = mid_data[c][31:0];
-      if (!mid_kind[c][2]) begin
-        plane = mid_kind[c][1];
-      end else if (mid_kind[c] == KIND_META_READ) begin
-        plane = mid_payload[c][4];
-      end else begin
-        plane = mid_offset[c][21];
-      end
-      base_select[c] = {mid_data[c][56:54], mid_kind[c][2], plane};
+      mid_slice[c]       <= granted_slice[c];
+      mid_data[c]        <= granted_data[c];
+      mid_base_select[c] <= granted_select[c];
+      mid_meta_read[c]   <= (granted_data[c][59:57] == KIND_META_READ);
+      mid_meta_write[c]  <= (granted_data[c][59:57] == KIND_META_WRITE);
     end
   end
 
+  assign base_select = mid_base_select;
+
   // BASE ADDITION
-  // Addresses beyond 34 bits wrap
+  // Addresses beyond 34 bits wrap. The sum is written as a parallel prefix adder, since
+  // it ends the longest path of the crossbar.
+  function automatic logic [33:0] prefix_sum(logic [33:0] a, logic [33:0] b);
+    logic [33:0] generate_bits;
+    logic [33:0] propagate_bits;
+    logic [33:0] group_generate;
+    logic [33:0] group_propagate;
+    generate_bits   = a & b;
+    propagate_bits  = a ^ b;
+    group_generate  = generate_bits;
+    group_propagate = propagate_bits;
+    for (int shift = 1; shift < 34; shift = shift * 2) begin
+      group_generate  = group_generate | (group_propagate & (group_generate << shift));
+      group_propagate = group_propagate & ((group_propagate << shift) | ((34'd1 << shift) - 34'd1));
+    end
+    return propagate_bits ^ {group_generate[32:0], 1'b0};
+  endfunction
+
+  logic [CHANNELS-1:0][2:0]  mid_kind;
+  logic [CHANNELS-1:0][21:0] mid_offset;
+  logic [CHANNELS-1:0][31:0] mid_payload;
   logic [CHANNELS-1:0][33:0] address;
   logic [CHANNELS-1:0][31:0] payload;
   logic [CHANNELS-1:0]       expect_valid;
@@ -202,21 +221,31 @@ module xbar
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (!mid_kind[c][2]) begin
-        address[c] = {2'b00, base[c]} + {12'd0, mid_offset[c]};
-      end else if (mid_kind[c] == KIND_META_READ) begin
-        address[c] = {base[c][30:0], 3'b000} + {16'd0, mid_offset[c][17:0]};
-      end else begin
-        address[c] = {base[c][29:0], 4'b0000} + {15'd0, mid_offset[c][18:0]};
-      end
+      logic [33:0] scaled_base;
+      logic [21:0] offset;
+      mid_kind[c]    = mid_data[c][59:57];
+      mid_offset[c]  = mid_data[c][53:32];
+      mid_payload[c] = mid_data[c][31:0];
 
-      if (mid_kind[c] == KIND_META_READ) begin
+      if (mid_meta_read[c]) begin
+        scaled_base = {base[c][30:0], 3'b000};
+        offset      = {4'd0, mid_offset[c][17:0]};
+      end else if (mid_meta_write[c]) begin
+        scaled_base = {base[c][29:0], 4'b0000};
+        offset      = {3'd0, mid_offset[c][18:0]};
+      end else begin
+        scaled_base = {2'b00, base[c]};
+        offset      = mid_offset[c];
+      end
+      address[c] = prefix_sum(scaled_base, {12'd0, offset});
+
+      if (mid_meta_read[c]) begin
         payload[c] = {24'd0, mid_slice[c], mid_payload[c][4:0]};
       end else begin
         payload[c] = mid_payload[c];
       end
 
-      expect_valid[c]      = mid_valid[c] & (mid_kind[c] == KIND_META_READ);
+      expect_valid[c]      = mid_valid[c] & mid_meta_read[c];
       expect_slice[c]      = mid_slice[c];
       expect_slot[c]       = mid_payload[c][4:2];
       expect_generation[c] = mid_payload[c][1];
