@@ -18,15 +18,20 @@ distributor, the crossbar, the configuration ring and the test logic.
    * - level
      - module
      - instances
-     - estimate before first synthesis
+     - estimate
+     - synthesis
    * - slice
      - ``dsa_slice``
      - ``u_slice_0`` to ``u_slice_7``
      - 26,000 cells and two ``fakeram7_128x64``
+     - 26,904 cells at the first synthesis, 24,529 at the second
    * - top
      - ``bateleur_dsa``
      - 1
-     - 16,000 cells of its own, more with the larger distributor window (see Sizing)
+     - 16,000 cells of its own
+     - 46,067 cells of its own
+
+The top is about three times its estimate. Sizing gives the cause.
 
 The slice takes no parameter from the top and knows nothing of its own index.
 All eight copies are the same hardened block. Ports, fields, registers and the
@@ -62,7 +67,7 @@ uncertainties are given in *Bateleur-DSA constraints*.
 Function and pipeline
 ---------------------
 
-A quad goes through the top in three cycles, through a slice in seven, and
+A quad goes through the top in three cycles, through a slice in eight, and
 through the crossbar in three. Each quad is steered to a slice by its screen
 tile, ``slice = tx[2:0] ^ ty[2:0]``. A tile and its metadata word belong to one
 slice.
@@ -78,47 +83,68 @@ Top units
    * - ``quad_ingress`` (x8)
      - port register and skid buffer at each quad port
    * - ``distributor``
-     - the run window of each port, a round-robin arbiter and a staging register per slice, and the descriptor fields sent with each quad
+     - the run window of each port (``quad_window``), two buses that start runs in the slices of one row each, and a staging register per slice
    * - ``desc_table``
-     - core copy of the eight descriptors in flops, with eight read muxes for the distributor and four for the crossbar
+     - core copy of the eight descriptors and CONTROL in flops, with two read muxes for the distributor's buses and four for the crossbar's channels
    * - ``xbar``
-     - an input register per slice, base addition, a round-robin arbiter and credit counter per channel, fill routing by tag
+     - an input register per slice, a round-robin arbiter, credit counter and channel register per channel, base addition, the fabric output registers
+   * - ``fill_router``
+     - fill input registers, a fill slot for each slice, plane and miss entry, a fill register per slice, the stale-fill count
    * - ``cfg_ring``
-     - ring node, ring copy of the registers, commit handshake
+     - ring node, ring copy of the registers, ring side of the commit
+   * - ``commit_ctrl``
+     - core side of the commit, and the sequence that opens the quad ports after a core reset
    * - ``dsa_tap``
      - IEEE 1149.1 TAP with IDCODE, BYPASS, MBIST_START and MBIST_STATUS
    * - ``mbist_ctrl``
      - starts the slices' engines, collects pass, fail and first failing address
-   * - ``dsa_occ``, ``dsa_test_ctrl``
-     - clock controllers and test-mode control
+   * - ``dsa_occ`` (x3), ``dsa_test_ctrl``
+     - clock controllers of the core, ring and TAP domains, and test-mode control
 
 Distributor
 ~~~~~~~~~~~
 
 Each port keeps a window of ``WINDOW_RUNS`` = 8 run entries. A run holds the
-quads of one tile that share all their fields (tile, mip, array slice, surface,
-planes and direction). Its entry stores those fields once and a 16-bit quad
-mask. A quad joins
-the youngest run of its port when its fields match and its position in the
-tile, ``qy[1:0] * 4 + qx[1:0]``, is above the positions the run has held.
-Otherwise it takes a free entry. A run sends its quads lowest position first,
-which is their order of arrival. The order of a port's quads is therefore kept.
-``quad_ready`` falls when the port's head quad can neither join a run nor find
-a free entry.
+quads of one tile that share all their other fields (mip, array slice,
+surface, planes and direction). Its entry stores those fields once as a 42-bit
+key, with the slice, the position of its first quad and a 16-bit mask of the
+quads after it. A quad joins the youngest run of its port when its tile and
+fields match and its position in the tile, ``qy[1:0] * 4 + qx[1:0]``, is above
+the last position the run took. That run may still wait in the window or may
+already be held by its slice. Otherwise the quad takes a free entry. When the
+quad at the head of the port can do neither, the skid buffer fills and
+``quad_ready`` falls. A quad with no plane is taken and dropped.
 
-Each slice has a staging register and takes one quad a cycle from it. Its
-arbiter looks at the oldest run for that slice in each port's window, so quads
-of one port reach a slice in order while runs for other slices go ahead of
-them. Two rules come from the throughput study:
+The runs of one port that go to one slice form a linked list. Each entry
+records the run ahead of it for the same slice, and the window keeps the
+youngest run of each slice as the tail. Only a run with nothing ahead of it may
+leave, so the runs of a port reach a slice in order. Within a run the order is
+free (*Bateleur-DSA interface*, section *Quad request port*). The slice takes
+the quads of a run lowest position first, which is their order of arrival.
 
-* The arbiter keeps the granted port until the granted run is empty, then
-  moves on round robin. Quads of one tile then reach the slice together and
-  close their bursts sooner.
-* A port sends at most two quads in one cycle, to two different slices. The
-  slices take turns at first choice, one cycle each.
+Two buses carry runs to the slices, one for each row (slices 0 to 3 and 4 to
+7). Each bus starts at most one run a cycle. The choice is made a cycle ahead
+and kept in registers, so the buses are steered from flops:
 
-The staging register appends ``quad_desc`` of the quad's surface from the
-descriptor table.
+* A round-robin arbiter of the row picks a slice that wants a run and will not
+  hold one in the next cycle.
+* A round-robin arbiter of that slice picks a port that has a run for it.
+* When both buses pick the same port, only one keeps it, alternating by cycle.
+  A port therefore starts at most one run a cycle.
+* The quad in the port register counts as a run for its slice before it has
+  made one. A choice that finds no run when it is used is dropped.
+
+A slice holds its run whole. When the run starts, the bus carries its key,
+first position and mask, the window entry frees, and the staging register
+takes the first quad. The slice then takes the other quads from its own copy of
+the mask, one a cycle. A quad that joins the run while the slice holds it goes
+straight into that mask. The slice asks for a new run only when at most one
+quad is left and no quad is about to join.
+
+The staging register rebuilds the quad word from the key and the slice number
+(``qx[4:2] = slice ^ qy[4:2]``) and holds ``quad_desc`` of the run's surface.
+The descriptor table is read once per run, on the bus that starts it, which
+needs two descriptor reads a cycle.
 
 Slice pipeline
 ~~~~~~~~~~~~~~
@@ -130,85 +156,174 @@ Slice pipeline
      - unit
      - work
    * - S0
-     - ``slice_ingress``
-     - input register, field unpack
-   * - S1, S2
-     - ``addr_depth``, ``addr_stencil``, ``addr_meta``
-     - tile coordinates, mip rows, array and pitch products, block index ``B``
+     - ``slice_ingress``, ``addr_meta``
+     - input register and its skid register, field unpack, first terms of the block index
+   * - S1
+     - ``addr_meta``, ``addr_depth``, ``addr_stencil``
+     - row index, array base with the block column
+   * - S2
+     - same
+     - pitch product, block index ``B``
    * - S3
      - same, and ``meta_cache``
-     - burst offsets and hash per plane, metadata index and tag, tile buffer lookup, SRAM address on a tile buffer miss
+     - burst offset and hash per plane, lookup of ``{surface, B}`` in the tile buffer and the miss entries, SRAM read on a tile change
    * - S4
-     - ``meta_cache`` (one per plane)
-     - SRAM read, tag compare and hit select in one cycle
+     - ``meta_cache`` (one per plane), ``coalescer``
+     - SRAM read, 14-bit tag compare and hit select in one cycle, coalescer address compare
    * - S5
      - ``coalescer``
-     - compare with all entries, merge or allocate
+     - merge or allocate
    * - S6
      - ``coalescer``, ``slice_egress``
-     - bank-balanced issue into the request register
+     - issue choice into the request register
+
+A quad moves from S2 into S3 only when both planes and the coalescer have room
+for it and for every part already between S3 and the coalescer. S3 and S4 then
+never stall, which keeps hold logic off the one-cycle SRAM compare. A plane has
+room when no filled miss entry waits to install, no install runs, and a
+replaceable tile buffer entry and a free miss entry are left after counting
+the quad in S3. The coalescer must keep two free entries beyond the parts ahead.
+When S2 cannot move, S0 to S2 fill, the slice's ``quad_ready`` falls and the
+distributor holds the run.
+
+The slice registers ``cfg_hash_en``, ``cfg_bank_window``, the fills and the
+BIST request on entry, so that those inputs spend their budget on the wire.
 
 Metadata cache
 ~~~~~~~~~~~~~~
 
 Each plane has a tile buffer of eight pairs in flops and one 128x64 SRAM behind
-the ``meta_sram`` wrapper. The buffer serves the quads of its pairs and holds
-their updates. The SRAM is read when a pair enters the buffer and written when a
-dirty pair leaves it. SRAM accesses follow tile changes and stay well under
-one a cycle.
+the ``meta_sram`` wrapper. The buffer is fully associative, serves the quads of
+its pairs and holds their updates. The SRAM is read when a pair enters the
+buffer and written when a dirty pair goes back to its word. SRAM accesses
+follow tile changes and stay well under one a cycle.
 
-* An SRAM word holds one pair, the tiles (x, y) and (x^1, y^1). Each tile has a
-  14-bit tag, valid, dirty and its 16 quad bits.
-* The word is direct mapped. The index is
-  ``(B ^ (B >> 7) ^ (B >> 14) ^ (surface << 4)) & 127`` and the tag is
-  ``{surface, B[17:7]}``. Index and tag together give back the surface and
-  block, and no two pairs alias. On a surface 32 blocks wide the 128 pairs that
-  a slice sees in a 64 x 32-tile region land in 128 different words.
+* An SRAM word holds one pair, the tiles (x, y) and (x^1, y^1). Each half holds
+  a tile's 16 quad bits, valid, dirty and a 14-bit tag. Both halves carry the
+  same tag, valid and dirty bits.
+* The word is direct mapped. The index is ``B[8:2]`` and the tag is
+  ``{surface, B[17:9], B[1:0]}``. Index and tag together hold
+  ``{surface, B}``, and no two pairs alias.
+* With a pitch that is a multiple of four blocks, a slice sees one block in
+  four along a block row, and the index starts at ``B[2]`` so that those blocks
+  take consecutive words. On a surface 32 blocks wide the 128 pairs that a
+  slice sees in a 64 x 32-tile region land in 128 different words.
 * The pair number ``d = tx[0] ^ ty[0]`` equals bit 0 of the slice number for
-  every pair a slice holds. The slice takes ``d`` from the quad in hand when it
-  writes a pair back, and the word does not store it.
-* The S4 read has the SRAM port first. Write-backs from the buffer and fill
-  installs use free cycles, with two of them waiting at most. A third holds S3
-  for a cycle.
-* The clear pass after a core reset, and after a BIST, writes zeros to all
-  128 words of both SRAMs in 128 cycles.
+  every pair a slice holds. The slice takes ``d`` from the quads it has seen
+  when it writes a pair back, and the word does not store it.
+* A tile change replaces an empty buffer entry, or else the least recently
+  used clean one, and never waits for a write-back. A dirty entry is written to
+  its word in a free SRAM cycle once two or fewer entries are left to replace,
+  and during a flush.
+* The SRAM port serves, in this order, the clear pass, a tile change in S3, an
+  install, the write of a dirty entry and the flush scan.
+* The clear pass after every core reset and every BIST writes zeros to all
+  128 words of both SRAMs in 128 cycles, with the ports closed.
 
-A pair found in neither the buffer nor the SRAM takes one of four miss entries
-of its plane and sends a metadata read. A second miss on the same pair joins
-the entry. Reads of the missed tile wait in a parking buffer of 16 quads and
-go into S5 when the fill arrives, ahead of the pipeline. Writes do not wait,
-and the entry merges their bits into the fill. A write to a tile whose read is
-parked is parked behind it, because a read and a later write of one quad share a
-burst address and must issue in order. When no miss entry or no parking place
-is free, S3 holds and ``quad_ready`` falls. A fill that evicts a dirty word sends
-that word out as a metadata write.
+A tile change reserves one of four miss entries of its plane for the S4 tag
+compare. On a hit the entry frees, and the buffer entry becomes ready with the
+SRAM bits and any writes made while it loaded. On a miss the buffer entry is
+dropped and the miss entry sends a metadata read. A later lookup of the same
+pair joins that entry, so two misses on one pair send one read. Writes never
+wait. A write to a missing pair sets its bit in the entry's written mask and
+goes on to the coalescer. A read of a missing pair goes on as well, marked
+pending on its miss entry (see Coalescer).
+
+A fill is written into its miss entry, never straight into the SRAM. The entry
+installs it in two SRAM cycles while S3 and S4 hold no tile change. The first
+cycle reads the victim word. The second writes the fill ORed with the written
+mask and, if the victim is dirty, queues its write-back in the same cycle. When
+the victim pair sits in the tile buffer, its bits and dirty bit come from there
+and the buffer entry is dropped. A full metadata queue cancels the second cycle
+and the install starts again. The miss entry frees at the install, which gives
+every pending read its clear bit from the fill's own bit, not from the merged
+word.
+
+Metadata reads and write-backs of both planes leave through one in-order queue
+of four requests. A write-back therefore reaches the fabric ahead of a later
+read of its pair. Both go on the channel of their 8-byte element, in which the
+fabric keeps their order (*Bateleur-DSA interface*, section *Addresses*).
+
+A fill is taken only by a waiting entry of the same generation. The generation
+is one flop per slice, without reset, that toggles as each core reset ends. A
+fill that names an idle entry or the other generation is dropped and pulses
+``stale_fill``.
+
+A flush for a commit first writes the dirty buffer entries to their words. It
+then reads every word, queues a write-back for each dirty one and writes the
+word to zero.
 
 Coalescer
 ~~~~~~~~~
 
 The coalescer holds ``COALESCE_ENTRIES`` bursts. An entry records the plane,
-surface, hashed offset, direction, quad mask and clear mask. In S5 each plane
-of a quad merges into the youngest entry for its plane, surface and offset,
-only if that entry has the same direction and does not hold the quad's bit
-already. Otherwise it allocates an entry. Both planes of a quad are placed in
-the same cycle, and S5 holds when there is no room. A read's clear bit is the
-inverse of the quad's metadata bit at S4, taken in the slice's order of quads.
+direction, surface, hashed offset, quad mask and clear mask, whether a read in
+it is pending and on which miss entry, and the older entry of the same address
+if there is one. In S5 a part merges only into the youngest entry of its
+plane, surface and offset, only with the same direction, only if its quad bit
+is still clear there, and never into the entry chosen to issue in that cycle.
+Otherwise it allocates an entry. The address compare runs a cycle early, while
+the part is in S4, against the entries as the next cycle will hold them. Both
+planes of a quad are placed in the same cycle. The depth part takes the lowest
+free entry and counts as the older.
 
-In S6 an entry may issue only when no older entry has its address. Among those
-we take the oldest whose bank, ``address[4:2]``, was not issued in the last
-``bank_window`` cycles (CONTROL), and otherwise the oldest. Metadata requests go
-first. One request leaves the slice a cycle.
+A read's clear bit is the inverse of its metadata bit in the slice's order of
+quads. A pending read enters with clear bit 1, and the install clears it when
+the fill's bit is set. An entry with a pending read does not issue. It holds its
+burst for a metadata round trip, and a later write of the same burst waits
+behind it in a younger entry.
+
+In S6 an entry may issue when no older entry has its address, no read in it
+is pending, and its bank, ``offset[4:2]``, was not issued in the last
+``bank_window`` cycles (CONTROL). The oldest such entry issues. When none
+qualifies, nothing issues in that cycle. Bases aligned to 2 KB keep this bank
+equal to the memory's.
+
+The request register takes one request a cycle. A spare register behind it
+lets the grant go on without waiting for ``req_ready``. Bursts go first. The
+metadata queue takes the register when no burst is ready, or after bursts have
+taken it three times while metadata waited.
 
 Crossbar
 ~~~~~~~~
 
-The crossbar registers each slice's request, adds the base that the kind and
-surface select, and routes it by ``address[1:0]``. Each channel has a
-round-robin arbiter over the slices, a credit counter that starts at 8, a
-channel register and the fabric output register. Fills come back through a fill
-register and go to the slice named in ``fab_fill_tag[7:5]`` with the 32-bit
-half that ``fab_fill_tag[0]`` picks. The slice drops a fill whose entry or
-generation does not match and pulses ``stale_fill``, which STATUS counts.
+Each slice's request enters a two-entry input register. A burst goes to
+channel ``address[1:0]``, formed from the low bits of its offset and its base.
+A metadata request goes to bits [1:0] of its 8-byte element address, reads and
+write-backs alike. Those bits are ``offset[1:0]`` of a read and
+``offset[2:1]`` of a write, because a metadata base is scaled by 8 or 16 and
+does not change them.
+
+Each channel has a round-robin arbiter over the slices that moves only while
+the channel holds a credit, and a credit counter that starts at 8. Returned
+credits are registered before they count. A return while the counter holds 8
+is ignored and sets ``credit_overflow``.
+
+The channel register holds the granted request and the one-hot select of its
+base among the 32 of the descriptor table (surface, data or metadata, plane),
+decoded there. Metadata requests name their plane in offset bit 21 for this
+select. The next stage reads the base, scales a metadata base to 8-byte or
+4-byte units, adds the offset and wraps the sum at 34 bits. A metadata read
+gets the slice number as bits [7:5] of its fill tag. The fabric output register
+follows.
+
+Fill return
+~~~~~~~~~~~
+
+Up to four fills can arrive in one cycle for one slice, which takes one a
+cycle. The fill router keeps a slot for every metadata read that can be
+outstanding, one for each slice, plane and miss entry (64 slots of 32 bits).
+
+* A slot is marked waiting, with its generation, when the channel register
+  sends the read.
+* A fill input register on each channel keeps the pair's 32-bit half, which
+  ``fab_fill_tag[0]`` picks.
+* A fill that names a waiting slot of its generation is written into it.
+  Other fills are dropped and counted. Of two fills for one slot in one cycle
+  the lower channel wins.
+* Each slice's fill register takes one full slot a cycle.
+* The stale count adds the router's drops and the slices' ``stale_fill``
+  pulses, saturates at 255 and crosses to the ring in Gray code.
 
 Sizing
 ------
@@ -222,21 +337,24 @@ Sizing
    * - ``WINDOW_RUNS``
      - 8 runs a port
      - throughput study
-   * - quads a port sends a cycle
-     - 2
-     - throughput study
+   * - runs started a cycle
+     - 2, one bus per slice row, at most one from a port
+     - top RTL
    * - ``COALESCE_ENTRIES``
-     - 16 planned, 16 to 32 accepted
-     - first synthesis, for the slice nearest 26,000 cells
+     - 16
+     - first synthesis, for the slice nearest 26,000 cells within 16 to 32
    * - tile buffer
      - 8 pairs a plane
      - one for each port that can interleave into a slice
    * - miss entries
      - 4 a plane
      - fixed
-   * - parking buffer
-     - 16 quads
-     - one tile's reads
+   * - metadata queue
+     - 4 requests a slice, both planes
+     - fixed
+   * - fill slots
+     - 8 a slice, one per plane and miss entry
+     - one for each metadata read that can be outstanding
    * - fabric credits
      - 8 a channel
      - fixed by the interface
@@ -244,22 +362,91 @@ Sizing
      - 4
      - first synthesis (see Scan)
 
-The throughput study rules out 8 coalescer entries, which fall just short of 0.9
-on the lowest seed, so the range left for the size trim is 16 to 32.
+Slice
+~~~~~
 
-A run entry is about 65 bits (45 of tile fields, the 16-bit mask and the last
-position). Eight ports of eight runs are about 4,200 flops, against about 1,570
-for a window of four single quads. The top's own estimate grows by that and its
-read muxes, and we check it at first synthesis.
+The throughput study rules out 8 coalescer entries, which fall just short of
+0.9 on the lowest seed, so the range left for the size trim is 16 to 32.
+``COALESCE_ENTRIES`` is set once, after the first synthesis of the slice. At 16
+entries that synthesis gave 26,904 cells and 4,114 flops, the nearest to
+26,000 in the range, and the value stays 16.
+
+.. list-table:: Slice cells against ``COALESCE_ENTRIES``, first slice RTL
+   :header-rows: 1
+
+   * - entries
+     - synthesis
+     - Yosys cell count
+   * - 8
+     - 20,615
+     - 23,998
+   * - 16
+     - 26,904
+     -
+   * - 24
+     - 32,967
+     -
+   * - 32
+     -
+     - 39,599
+
+A later synthesis of the revised slice RTL has 24,529 cells and 3,832 flops
+(run record "Second slice synthesis"). The entry count is not reopened.
+
+Top
+~~~
+
+The top's synthesis with ``WINDOW_RUNS`` = 8, with the slices as macros, has
+46,067 cells.
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - port windows (8 x ``quad_window``)
+     - 13,304
+   * - fill router
+     - 10,903
+   * - crossbar, without the fill router
+     - 6,435
+   * - distributor, slice side and buses
+     - 4,659
+   * - ring
+     - 3,850
+   * - descriptor table
+     - 3,771
+   * - port registers (8 x ``quad_ingress``)
+     - 2,096
+   * - TAP, BIST control, commit control, clock controllers
+     - about 1,060
+   * - total
+     - 46,067
+
+The estimate of 16,000 cells for the top is missed by about three times. Two
+storage units cause most of it.
+
+* The port windows hold 64 runs of 76 bits (4,864 flops) with their join and
+  lane logic. The estimate counted windows of four single quads.
+* The fill router holds 64 slots of 32 bits (2,048 flops). The estimate had a
+  single fill register on each channel.
+
+These two units alone, 24,207 cells, exceed the whole estimate. The windows are
+what reaches the workload's throughput (see Throughput study), and the slots
+are needed because the fills for one slice can arrive on four channels in one
+cycle. No function is cut to reach a number.
+
+With the second slice synthesis the block holds 8 x 24,529 + 46,067 = 242,299
+cells before placement, against about 224,000 as placed in the specification.
 
 Throughput study
 ----------------
 
 The reference model in ``model/ref`` has a cycle model of the whole block at the
-level of this plan: the eight ports, the run windows and slice arbiters, the
-slice pipeline with its tile buffers, SRAM port, miss entries and coalescer, the
-crossbar with credits, and a fabric. The fabric model, which the testbench
-fabric follows, is:
+level of the plan before the RTL: the eight ports, the run windows and slice
+arbiters, the slice pipeline with its tile buffers, SRAM port, miss entries and
+coalescer, the crossbar with credits, and a fabric. The fabric model, which the
+testbench fabric follows, is:
 
 * a buffer of 8 requests for each channel, matching the credits
 * each cycle, the oldest request whose bank is idle starts, at most one a channel
@@ -354,8 +541,9 @@ coalescer holds about 7.5 entries on average and bursts carry 3.4 quads.
    * - same, with channel arbiters that pass over the last three banks sent
      - 0.887
 
-On the cold random surface nearly every visit misses, the parking buffer is
-full in 35% of slice cycles, and metadata traffic is 0.45 requests a cycle.
+On the cold random surface nearly every visit misses, the model's parking
+buffer is full in 35% of slice cycles, and metadata traffic is 0.45 requests a
+cycle.
 
 The fabric's order matters most. If a channel served its requests strictly in
 order, a busy bank would stall the channel and the block would miss the goal.
@@ -366,6 +554,35 @@ the real fabric proves to be in order.
 The study is rerun with ``python3 -m model.ref.study --out build/ref``, which
 takes about five minutes on two processes and writes ``throughput.txt``,
 ``throughput.csv``, ``latency.txt`` and ``THROUGHPUT.txt``.
+
+The model differs from the RTL in several ways:
+
+* Each slice has its own arbiter that may take a quad from any port in every
+  cycle, with at most two quads from a port in one cycle. A granted run keeps
+  its port until it is empty. The RTL moves whole runs over two buses.
+* Reads of a missing tile wait in a parking buffer of 16 quads. In the RTL they
+  wait in their coalescer entries.
+* The SRAM index is hashed, a fill installs in one SRAM write, and metadata
+  requests take the request register first. The RTL uses ``B[8:2]``, installs
+  in two SRAM cycles and sends bursts first.
+
+The study has not been rerun with these changes. The testbench's workload run
+on the RTL (``+test=workload``, same raster, same window of 5,000 cycles after
+1,000) gives these figures:
+
+.. list-table:: Quads per slice per cycle, workload run on the RTL
+   :header-rows: 1
+
+   * - seed
+     - ``FIGURE quads_per_slice_cycle``
+   * - 1
+     - 0.8983
+   * - 2
+     - 0.9022
+   * - 3
+     - 0.9123
+
+Seed 1 is 0.0017 short of the goal (see Open points).
 
 Latency budget
 --------------
@@ -378,30 +595,39 @@ is issued in the cycle that ``fab_req_valid`` is high.
    :header-rows: 1
 
    * - section
-     - stages
+     - registers
      - cycles
    * - top
-     - quad port register, run window, slice staging register
+     - port register, run choice and window entry, slice staging register
      - 3
    * - slice
-     - S0 to S6
-     - 7
+     - input register (S0), S1, S2, S3, S4, S5, coalescer entry (S6), request register
+     - 8
    * - crossbar
      - input register, channel register, fabric output register
      - 3
    * - total
      -
-     - 13 (limit 14)
+     - 14 (limit 14)
 
-The cycle model gives 13 cycles for each quad of one plane. A quad that writes
-both planes makes two bursts, and the slice issues one request a cycle. Its
-second burst leaves at 14. That meets the limit with no margin.
+A quad of one plane makes its burst at cycle 14, which meets the limit with no
+margin. A quad of both planes makes two bursts that enter the coalescer in one
+cycle, and the slice issues one a cycle, so the second leaves at 15. When its
+bank equals that of the first, ``bank_window`` 2 holds it two cycles more and
+it leaves at 17. The latency run on the RTL (``+test=latency``, seeds 1 to 3)
+measures 14 cycles for depth bursts and 17 for stencil bursts, and prints
+``FIGURE quad_to_burst_cycles 17``. The second burst of a two-plane quad
+therefore misses the limit (see Open points). The study's cycle model gives
+13 cycles, and 14 for the second burst, one cycle less than the RTL.
 
-A read whose metadata misses sends its metadata read at cycle 13, the cycle in
-which its burst would otherwise have left. The fill takes the fabric latency L. It then passes the crossbar's
-fill register and the slice's fill register, the read enters S5, then S6, and
-the crossbar's three stages follow. The read's burst leaves at 20 + L. The
-model gives 60 cycles for L = 40.
+A read whose metadata misses sends its metadata read from S4 through the
+metadata queue. The fill passes the fill router's input register, slot and
+fill register and the slice's own fill register, is written into the miss
+entry and installs in two SRAM cycles. The coalescer entry then issues and the
+crossbar's three stages follow. The latency run measures 69 cycles
+(``FIGURE read_miss_to_burst_cycles``) for a cold read of both planes, with
+the testbench fabric's fill 39 cycles after the read starts at its bank. The
+study's model gave 60 cycles for a fabric latency of 40.
 
 Clocks, resets and modes
 ------------------------
@@ -432,7 +658,8 @@ Clocks, resets and modes
 
 The three functional clocks are asynchronous to each other. Control signals
 cross through the synchronizer wrapper, and the descriptors cross only under
-the commit handshake, while they are held still.
+the commit handshake, while they are held still. The stale-fill count crosses
+to the ring in Gray code.
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously at the pin and
 released through a two-flop synchronizer of their own domain. Every other flop
@@ -440,8 +667,10 @@ uses the synchronized reset synchronously, because ASAP7 scan flops have no
 asynchronous reset. The clock must therefore run while a reset is held. ``trst_n``
 resets the TAP controller and instruction register asynchronously, as IEEE
 1149.1 requires. Those flops are DFFASRHQNx1, reached in scan through a mux on
-D. The fabric end of each channel is reset with the core, and each miss tag
-carries a generation bit with which a fill from before a reset is dropped.
+D. The fabric end of each channel is reset with the core. Each miss tag
+carries a generation bit, with which a fill that outlives one core reset is
+dropped. The fabric must drop every fill older than the last core reset
+(*Bateleur-DSA interface*, section *Fill return port*).
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +714,9 @@ gates and an OR gate, and no bare clock mux is used.
   shift.
 * The controller's own flops and gates run on the free-running clock and stay
   off the chains, as listed exceptions.
-* The ring and TAP roots have the same two-gate selector without the pulse
-  counter. ``capture_domain`` picks the domain that gets the two pulses. The
-  others stay stopped and their crossings hold still.
+* The ring and TAP roots have the same two-gate selector and pulse counter.
+  ``capture_domain`` picks the domain that gets the two pulses. The others stay
+  stopped and their crossings hold still.
 
 ``dsa_test_ctrl`` drives every functional clock gate's test enable from
 ``scan_en`` and holds every synchronized reset inactive while ``test_mode`` is
@@ -496,12 +725,25 @@ high. Neither is ever taken from scan data.
 Sequencing follows the rules of *Bateleur-DSA interface*: sections *Quad
 request port* for when ``quad_ready`` is low, *Resets of one domain* for each
 reset alone, *Configuration ring* for the commit, and *TAP* for when a BIST
-start is accepted. In the core a commit raises ``flush_req`` to the slices.
-Each slice stops taking quads, issues what it holds, writes back its dirty
-pairs, invalidates its caches and raises ``flush_done``. The core then loads the
-descriptors and CONTROL, acknowledges and opens the ports. ``mbist_ctrl`` starts
-a BIST only while all slices report ``clean``, and the clear pass runs after
-each BIST and each core reset before the ports open.
+start is accepted. In the core, ``commit_ctrl`` opens the quad ports only in
+its idle state.
+
+* After a core reset it waits for the clear pass of every slice, then asks the
+  ring for the committed set.
+* A commit request closes the ports and waits until the top is idle. It then
+  raises ``flush_req``, and each slice issues what it holds, writes back and
+  invalidates its metadata and raises ``flush_done``.
+* With every slice done and the crossbar idle, the core loads the descriptors
+  and CONTROL, acknowledges and opens the ports.
+* A ring reset that withdraws the request before the load leaves the core on
+  its old set, or waiting for a set if it has none.
+
+``mbist_ctrl`` waits for the top to be idle and starts a BIST only while every
+slice reports ``clean`` and no commit is under way. Otherwise it records a
+refusal. The clear pass runs after each BIST and each core reset before the
+ports open. The ring node takes packets from the third ``ring_clk`` cycle after
+``ring_rst_n`` rises. After a ring reset it refuses writes until it has seen
+the core not busy for four ``ring_clk`` cycles.
 
 Power and IR drop
 -----------------
@@ -548,32 +790,21 @@ simulation expects the inversions along a chain.
 With K chains a slice, a top chain holds ``F_top / (8 K) + F_slice / K`` flops,
 which must stay at or under 1,500.
 
-.. list-table:: Flop estimate before first synthesis
+.. list-table:: Flops on chains
    :header-rows: 1
 
    * - part
      - flops
-   * - slice: pipeline registers S0 to S6
-     - 600
-   * - slice: tile buffers, miss entries, parking buffer
-     - 2,300
-   * - slice: coalescer at 16 entries, metadata queue, request register
-     - 1,350
-   * - slice: BIST and control
-     - 150
-   * - slice total, ``F_slice``
-     - 4,400
-   * - top: run windows
-     - 4,200
-   * - top: ports, staging, descriptors (both copies), crossbar, ring, TAP, BIST
-     - 6,200
-   * - top total, ``F_top``
-     - 10,400
+   * - slice, second synthesis, ``F_slice``
+     - 3,832
+   * - top, synthesis with ``WINDOW_RUNS`` = 8, ``F_top``
+     - 14,826 (14,850 less the 24 controller flops)
    * - top chain at K = 4
-     - 325 + 1,100 = 1,425
+     - 463 to 464 + 958 = 1,421 to 1,422
 
-K = 4 leaves 5% on these estimates. We set the final K after the first
-synthesis of both levels, and raise it when a chain would pass 1,500.
+K = 4 leaves 78 flops a chain. About 310 more slice flops, or about 2,500 more
+top flops, would pass 1,500. The chain lengths in *Bateleur-DSA floorplan*,
+section *Scan*, come from the earlier top netlist with 14,391 flops on chains.
 
 Floorplan
 ---------
@@ -590,6 +821,9 @@ The floorplan is specified in *Bateleur-DSA floorplan*. In short:
   the arm, in the distributor's order.
 * Channels between slices in a row are at most 12 um wide.
 
+Its sizes come from the second slice synthesis and the first top synthesis.
+The flow recomputes them from the netlist it is given.
+
 Verification
 ------------
 
@@ -604,9 +838,30 @@ address vectors for the testbench to ``tests/cases`` with
 ``python3 -m model.ref.vectors tests/cases``.
 
 The self-checking testbench drives the eight quad ports, a fabric with the
-model's rules above, the ring and the TAP. Its sustained run prints
+model's rules above, the ring and the TAP. Its runs and checks are described in
+*Bateleur-DSA verification*. Its sustained run prints
 ``FIGURE quads_per_slice_cycle`` and gives the activity for power. A separate
 uncontended run prints ``FIGURE quad_to_burst_cycles``. Each reset is tested
-alone in mid-traffic with an access in the first cycle after it ends. The
-metadata cache protocol and the slice pipeline are model-checked in Murphi
-before their RTL.
+alone in mid-traffic with an access in the first cycle after it ends.
+
+The metadata protocol and the slice pipeline were model-checked in Murphi
+before their RTL. The metadata cache and coalescer above follow the decisions
+of *Bateleur-DSA protocol and pipeline models*, section *Decisions*, and each
+counterexample there is a testbench case.
+
+Open points
+-----------
+
+* The second burst of a quad that uses both planes leaves 15 to 17 cycles
+  after the handshake, against the limit of 14
+  (``FIGURE quad_to_burst_cycles 17``).
+* The workload run on the RTL gives 0.8983 quads per slice per cycle on seed
+  1, under the goal of 0.9. Seeds 2 and 3 meet it. The throughput study has not
+  been rerun with the RTL's distributor, pending reads and two-cycle installs.
+* The top has 46,067 cells against its estimate of 16,000 (see Sizing).
+* The testbench picks the pairs that share an SRAM word with the hashed index
+  of the study's model. Under the index ``B[8:2]`` such pairs never share a
+  word while ``B`` is below 2^14, so the cases written for victims and write-backs on one word need
+  pairs chosen by ``B[8:2]``.
+* Timing of both levels and the slice's drop estimate are open, as listed in
+  *Bateleur-DSA floorplan*, section *Open points*.
