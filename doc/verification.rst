@@ -1,0 +1,256 @@
+Bateleur-DSA verification
+=========================
+
+The top-level testbench ``bateleur_dsa_tb`` (``tb/``) drives one
+``bateleur_dsa`` as ``dut`` and checks what it sees at the ports against
+*Bateleur-DSA interface*. It was written from that document and from
+*Bateleur-DSA plan*, not from the RTL. Each run is one test, chosen with
+``+test=NAME``. A run ends with ``BENCH PASS`` as its last line, or prints
+``BENCH FAIL`` with the first mismatches and raises ``$error``.
+
+We keep the bench to plain SystemVerilog that Verilator 5 builds with
+``--binary --timing`` and that also runs in four states. It has no DPI, writes
+no files and reaches nothing inside ``dut``. The behavioural clock-gate cell in
+``tb/asap7_icg_model.sv`` stands in for the kit's ``ICGx1_ASAP7_75t_R`` where a
+build has no model of its own. It is kept in a file of its own so that a build
+with the kit's model can leave it out.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+     - function
+   * - top
+     - ``bateleur_dsa_tb.sv``
+     - clocks and resets, the quad port drivers, the core monitor, the tests
+   * - package
+     - ``dsa_tb_pkg.sv``
+     - field layouts, expected addresses, the scoreboard, the fabric model, stimulus and descriptor sets
+   * - ring driver
+     - ``dsa_ring_driver.sv``
+     - register writes and reads, COMMIT, ring resets, and a check of every packet that leaves
+   * - TAP driver
+     - ``dsa_tap_driver.sv``
+     - TCK, instruction and data scans, TAP reset with TCK stopped
+
+``clk`` runs at ``+period_ns`` (0.943 ns unless given), ``ring_clk`` at 5 ns
+and ``tck`` at 20 ns, with unrelated phases. ``scan_clk`` stays low with
+``test_mode``, ``scan_en`` and ``capture_domain`` at 0. Each quad port has a
+queue that its driver presents in order, holding valid and data until the quad
+is taken. Stimulus comes from the bench's own random generator, seeded with
+``+seed=N`` (1 unless given), so a run repeats whatever seed the simulator gives
+``$urandom``.
+
+The fabric model is the one of the plan's throughput study. Each channel keeps
+its requests in arrival order. In each cycle the oldest request whose bank
+(``address[4:2]``) is idle starts, at most one a channel, and the bank stays
+busy for 4 cycles. The credit returns in the next cycle. A metadata fill
+arrives 39 cycles after the start of its read, with the 8-byte element as memory
+held it when the read arrived. A metadata write changes its 4-byte half of the
+element. A core reset empties the model and gives each channel its 8 credits
+back.
+
+Surface 0 is the raster region of the study: 64 x 32 tiles at mip 0 (32 x 16
+blocks), with the study's bases, ``hash_en`` set and ``bank_window`` 2. Port
+``p`` walks tile rows ``4p`` to ``4p + 3``. Each triangle is 4 to 12 tiles
+wide, covers one to four rows of the band and starts half its width after the
+previous one. A visit reads 8 to 16 quads of a tile in position order and then
+writes the same quads on both planes. The other surfaces have their own data
+and metadata areas, apart from each other and from those of the second
+descriptor set that the commit tests load.
+
+Checks
+------
+
+The scoreboard splits each accepted quad into a depth part and a stencil part.
+For each it computes the burst address, the quad-mask bit, the slice, and the
+metadata element and bit, from the descriptor set that the core holds. Every
+request that leaves the block is checked as follows.
+
+* A burst carries only parts that were accepted and not yet issued, each in
+  exactly one request of its kind, at the expected address and bit, from the
+  expected slice, on channel ``address[1:0]``. A burst with an empty quad mask
+  fails, and so does a write burst with a clear mask. Of two parts of one port
+  at one position of one burst, the bench takes the older as the one that
+  leaves first.
+* A read's clear bit is 0 when the quad was written earlier in its slice's
+  order, and 1 when it was not. A write counts as earlier if it came from the
+  same port and was taken first, or if its own burst left before the read was
+  taken. Metadata that memory already holds counts as written.
+* A burst never carries a quad ahead of an older quad of the same port with
+  the same address and the other direction.
+* A read never issues while a metadata read of its pair, sent before the read
+  was taken, still waits for its fill.
+* A metadata read names a pair that an accepted quad of that slice uses, in
+  the plane of its tag, with the sending slice in the tag. Two reads of one
+  pair, or two reads on one miss entry, are never outstanding together.
+* Metadata reads and writes go on channel ``E[1:0]`` of their element address
+  ``E``. A write goes to a pair of its slice, sets no bit of a quad that was
+  never written, and clears no bit that memory holds.
+* No channel sends without a credit. A credit that comes back while the
+  counter holds 8 is lost, even with a request in the same cycle.
+* After a commit, memory holds every bit of every write taken before COMMIT
+  was sent.
+* While a commit is open, each quad is checked against both descriptor sets.
+  Every quad matched to the old set must have been taken, and issued, before
+  every quad matched to the new one.
+* ``quad_ready`` is low at every clock edge with ``rst_n`` asserted, for 128
+  cycles after its release (the clear pass), and before the first commit. No
+  output is unknown after reset.
+* Every ring packet comes out one ``ring_clk`` cycle later: a read of this
+  block as a response, a write as command 0, other packets with the hop count
+  less one, and read responses unchanged. A packet sent during ring reset, or
+  in the two cycles after it, must not come out.
+* Every TAP instruction scan captures ``0001``. IDCODE reads ``0x0DA5A001``
+  and BYPASS delays by one bit.
+
+Where two ports send the same quad, the slice may take them in either order.
+We then accept either clear bit, and either order against the other direction,
+and the run prints how often this happened. When a request could belong to
+either of two such quads, the bench credits it to the one that keeps its own
+port's order.
+
+At the end of each run the bench waits for the block to go idle and commits the
+set it holds once more, so that the flush check covers the whole run. It then
+reads STATUS for the stale-fill count and the credit overflow flag that the run
+expects.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checks beyond those above
+     - figure
+   * - ``workload``
+     - one read of each tile pair of the region to load its metadata, then the
+       raster
+     - none. This run's activity is the one used for power
+     - ``quads_per_slice_cycle``: quads taken over 8 slices in 5,000 cycles,
+       after 1,000 cycles of warm-up
+   * - ``latency``
+     - single quads with no other traffic on every slice: a cold read, then
+       writes and reads of one plane and of both on the held tile and on the
+       other tile of its pair, and a cold write
+     - none
+     - ``quad_to_burst_cycles``: the largest count from the handshake to
+       ``fab_req_valid``, over writes and held reads.
+       ``read_miss_to_burst_cycles`` for the cold reads
+   * - ``random``
+     - uniformly random tile visits over the region with its metadata loaded,
+       then random quads over all surfaces, mips, arrays and planes (quads with
+       no plane and random reserved bits included), with idle cycles at the
+       ports and fills 0 to 30 cycles late
+     - none
+     - ``random_quads_per_slice_cycle`` for the first part, 2,500 cycles
+       after 500, no goal
+   * - ``reset_core``
+     - raster traffic, a core reset with requests and fills in flight, a quad
+       offered in the first cycle after it, and a second reset later
+     - STATUS still shows the set committed, and the ports reopen on it
+     -
+   * - ``reset_ring``
+     - packets for another node, an unused address, a ring reset in
+       mid-traffic with a write sent during it and a read in the first cycle
+       after, a ring reset while a commit drains the block, then a core reset
+     - quads keep flowing through the ring reset, registers keep their
+       contents, STATUS shows neither committed nor pending, the core keeps one
+       set or the other and the bench reports which, and after the core reset
+       the ports stay closed until a new commit
+     -
+   * - ``reset_tap``
+     - IDCODE and BYPASS, a TAP reset with TCK stopped in the middle of a data
+       scan while quads flow, IDCODE at once after, then a TAP reset during a
+       BIST
+     - quads keep flowing, and the BIST result is still readable and passes
+     -
+   * - ``commit``
+     - a new set written and committed in mid-traffic, with a write sent while
+       the commit is pending, a commit on an idle block followed by a software
+       clear of the metadata, and a commit back under random traffic
+     - the write is refused, STATUS shows it until read, and the register keeps
+       its value. After the clear, reads find every quad clear
+     -
+   * - ``bist``
+     - MBIST_START on a clean block with a quad waiting, a start in
+       mid-traffic, and a start cut short by a core reset
+     - the ports stay closed for at least the 1,280 cycles of March C- over 128
+       words, MBIST_STATUS shows done and pass, the mid-traffic start is
+       refused while quads keep flowing, and after the reset the BIST is no
+       longer running and the ports reopen
+     -
+   * - ``meta_stress``
+     - two surfaces at one offset, R-W-R and W-R-W on one burst cold and held,
+       the four tiles of one block in two slices followed by a flush, two ports
+       interleaving writes to tiles (0,0) and (2,2) of slice 0, reads of metadata that
+       memory already marks written, twelve cold pairs of one slice with slow
+       fills, two misses on one pair, stale fills, and 320 pairs of one slice
+       written and read back
+     - STATUS counts both stale fills: one of the other generation that arrives
+       before the real fill with wrong data, one for an entry with no read
+     - ``interleave_quads_per_cycle``: 512 quads into slice 0 over the
+       cycles from the first handshake to the last request, no goal
+   * - ``credits``
+     - credits held back under write traffic, then one credit returned while
+       the block holds all eight
+     - some channel runs out of credits and stops, and STATUS shows the credit
+       overflow
+     -
+   * - ``models``
+     - one case for each counterexample of the Murphi models (names below)
+     - every case drains within 3,000 cycles, and the fills kept over a core
+       reset are counted as stale
+     -
+
+The cases of the ``models`` run, by counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counterexample
+     - case
+   * - ``meta_parked_read_after_write``, ``pipe_parked_read_overtaken``, ``pipe_order_by_address``, ``pipe_clear_from_merged``
+     - on a cold pair of each slice, with fills 80 cycles late, one port sends R, W, R of one quad and R of another
+   * - ``meta_fill_no_merge``
+     - a write to a cold pair of each slice, then reads of it and of a neighbour once the fill is in
+   * - ``meta_writeback_overtaken``
+     - writes to two pairs of each slice on one SRAM word, a commit, and reads of both at once after it
+   * - ``meta_victim_late``
+     - a write to one pair and a read of another on the same word, fills in both orders, then reads of the written pair
+   * - ``pipe_install_victim_in_buffer``
+     - reads of tile 0 twice and of tile 1, cold on one word, with tile 1's fill first
+   * - ``pipe_install_in_flight``
+     - reads of quads 0, 0 and 1 of a cold tile, with the third sent 36 to 63 cycles after the others
+   * - ``pipe_surface_merge``
+     - reads of one offset on surfaces 2 and 3, both cold
+   * - ``meta_reset_stale_fill``
+     - fills in flight at a core reset, delivered once the ports have reopened
+
+Pairs on one SRAM word are found with the index that the plan gives for the
+metadata cache. The index only shapes these cases, and no check depends on it.
+``meta_reset_stale_fill`` goes beyond the interface, whose fabric drops every
+fill at a core reset. It follows the rule that a fill naming no outstanding
+read is dropped and counted.
+
+What the runs do not check
+--------------------------
+
+* The order of requests on one channel (the crossbar's round robin over the
+  slices) is not checked, nor is the effect of ``bank_window``, which the
+  interface does not define at the ports.
+* Later reads of another tile may pass a read that waits for its fill. This is
+  allowed and not required, so it is not checked.
+* The first failing addresses in MBIST_STATUS are not checked, and no SRAM
+  fault is injected. Fault reporting is left to the gate-level BIST
+  simulation.
+* The scan, capture and BIST clock modes of the clock controller are not run
+  here, and ``test_mode`` stays low throughout.
+* Throughput figures are judged against their goals by sign-off, not by the
+  bench. A run that misses its goal still passes if every check passes.

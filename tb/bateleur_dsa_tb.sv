@@ -1,0 +1,989 @@
+module bateleur_dsa_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dsa_tb_pkg::*;
+
+  localparam int CHAINS = dsa_pkg::TOP_CHAINS;
+
+  // CLOCKS AND RESETS
+  real  period_ns = 0.943;
+  logic clk;
+  logic ring_clk;
+  logic scan_clk;
+  logic rst_n;
+
+  // TEST PORTS
+  logic              test_mode;
+  logic              scan_en;
+  logic [1:0]        capture_domain;
+  logic [CHAINS-1:0] scan_in;
+  logic [CHAINS-1:0] scan_out;
+
+  // QUAD PORTS
+  logic [7:0]   quad_valid;
+  logic [7:0]   quad_ready;
+  logic [639:0] quad_data;
+
+  // FABRIC
+  logic [3:0]   fab_req_valid;
+  logic [287:0] fab_req_data;
+  logic [3:0]   fab_req_credit;
+  logic [3:0]   fab_fill_valid;
+  logic [255:0] fab_fill_data;
+  logic [31:0]  fab_fill_tag;
+  logic [3:0]   fill_real;
+
+  // RING AND TAP
+  logic        ring_rst_n;
+  logic        ring_in_valid;
+  logic [47:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        trst_n;
+
+  bateleur_dsa dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_clk       (scan_clk),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .capture_domain (capture_domain),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .quad_valid     (quad_valid),
+    .quad_ready     (quad_ready),
+    .quad_data      (quad_data),
+    .fab_req_valid  (fab_req_valid),
+    .fab_req_data   (fab_req_data),
+    .fab_req_credit (fab_req_credit),
+    .fab_fill_valid (fab_fill_valid),
+    .fab_fill_data  (fab_fill_data),
+    .fab_fill_tag   (fab_fill_tag),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .trst_n         (trst_n)
+  );
+
+  dsa_ring_driver u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  dsa_tap_driver u_tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo)
+  );
+
+  // BENCH STATE
+  bench_random random;
+  scoreboard   board;
+  fabric_model fabric;
+  stimulus     source;
+  string       test_name;
+  int          seed;
+  int          port_flags [8];
+  logic [7:0]  taken;
+  int          idle_percent;
+  longint      cycle;
+  longint      accepted_total;
+  longint      last_progress;
+  int          reset_edges;
+  longint      release_cycle;
+  bit          commit_written;
+  bit          powered;
+  bit          keep_busy;
+  bit          expect_closed;
+  int          stale_expected;
+  bit          overflow_expected;
+  config_t     ring_set;
+  bit          ring_known;
+
+  // Every variable is set here because gate-level runs start them at random.
+  initial begin
+    clk               = 1'b0;
+    ring_clk          = 1'b0;
+    scan_clk          = 1'b0;
+    rst_n             = 1'b0;
+    test_mode         = 1'b0;
+    scan_en           = 1'b0;
+    capture_domain    = 2'd0;
+    scan_in           = '0;
+    quad_valid        = '0;
+    quad_data         = '0;
+    fab_req_credit    = '0;
+    fab_fill_valid    = '0;
+    fab_fill_data     = '0;
+    fab_fill_tag      = '0;
+    fill_real         = '0;
+    taken             = '0;
+    idle_percent      = 0;
+    cycle             = 0;
+    accepted_total    = 0;
+    last_progress     = 0;
+    reset_edges       = 0;
+    release_cycle     = -1000;
+    commit_written    = 0;
+    powered           = 0;
+    keep_busy         = 0;
+    expect_closed     = 0;
+    stale_expected    = 0;
+    overflow_expected = 0;
+    ring_set          = '0;
+    ring_known        = 0;
+    test_name         = "workload";
+    seed              = 1;
+    foreach (port_flags[port])
+      port_flags[port] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random = new(longint'(seed));
+    board  = new();
+    if ($value$plusargs("trace=%h", board.trace_address))
+      board.trace_on = 1;
+    fabric = new(board, random);
+    source = new(random);
+  end
+
+  // CORE CLOCK
+  // The period is split in whole picoseconds so that it stays exact.
+  initial begin
+    int  total_ps;
+    real high_ns;
+    real low_ns;
+    #0.001;
+    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns  = real'(total_ps / 2) / 1000.0;
+    low_ns   = real'(total_ps - total_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // RING CLOCK
+  initial begin
+    #1.7;
+    forever begin
+      #2.5;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // CORE MONITOR
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n) begin
+      reset_edges++;
+      if ((reset_edges > 1 || powered) && quad_ready !== 8'h00)
+        bench_error($sformatf("quad_ready %b while rst_n is asserted", quad_ready));
+      board.core_reset();
+      fabric.reset(cycle);
+      taken         = '0;
+      release_cycle = cycle;
+    end else begin
+      if (cycle - release_cycle <= 128 && quad_ready !== 8'h00)
+        bench_error($sformatf("quad_ready %b %0d cycles after reset, before a clear pass of 128 words could end",
+                              quad_ready, cycle - release_cycle));
+      if ($isunknown(quad_ready) || $isunknown(fab_req_valid))
+        bench_error($sformatf("unknown quad_ready %b or fab_req_valid %b", quad_ready, fab_req_valid));
+      if (!commit_written && quad_ready !== 8'h00)
+        bench_error("quad_ready rose before any descriptor set was committed");
+      if (expect_closed && quad_ready !== 8'h00)
+        bench_error($sformatf("quad_ready %b while the ports must stay closed", quad_ready));
+
+      // Accepted quads
+      taken = quad_valid & quad_ready;
+      for (int port = 0; port < 8; port++)
+        if (taken[port]) begin
+          board.quad_accepted(port, quad_data[80 * port +: 80], cycle, port_flags[port]);
+          accepted_total++;
+          last_progress = cycle;
+        end
+
+      for (int channel = 0; channel < 4; channel++)
+        if (fab_req_valid[channel] === 1'b1) begin
+          // The generation bit of a metadata read's tag has no reset value
+          if ($isunknown(fab_req_data[72 * channel +: 72] & ~(fab_req_data[72 * channel + 69 +: 3] == 3'd4 ? 72'h2 : 72'h0)))
+            bench_error($sformatf("unknown request data %h on channel %0d", fab_req_data[72 * channel +: 72], channel));
+          fabric.request(channel, fab_req_data[72 * channel +: 72], cycle);
+          last_progress = cycle;
+        end
+
+      fabric.edge_credits(fab_req_credit, fab_req_valid);
+      for (int channel = 0; channel < 4; channel++)
+        if (fab_fill_valid[channel] && fill_real[channel])
+          board.fill_delivered(fab_fill_tag[8 * channel +: 8]);
+
+      if (board.outstanding > 0 && cycle - last_progress > 20000) begin
+        bench_error($sformatf("no request for 20000 cycles with %0d quad parts waiting", board.outstanding));
+        board.report_waiting(8);
+        finish_run();
+      end
+    end
+    if (error_count > 20)
+      finish_run();
+  end
+
+  // CORE DRIVERS
+  always @(negedge clk) begin
+    logic [3:0]   credit;
+    logic [3:0]   fill_valid;
+    logic [255:0] fill_data;
+    logic [31:0]  fill_tag;
+    logic [3:0]   real_fill;
+    credit     = '0;
+    fill_valid = '0;
+    fill_data  = '0;
+    fill_tag   = '0;
+    real_fill  = '0;
+    if (rst_n)
+      fabric.drive(cycle, credit, fill_valid, fill_data, fill_tag, real_fill);
+    fab_req_credit = credit;
+    fab_fill_valid = fill_valid;
+    fab_fill_data  = fill_data;
+    fab_fill_tag   = fill_tag;
+    fill_real      = real_fill;
+
+    // Quad ports
+    for (int port = 0; port < 8; port++) begin
+      if (taken[port])
+        quad_valid[port] = 1'b0;
+      if (!quad_valid[port] && source.queue[port].size() > 0
+          && (idle_percent == 0 || random.below(100) >= idle_percent)) begin
+        port_item_t item;
+        item = source.queue[port].pop_front();
+        quad_data[80 * port +: 80] = item.word;
+        port_flags[port]           = item.flags;
+        quad_valid[port]           = 1'b1;
+      end
+    end
+    taken = '0;
+    if (keep_busy && rst_n)
+      source.raster_top_up(16);
+  end
+
+  // RING ACCESSES
+  task automatic read_status(output logic [31:0] status);
+    u_ring.read(REG_STATUS, status);
+  endtask
+
+  task automatic write_set(config_t cfg);
+    logic [79:0] writes [$];
+    source.ring_writes(cfg, ring_set, ring_known, writes);
+    foreach (writes[index])
+      u_ring.write_checked(writes[index][79:68], writes[index][67:36], writes[index][31:0]);
+    ring_set   = cfg;
+    ring_known = 1;
+  endtask
+
+  task automatic check_set(config_t cfg);
+    logic [79:0] writes [$];
+    logic [31:0] value;
+    source.ring_writes(cfg, cfg, 0, writes);
+    foreach (writes[index]) begin
+      u_ring.read(writes[index][79:68], value);
+      if ((value & writes[index][31:0]) !== (writes[index][67:36] & writes[index][31:0]))
+        bench_error($sformatf("ring register %h reads %h, not %h", writes[index][79:68], value, writes[index][67:36]));
+    end
+  endtask
+
+  task automatic commit(config_t cfg, bit try_refused_write);
+    board.commit_begin(cfg);
+    commit_written = 1;
+    u_ring.commit(try_refused_write, 32'(cfg.surface[0].array_pitch));
+    board.commit_end(1);
+  endtask
+
+  // WAITS
+  task automatic wait_ready(int limit);
+    for (int count = 0; count < limit; count++) begin
+      @(posedge clk);
+      if (rst_n && quad_ready === 8'hff)
+        return;
+    end
+    bench_error($sformatf("quad ports still closed after %0d cycles: quad_ready %b", limit, quad_ready));
+  endtask
+
+  function automatic bit busy();
+    return source.queued() > 0 || quad_valid != 0 || board.outstanding > 0 || board.reads.size() > 0
+           || !fabric.idle();
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int count;
+    count = 0;
+    while (busy()) begin
+      @(posedge clk);
+      count++;
+      if (count == limit) begin
+        bench_error($sformatf("block not idle after %0d cycles: %0d queued, %0d parts and %0d metadata reads outstanding",
+                              limit, source.queued(), board.outstanding, board.reads.size()));
+        board.report_waiting(8);
+        return;
+      end
+    end
+    repeat (64) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(longint count);
+    while (accepted_total < count)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Asynchronous pin, so both edges fall between clock edges
+  task automatic core_reset(int cycles);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n       = 1'b0;
+    reset_edges = 0;
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.6);
+    rst_n = 1'b1;
+  endtask
+
+  // POWER-UP
+  task automatic power_up(config_t cfg);
+    logic [31:0] status;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n   = 1'b1;
+    powered = 1;
+    fork
+      u_ring.release_power_up();
+      u_tap.run(u_tap.OP_RELEASE);
+    join
+    wait_cycles(300);
+    write_set(cfg);
+    read_status(status);
+    if (status[0] !== 1'b0)
+      bench_error($sformatf("STATUS %h shows a committed set before any commit", status));
+    commit(cfg, 0);
+    wait_ready(4000);
+  endtask
+
+  // ENDING
+  task automatic final_flush();
+    wait_idle(60000);
+    commit(board.current, 0);
+    wait_ready(4000);
+  endtask
+
+  task automatic final_status();
+    logic [31:0] status;
+    read_status(status);
+    if (status[15:8] !== 8'(stale_expected))
+      bench_error($sformatf("STATUS counts %0d stale fills, expected %0d", status[15:8], stale_expected));
+    if (status[3] !== overflow_expected)
+      bench_error($sformatf("STATUS credit overflow is %b, expected %b", status[3], overflow_expected));
+  endtask
+
+  task automatic finish_run();
+    $display("accepted %0d quads, %0d parts matched, %0d metadata reads, %0d metadata writes", accepted_total,
+             board.matched, board.meta_reads, board.meta_writes);
+    $display("races between ports: %0d clear bits and %0d orders either way", board.clear_ambiguous,
+             board.order_ambiguous);
+    $display("ran %0d core cycles", cycle);
+    if (board.outstanding != 0)
+      bench_error($sformatf("%0d quad parts never appeared in a request", board.outstanding));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // TESTS
+  // Throughput window
+  task automatic measure(bit raster, int warm, int window, output real rate);
+    longint start_cycle;
+    longint start_count;
+    longint passed;
+    start_count = accepted_total;
+    start_cycle = cycle;
+    passed      = 0;
+    while (passed < warm + window) begin
+      if (raster)
+        source.raster_top_up(64);
+      else
+        source.random_top_up(64);
+      if (passed == warm)
+        start_count = accepted_total;
+      @(posedge clk);
+      passed++;
+    end
+    rate = real'(accepted_total - start_count) / (8.0 * real'(window));
+    $display("%0d quads in a window of %0d cycles after %0d of warm-up", accepted_total - start_count, window, warm);
+    for (int port = 0; port < 8; port++)
+      source.queue[port].delete();
+  endtask
+
+  task automatic test_workload();
+    real rate;
+
+    // Region's metadata first
+    source.raster_warm_up();
+    wait_idle(60000);
+    measure(1, 1000, 5000, rate);
+    $display("FIGURE quads_per_slice_cycle %0.4f", rate);
+    final_flush();
+  endtask
+
+  task automatic test_latency();
+    for (int slice = 0; slice < 8; slice++) begin
+      quad_t cold;
+      quad_t quad;
+      int    port;
+      port = (slice * 3) % 8;
+      cold = source.latency_quad(slice);
+
+      // Cold read
+      source.push(port, cold, FLAG_MISS);
+      wait_idle(4000);
+
+      // Held tile and its pair
+      for (int step = 0; step < 7; step++) begin
+        quad = source.latency_step(cold, step);
+        source.push((port + step) % 8, quad, FLAG_LATENCY);
+        wait_idle(4000);
+      end
+    end
+    if (board.latency_count == 0)
+      bench_error("no quad was measured for latency");
+    $display("latency: %0d quad parts measured, longest depth read %0d, depth write %0d, stencil read %0d, stencil write %0d",
+             board.latency_count, board.latency_kind[0], board.latency_kind[1], board.latency_kind[2],
+             board.latency_kind[3]);
+    $display("FIGURE quad_to_burst_cycles %0d", board.latency_max);
+    $display("FIGURE read_miss_to_burst_cycles %0d", board.miss_latency_max);
+    final_flush();
+  endtask
+
+  task automatic test_random();
+    real rate;
+
+    // Random tiles, metadata held
+    source.raster_warm_up();
+    wait_idle(60000);
+    measure(0, 500, 2500, rate);
+    $display("FIGURE random_quads_per_slice_cycle %0.4f", rate);
+    wait_idle(60000);
+
+    // Random fields on all surfaces
+    fabric.fill_jitter = 30;
+    idle_percent       = 10;
+    source.random_traffic(board.current, 150);
+    wait_idle(60000);
+    idle_percent = 0;
+    fabric.fill_jitter = 0;
+    final_flush();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] status;
+
+    // Reset in mid-traffic
+    source.raster_top_up(400);
+    wait_accepted(accepted_total + 800);
+    source.queue[7].delete();
+    wait (quad_valid[7] == 1'b0);
+    core_reset(6);
+    source.push(7, make_quad(5, 9, 0, 3, 1));
+    wait_ready(4000);
+    read_status(status);
+    if (status[0] !== 1'b1)
+      bench_error($sformatf("STATUS %h lost the committed set over a core reset", status));
+
+    // Second reset
+    source.raster_top_up(400);
+    wait_accepted(accepted_total + 1200);
+    core_reset(4);
+    wait_ready(4000);
+    final_flush();
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] status;
+    logic [31:0] value;
+    bit          answered;
+    longint      count_before;
+    config_t     old_set;
+    config_t     new_set;
+    old_set = board.current;
+    new_set = source.base_config(1);
+
+    // Other nodes and unused addresses
+    u_ring.send({2'd1, 2'd2, 12'h005, 32'h0000_0077}, answered, value);
+    u_ring.send({2'd3, 2'd0, 12'h123, 32'hCAFE_F00D}, answered, value);
+    u_ring.write(12'h006, 32'h1234_5678);
+    u_ring.read(12'h006, value);
+    if (value !== 32'd0)
+      bench_error($sformatf("unused ring address 006 reads %h", value));
+
+    // Ring reset in mid-traffic
+    keep_busy = 1;
+    wait_accepted(accepted_total + 800);
+    count_before = accepted_total;
+    u_ring.reset(6, 1);
+    u_ring.send({2'd2, 2'd0, REG_STATUS, 32'd0}, answered, value);
+    keep_busy = 0;
+    if (answered && value[0] !== 1'b0)
+      bench_error($sformatf("STATUS %h right after a ring reset still shows the set committed", value));
+    if (accepted_total == count_before)
+      bench_error("no quad was taken while the ring was in reset");
+    check_set(old_set);
+    read_status(status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b0)
+      bench_error($sformatf("STATUS %h after a ring reset, expected neither committed nor pending", status));
+
+    // Ring reset during a commit
+    write_set(new_set);
+    source.raster_top_up(400);
+    wait_accepted(accepted_total + 400);
+    board.commit_begin(new_set);
+    u_ring.write(REG_COMMIT, 32'd1);
+    u_ring.reset(4, 0);
+    wait_cycles(3000);
+    if (board.have_new)
+      $display("ring reset during a commit: the core had loaded the new set");
+    else
+      $display("ring reset during a commit: the core kept its set");
+    board.commit_end(board.have_new);
+    read_status(status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b0)
+      bench_error($sformatf("STATUS %h after a ring reset during a commit", status));
+    wait_idle(60000);
+
+    // Core reset with no committed set
+    core_reset(5);
+    expect_closed = 1;
+    wait_cycles(3000);
+    expect_closed = 0;
+    commit(new_set, 0);
+    wait_ready(4000);
+    source.raster_top_up(300);
+    final_flush();
+  endtask
+
+  task automatic test_reset_tap();
+    logic [131:0] status;
+    longint       count_before;
+    u_tap.run(u_tap.OP_IDCODE);
+    u_tap.run(u_tap.OP_BYPASS);
+    u_tap.run(u_tap.OP_PAUSED);
+
+    // TAP reset in mid-scan
+    keep_busy = 1;
+    u_tap.run(u_tap.OP_STATUS_PART);
+    count_before = accepted_total;
+    u_tap.run(u_tap.OP_RESET_STOPPED);
+    u_tap.run(u_tap.OP_IDCODE);
+    keep_busy = 0;
+    if (accepted_total == count_before)
+      bench_error("no quad was taken while the TAP was in reset");
+    u_tap.run(u_tap.OP_BYPASS);
+
+    // TAP reset during BIST
+    wait_idle(60000);
+    commit(board.current, 0);
+    wait_ready(4000);
+    u_tap.run(u_tap.OP_MBIST_START);
+    wait_cycles(200);
+    u_tap.run(u_tap.OP_RESET_STOPPED);
+    u_tap.run(u_tap.OP_IDCODE);
+    wait_ready(20000);
+    u_tap.mbist_status(status);
+    check_bist_pass(status);
+    source.raster_top_up(300);
+    final_flush();
+  endtask
+
+  task automatic check_bist_pass(logic [131:0] status);
+    if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[2] !== 1'b0 || status[3] !== 1'b0 || status[19:4] !== 16'd0)
+      bench_error($sformatf("MBIST_STATUS %h: expected done, not running, not refused, no fail", status));
+  endtask
+
+  task automatic closed_for(int minimum);
+    int closed;
+    closed = 0;
+    for (int count = 0; count < 5000 && quad_ready !== 8'h00; count++)
+      @(posedge clk);
+    source.push(0, make_quad(1, 1, 0, 1, 0));
+    while (quad_ready === 8'h00 && closed < 200000) begin
+      @(posedge clk);
+      closed++;
+    end
+    if (closed < minimum)
+      bench_error($sformatf("quad ports closed for %0d cycles during BIST, March C- over 128 words needs %0d",
+                            closed, minimum));
+    $display("bist: quad ports closed for %0d cycles", closed);
+  endtask
+
+  task automatic test_bist();
+    logic [131:0] status;
+
+    // BIST on a clean block
+    fork
+      u_tap.run(u_tap.OP_MBIST_START);
+      closed_for(1280);
+    join
+    wait_idle(4000);
+    u_tap.mbist_status(status);
+    check_bist_pass(status);
+
+    // Start in mid-traffic
+    source.raster_top_up(400);
+    wait_accepted(accepted_total + 1200);
+    keep_busy = 1;
+    u_tap.run(u_tap.OP_MBIST_START);
+    keep_busy = 0;
+    wait_idle(60000);
+    u_tap.mbist_status(status);
+    if (status[2] !== 1'b1 || status[1] !== 1'b0)
+      bench_error($sformatf("MBIST_STATUS %h: a start in mid-traffic was not refused", status));
+
+    // BIST cut short by reset
+    wait_idle(60000);
+    commit(board.current, 0);
+    wait_ready(4000);
+    u_tap.run(u_tap.OP_MBIST_START);
+    wait_cycles(300);
+    if (quad_ready !== 8'h00)
+      bench_error($sformatf("quad_ready %b while BIST runs", quad_ready));
+    core_reset(6);
+    wait_ready(20000);
+    u_tap.mbist_status(status);
+    if (status[1] !== 1'b0)
+      bench_error($sformatf("MBIST_STATUS %h: still running after a core reset", status));
+    source.raster_top_up(300);
+    final_flush();
+  endtask
+
+  task automatic test_commit();
+    config_t first;
+    config_t second;
+    first  = board.current;
+    second = source.base_config(1);
+
+    // Commit in mid-traffic
+    source.raster_top_up(400);
+    wait_accepted(accepted_total + 800);
+    write_set(second);
+    source.raster_top_up(400);
+    wait_accepted(accepted_total + 400);
+    commit(second, 1);
+    $display("commit: switched after %0d quads", accepted_total);
+    wait_idle(80000);
+
+    // Idle commit and software clear
+    commit(second, 0);
+    wait_ready(4000);
+    board.clear_metadata();
+    source.raster_top_up(300);
+    wait_idle(80000);
+
+    // Back under random traffic
+    write_set(first);
+    source.random_traffic(first, 100);
+    wait_accepted(accepted_total + 200);
+    commit(first, 0);
+    final_flush();
+  endtask
+
+  task automatic test_credits();
+
+    // Credits held back
+    fabric.hold_credits = 1;
+    source.credit_traffic();
+    wait_cycles(1500);
+    $display("credits: fewest held on channels 0 to 3: %0d %0d %0d %0d", fabric.credits_min[0],
+             fabric.credits_min[1], fabric.credits_min[2], fabric.credits_min[3]);
+    if (fabric.credits_min[0] != 0 && fabric.credits_min[1] != 0 && fabric.credits_min[2] != 0
+        && fabric.credits_min[3] != 0)
+      bench_error("no channel ran out of credits while they were held");
+    fabric.hold_credits = 0;
+    wait_idle(60000);
+
+    // Credit returned at eight
+    wait_cycles(200);
+    fabric.inject_credit = 1;
+    wait_cycles(20);
+    if (fabric.overflow_returns != 1)
+      bench_error("the extra credit did not reach a channel holding eight");
+    overflow_expected = 1;
+    source.raster_top_up(300);
+    final_flush();
+  endtask
+
+  task automatic test_meta_stress();
+    config_t     cfg;
+    logic [31:0] status;
+    int          base_stale;
+    longint      start_cycle;
+    longint      start_count;
+    cfg = board.current;
+
+    // Two surfaces at one offset
+    source.push(0, make_quad(13, 5, 1, 3, 1));
+    wait_idle(4000);
+    source.push(0, make_quad(13, 5, 2, 3, 0));
+    source.push(0, make_quad(13, 5, 1, 3, 0));
+    wait_idle(4000);
+
+    // R-W-R and W-R-W
+    source.same_burst();
+    wait_idle(4000);
+    source.same_burst();
+    wait_idle(4000);
+
+    // One block in two slices
+    source.block_tiles(3, 4, 2);
+    wait_idle(4000);
+    commit(cfg, 0);
+    wait_ready(4000);
+    board.clear_metadata();
+
+    // Two ports on one slice, until the last request has left
+    source.interleave();
+    start_count = accepted_total;
+    while (accepted_total == start_count)
+      @(posedge clk);
+    start_cycle = cycle - 1;
+    while (source.queued() > 0 || quad_valid != 0 || board.outstanding > 0)
+      @(posedge clk);
+    $display("FIGURE interleave_quads_per_cycle %0.4f",
+             real'(accepted_total - start_count) / real'(cycle - start_cycle));
+    wait_idle(20000);
+
+    // Preloaded metadata
+    source.preloaded_reads(board, cfg, 5);
+    wait_idle(20000);
+
+    // Miss entries exhausted
+    fabric.fill_latency = 90;
+    source.many_misses(4);
+    wait_idle(20000);
+    source.push(5, make_quad(200, 100, 4, 1, 0));
+    source.push(6, make_quad(204, 96, 4, 1, 0));
+    wait_idle(20000);
+
+    // Stale fills
+    read_status(status);
+    base_stale = int'(status[15:8]);
+    fabric.stale_next = 1;
+    source.push(0, make_quad(300, 200, 4, 1, 0));
+    wait_idle(20000);
+    fabric.inject_fill(1, {3'd5, 1'b0, 2'd3, 1'b0, 1'b0}, '1, cycle);
+    wait_idle(2000);
+    stale_expected = base_stale + 2;
+    read_status(status);
+    if (int'(status[15:8]) != base_stale + 2)
+      bench_error($sformatf("STATUS counts %0d stale fills after two, from %0d", status[15:8], base_stale));
+    fabric.fill_latency = 40;
+
+    // Write-backs from one slice
+    source.slice_pairs(6, 320, 1);
+    wait_idle(40000);
+    source.slice_pairs(6, 320, 0);
+    final_flush();
+  endtask
+
+  // Model counterexamples
+  task automatic with_quad(quad_t quad, int position, int planes, bit write, int port);
+    quad_t moved;
+    moved        = quad;
+    moved.qx     = (quad.qx & ~14'd3) | 14'(position % 4);
+    moved.qy     = (quad.qy & ~14'd3) | 14'(position / 4);
+    moved.planes = 2'(planes);
+    moved.write  = write;
+    source.push(port, moved);
+  endtask
+
+  task automatic test_models();
+    config_t     cfg;
+    quad_t       tiles [$];
+    logic [31:0] status;
+    int          kept;
+    int          base_stale;
+    cfg = board.current;
+
+    // meta_parked_read_after_write, pipe_parked_read_overtaken, pipe_order_by_address, pipe_clear_from_merged
+    fabric.fill_latency = 80;
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 6, slice, 1, tiles);
+      with_quad(tiles[0], 5, 3, 0, slice);
+      with_quad(tiles[0], 5, 3, 1, slice);
+      with_quad(tiles[0], 5, 3, 0, slice);
+      with_quad(tiles[0], 6, 1, 0, slice);
+    end
+    wait_idle(4000);
+
+    // meta_fill_no_merge
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 7, slice, 1, tiles);
+      with_quad(tiles[0], 9, 3, 1, (slice + 1) % 8);
+    end
+    wait_idle(4000);
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 7, slice, 1, tiles);
+      with_quad(tiles[0], 9, 3, 0, (slice + 2) % 8);
+      with_quad(tiles[0], 10, 3, 0, (slice + 2) % 8);
+    end
+    wait_idle(4000);
+    fabric.fill_latency = 40;
+
+    // meta_writeback_overtaken
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 5, slice, 2, tiles);
+      with_quad(tiles[0], 3, 3, 1, slice);
+      with_quad(tiles[1], 12, 3, 1, slice);
+    end
+    wait_idle(4000);
+    commit(cfg, 0);
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 5, slice, 2, tiles);
+      with_quad(tiles[0], 3, 3, 0, slice);
+      with_quad(tiles[1], 12, 3, 0, slice);
+    end
+    wait_idle(4000);
+
+    // meta_victim_late
+    for (int round = 0; round < 2; round++)
+      for (int slice = 0; slice < 8; slice++) begin
+        source.same_word_tiles(cfg, 4, slice, 2, tiles);
+        fabric.fill_latencies.push_back(round == 0 ? 40 : 70);
+        fabric.fill_latencies.push_back(round == 0 ? 70 : 40);
+        with_quad(tiles[1], 7, 3, 1, slice);
+        with_quad(tiles[0], 7, 3, 0, slice);
+        wait_cycles(150);
+        with_quad(tiles[1], 7, 3, 0, slice);
+        with_quad(tiles[1], 8, 3, 0, slice);
+        wait_idle(4000);
+      end
+
+    // pipe_install_victim_in_buffer
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 4, slice, 4, tiles);
+      fabric.fill_latencies.push_back(70);
+      fabric.fill_latencies.push_back(40);
+      with_quad(tiles[2], 1, 1, 0, slice);
+      with_quad(tiles[2], 1, 1, 0, slice);
+      with_quad(tiles[3], 1, 1, 0, slice);
+      wait_idle(3000);
+    end
+
+    // pipe_install_in_flight
+    for (int gap = 36; gap < 64; gap++) begin
+      quad_t quad;
+      quad = make_quad(8 * (gap % 16), 8 * (gap / 16) + 8 * 20, 6, 1, 0);
+      source.push(gap % 8, quad);
+      source.push(gap % 8, quad);
+      wait_cycles(gap);
+      quad.qx = quad.qx + 14'd1;
+      source.push(gap % 8, quad);
+      wait_idle(3000);
+    end
+
+    // pipe_surface_merge
+    for (int port = 0; port < 8; port++) begin
+      source.push(port, make_quad(4 * port + 1, 17, 2, 1, 0));
+      source.push(port, make_quad(4 * port + 1, 17, 3, 1, 0));
+    end
+    wait_idle(4000);
+
+    // meta_reset_stale_fill
+    fabric.fill_latency = 200;
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 7, slice, 3, tiles);
+      with_quad(tiles[2], 0, 1, 0, slice);
+    end
+    wait_cycles(100);
+    kept = 0;
+    for (int channel = 0; channel < 4; channel++)
+      kept += fabric.fills[channel].size();
+    fabric.keep_fills = 1;
+    core_reset(5);
+    fabric.keep_fills   = 0;
+    fabric.fill_latency = 40;
+    read_status(status);
+    base_stale = int'(status[15:8]);
+    wait_ready(4000);
+    wait_idle(4000);
+    read_status(status);
+    $display("models: %0d fills kept over a core reset", kept);
+    if (kept == 0)
+      bench_error("no metadata fill was in flight at the core reset");
+    if (int'(status[15:8]) != (base_stale + kept) % 256)
+      bench_error($sformatf("STATUS counts %0d stale fills, from %0d with %0d kept over the reset",
+                            status[15:8], base_stale, kept));
+    stale_expected = (base_stale + kept) % 256;
+    source.raster_top_up(300);
+    final_flush();
+  endtask
+
+  // MAIN
+  initial begin
+    #0.002;
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload", "latency", "random", "reset_core", "reset_ring", "reset_tap", "commit", "bist",
+      "meta_stress", "credits", "models":
+        power_up(test_name == "random" ? source.random_config() : source.base_config(0));
+      default:
+        bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    case (test_name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "random":      test_random();
+      "reset_core":  test_reset_core();
+      "reset_ring":  test_reset_ring();
+      "reset_tap":   test_reset_tap();
+      "commit":      test_commit();
+      "bist":        test_bist();
+      "meta_stress": test_meta_stress();
+      "credits":     test_credits();
+      "models":      test_models();
+      default: ;
+    endcase
+    final_status();
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    #2000000;
+    bench_error("watchdog: the run took over 2 ms of simulated time");
+    board.report_waiting(8);
+    finish_run();
+  end
+
+endmodule
