@@ -289,7 +289,9 @@ Outcomes where requests meet
    * - commit against traffic
      - ports close, every quad already taken is issued, dirty metadata is written back, the new set loads, ports open; no request mixes two sets
    * - BIST against traffic
-     - MBIST_START is refused unless the block is drained and the caches flushed; STATUS of the TAP reports the refusal
+     - MBIST_START closes the quad ports; the BIST starts once the block is drained, its caches are flushed and no commit is under way, and is refused if that has not happened within 64 cycles, after which the ports reopen; MBIST_STATUS reports the refusal
+   * - commit during a BIST
+     - the commit waits until the BIST and the clear pass after it have ended
 
 Resets of one domain
 --------------------
@@ -366,7 +368,7 @@ less one; read responses pass unchanged. COMMIT reads as zero.
      - write 1 to commit the set
    * - ``0x042``
      - STATUS (read only)
-     - [0] committed, [1] commit pending, [2] write refused, [3] credit overflow, [15:8] stale fills
+     - [0] committed, [1] commit pending, [2] write refused, [3] credit overflow, [15:8] stale fills (saturating at 255); a core reset clears bits [15:8] and [3]
 
 Other addresses read as zero and ignore writes. A write changes the ring's set
 and clears ``committed``. Writes are refused (and set ``write refused``, cleared

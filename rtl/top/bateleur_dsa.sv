@@ -220,6 +220,7 @@ module bateleur_dsa
   logic [SLICES-1:0]        slice_clean;
   logic [SLICES-1:0]        slice_flush_done;
   logic                     flush_req;
+  logic                     commit_active;
   logic                     bist_active;
   logic                     bist_run;
   logic [SLICES-1:0]        bist_done;
@@ -238,6 +239,7 @@ module bateleur_dsa
     .commit_req       (commit_req),
     .commit_ack       (commit_ack),
     .busy             (commit_busy),
+    .active           (commit_active),
     .reload_req       (reload_req),
     .top_idle         (top_idle),
     .xbar_idle        (xbar_idle),
@@ -256,8 +258,9 @@ module bateleur_dsa
     .start_req        (mbist_start_req),
     .start_ack        (mbist_start_ack),
     .top_idle         (top_idle),
+    .xbar_idle        (xbar_idle),
     .slice_clean      (slice_clean),
-    .commit_busy      (commit_busy),
+    .commit_active    (commit_active),
     .ports_open       (bist_open),
     .active           (bist_active),
     .bist_run         (bist_run),

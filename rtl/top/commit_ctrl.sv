@@ -7,6 +7,7 @@ module commit_ctrl
   input  logic              commit_req,      // ring domain
   output logic              commit_ack,
   output logic              busy,
+  output logic              active,
   output logic              reload_req,
   input  logic              top_idle,
   input  logic              xbar_idle,
@@ -63,6 +64,8 @@ module commit_ctrl
             state <= RELOAD;
           end
         end
+        // A commit waits while a BIST or the clear pass after it holds the
+        // SRAMs, since the flush would read the test patterns as metadata.
         RELOAD, IDLE: begin
           if (request_seen && !bist_active) begin
             state <= DRAIN;
@@ -71,7 +74,7 @@ module commit_ctrl
         DRAIN: begin
           if (!request_seen) begin
             state <= loaded ? IDLE : RELOAD;
-          end else if (top_idle) begin
+          end else if (top_idle && !bist_active) begin
             state <= FLUSH;
           end
         end
@@ -103,11 +106,14 @@ module commit_ctrl
       reload_req <= 1'b0;
     end else begin
       commit_ack <= (state == ACK) ? request_seen : load;
-      busy       <= (state == DRAIN) | (state == FLUSH) | (state == ACK);
+      busy       <= active;
       reload_req <= (state == RELOAD);
     end
   end
 
+  // A commit and a BIST start can leave idle in the same cycle. The BIST then
+  // sees the commit here, without the delay of busy, and refuses.
+  assign active     = (state == DRAIN) | (state == FLUSH) | (state == ACK);
   assign flush_req  = (state == FLUSH);
   assign ports_open = (state == IDLE);
 

@@ -8,8 +8,9 @@ module mbist_ctrl
   input  logic                     start_req,       // TAP domain
   output logic                     start_ack,
   input  logic                     top_idle,
+  input  logic                     xbar_idle,
   input  logic [SLICES-1:0]        slice_clean,
-  input  logic                     commit_busy,
+  input  logic                     commit_active,
   output logic                     ports_open,
   output logic                     active,
   output logic                     bist_run,
@@ -32,6 +33,8 @@ module mbist_ctrl
   state_t     state;
   logic       start_seen;
   logic [1:0] settle;
+  logic [5:0] wait_cycles;
+  logic       drained;
 
   // Level handshake: the TAP holds start_req until it sees start_ack, so a TAP reset
   // cannot raise a second start.
@@ -41,6 +44,21 @@ module mbist_ctrl
     .d     (start_req),
     .q     (start_seen)
   );
+
+  // START DECISION
+  // HOLD closes the quad ports first, so no quad can be taken in the cycle of
+  // the decision. The start is accepted once the block is drained and flushed
+  // and no commit is under way, and refused if that has not happened within 64
+  // cycles, after which the ports open again.
+  assign drained = top_idle & xbar_idle & (&slice_clean) & ~commit_active & (wait_cycles != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (state != HOLD) begin
+      wait_cycles <= '0;
+    end else begin
+      wait_cycles <= wait_cycles + 6'd1;
+    end
+  end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -62,17 +80,16 @@ module mbist_ctrl
           end
         end
         HOLD: begin
-          if (top_idle) begin
-            start_ack <= 1'b1;
-            if ((&slice_clean) && !commit_busy) begin
-              state          <= RUN;
-              bist_run       <= 1'b1;
-              status_done    <= 1'b0;
-              status_refused <= 1'b0;
-            end else begin
-              state          <= IDLE;
-              status_refused <= 1'b1;
-            end
+          if (drained) begin
+            start_ack      <= 1'b1;
+            state          <= RUN;
+            bist_run       <= 1'b1;
+            status_done    <= 1'b0;
+            status_refused <= 1'b0;
+          end else if (wait_cycles == 6'd63) begin
+            start_ack      <= 1'b1;
+            state          <= IDLE;
+            status_refused <= 1'b1;
           end
         end
         RUN: begin

@@ -76,13 +76,29 @@ module xbar
   end
 
   // CREDITS
+  // A returned credit is judged against what the block held in the cycle it came
+  // back, which still counts the requests granted but not yet at the pins and the
+  // return registered a cycle before. The fabric sees the counter that way.
   logic [CHANNELS-1:0]      credit_return;
+  logic [CHANNELS-1:0]      return_full;       // the block held 8 when the credit came
+  logic [CHANNELS-1:0]      return_counted;
   logic [CHANNELS-1:0][3:0] credits;
+  logic [CHANNELS-1:0][3:0] credits_held;
   logic [CHANNELS-1:0]      spend;
+  logic [CHANNELS-1:0]      mid_valid;
+  logic [CHANNELS-1:0]      out_valid;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      return_counted[c] = credit_return[c] & ~return_full[c];
+      credits_held[c]   = credits[c] + 4'(return_counted[c]) + 4'(mid_valid[c]) + 4'(out_valid[c]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return   <= '0;
+      return_full     <= '0;
       credit_overflow <= 1'b0;
       for (int c = 0; c < CHANNELS; c++) begin
         credits[c] <= 4'(CREDITS);
@@ -90,12 +106,11 @@ module xbar
     end else begin
       credit_return <= fab_req_credit;
       for (int c = 0; c < CHANNELS; c++) begin
-        if (credit_return[c] && credits[c] == 4'(CREDITS)) begin
-          credit_overflow <= 1'b1;
-          credits[c]      <= credits[c] - 4'(spend[c]);
-        end else begin
-          credits[c]      <= credits[c] - 4'(spend[c]) + 4'(credit_return[c]);
-        end
+        return_full[c] <= (credits_held[c] == 4'(CREDITS));
+        credits[c]     <= credits[c] - 4'(spend[c]) + 4'(return_counted[c]);
+      end
+      if (|(credit_return & return_full)) begin
+        credit_overflow <= 1'b1;
       end
     end
   end
@@ -144,7 +159,6 @@ module xbar
   // CHANNEL REGISTERS
   // The base that the kind, plane and surface pick is decoded here, so that the next
   // stage only selects it and adds. A metadata request names its plane in offset[21].
-  logic [CHANNELS-1:0]                     mid_valid;
   logic [CHANNELS-1:0][2:0]                mid_slice;
   logic [CHANNELS-1:0][SLICE_REQ_BITS-1:0] mid_data;
   logic [CHANNELS-1:0][31:0]               mid_base_select;   // one-hot {surface, metadata, plane}
@@ -253,8 +267,6 @@ module xbar
   end
 
   // FABRIC OUTPUT REGISTERS
-  logic [CHANNELS-1:0] out_valid;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= '0;
