@@ -46,13 +46,16 @@ is taken. Stimulus comes from the bench's own random generator, seeded with
 ``$urandom``.
 
 The fabric model is the one of the plan's throughput study. Each channel keeps
-its requests in arrival order. In each cycle the oldest request whose bank
-(``address[4:2]``) is idle starts, at most one a channel, and the bank stays
-busy for 4 cycles. The credit returns in the next cycle. A metadata fill
-arrives 39 cycles after the start of its read, with the 8-byte element as memory
-held it when the read arrived. A metadata write changes its 4-byte half of the
-element. A core reset empties the model and gives each channel its 8 credits
-back.
+its requests in arrival order. In each cycle the oldest request whose bank is
+idle, and whose bytes overlap no older request of its channel, starts, at most
+one a channel, and the bank stays busy for 4 cycles. A burst's bank is
+``address[4:2]``. A metadata request takes its bank from its 8-byte element
+address ``E``, as ``E[4:2]`` (``address[5:3]`` of a metadata write), so a
+read and a write-back of one element meet in one bank and keep their order.
+Memory is read and written when a request starts, not when it arrives. The
+credit returns in the next cycle. A metadata fill arrives 39 cycles after the
+start of its read. A core reset empties the model and gives each channel its 8
+credits back.
 
 Surface 0 is the raster region of the study: 64 x 32 tiles at mip 0 (32 x 16
 blocks), with the study's bases, ``hash_en`` set and ``bank_window`` 2. Port
@@ -94,7 +97,9 @@ request that leaves the block is checked as follows.
 * No channel sends without a credit. A credit that comes back while the
   counter holds 8 is lost, even with a request in the same cycle.
 * After a commit, memory holds every bit of every write taken before COMMIT
-  was sent.
+  was sent, and no metadata read sent before COMMIT still waits for its fill.
+  A metadata request after the commit for a pair that no quad has used since
+  COMMIT was sent fails as stale.
 * While a commit is open, each quad is checked against both descriptor sets.
   Every quad matched to the old set must have been taken, and issued, before
   every quad matched to the new one.
@@ -172,36 +177,53 @@ Runs
      - quads keep flowing, and the BIST result is still readable and passes
      -
    * - ``commit``
-     - a new set written and committed in mid-traffic, with a write sent while
+     - a commit while one write-only miss of each slice waits 600 cycles for
+       its fill, a new set written and committed in mid-traffic, with a write sent while
        the commit is pending, a commit on an idle block followed by a software
        clear of the metadata, and a commit back under random traffic
      - the write is refused, STATUS shows it until read, and the register keeps
-       its value. After the clear, reads find every quad clear
+       its value. After the clear, reads find every quad clear. The first
+       commit ends only after the fills, with the written bits in memory
      -
    * - ``bist``
-     - MBIST_START on a clean block with a quad waiting, a start in
-       mid-traffic, and a start cut short by a core reset
+     - MBIST_START on a clean block holding clean pairs, with a quad waiting,
+       then writes to those pairs and misses on their SRAM words, COMMIT
+       written during a BIST, three starts against single reads 20 to 34
+       cycles apart, a start in mid-traffic, and a start cut short by a core
+       reset
      - the ports stay closed for at least the 1,280 cycles of March C- over 128
-       words, MBIST_STATUS shows done and pass, the mid-traffic start is
-       refused while quads keep flowing, and after the reset the BIST is no
-       longer running and the ports reopen
+       words, MBIST_STATUS shows done and pass, no written bit is lost over
+       the clear pass, the commit ends after the BIST with a passing result
+       and every later burst uses the new set, each start against single
+       reads is refused or passes and loses no quad (the run prints how many
+       were accepted), the mid-traffic start is refused while quads keep
+       flowing, and after the reset the BIST is no longer running and the
+       ports reopen
      -
    * - ``meta_stress``
      - two surfaces at one offset, R-W-R and W-R-W on one burst cold and held,
        the four tiles of one block in two slices followed by a flush, two ports
        interleaving writes to tiles (0,0) and (2,2) of slice 0, reads of metadata that
        memory already marks written, twelve cold pairs of one slice with slow
-       fills, two misses on one pair, stale fills, and 320 pairs of one slice
-       written and read back
-     - STATUS counts both stale fills: one of the other generation that arrives
-       before the real fill with wrong data, one for an entry with no read
+       fills, two misses on one pair, stale fills, four stale fills in one
+       cycle and four in the next, a write then a read of one quad (and a
+       read then a write) while its pair is fetched, writes and reads of a
+       pair and of its victim sent 38 to 61 cycles after the miss that
+       installs them, eviction of words made dirty only by written bits, and
+       320 pairs of one slice written and read back
+     - STATUS counts every stale fill: one of the other generation that
+       arrives before the real fill with wrong data, one for an entry with no
+       read, and all eight of the two busy cycles. Evicting the eight
+       written-only words gives at least 16 write-backs. The log prints the
+       write-backs of each eviction case
      - ``interleave_quads_per_cycle``: 512 quads into slice 0 over the
        cycles from the first handshake to the last request, no goal
    * - ``credits``
-     - credits held back under write traffic, then one credit returned while
-       the block holds all eight
-     - some channel runs out of credits and stops, and STATUS shows the credit
-       overflow
+     - credits held back under write traffic, then one credit returned on
+       channel 2 while the block holds all eight, in a cycle in which it sends
+       a request there, then credits held back again
+     - some channel runs out of credits and stops, STATUS shows the credit
+       overflow, and channel 2 runs out without a ninth request
      -
    * - ``models``
      - one case for each counterexample of the Murphi models (names below)
@@ -230,14 +252,55 @@ The cases of the ``models`` run, by counterexample:
      - reads of quads 0, 0 and 1 of a cold tile, with the third sent 36 to 63 cycles after the others
    * - ``pipe_surface_merge``
      - reads of one offset on surfaces 2 and 3, both cold
+   * - ``pipe_repeated_quad``
+     - a write of one quad twice, then a read of it, on a cold tile of each slice
    * - ``meta_reset_stale_fill``
      - fills in flight at a core reset, delivered once the ports have reopened
 
-Pairs on one SRAM word are found with the index that the plan gives for the
-metadata cache. The index only shapes these cases, and no check depends on it.
+Pairs on one SRAM word are chosen with the metadata cache's index ``B[8:2]``,
+taking pairs whose ``B`` differs above bit 8, so that each case really evicts
+a word and writes it back. The index only shapes these cases, and no check
+depends on it.
 ``meta_reset_stale_fill`` goes beyond the interface, whose fabric drops every
 fill at a core reset. It follows the rule that a fill naming no outstanding
 read is dropped and counted.
+
+Planted faults
+--------------
+
+We planted one fault at a time in a scratch copy of the RTL, switched on by a
+plusarg, built it as the runs are built, and ran the run that holds the new
+check. Four of the six faults were caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault planted
+     - run
+     - first failure printed
+   * - the flush no longer waits for outstanding miss entries
+     - ``commit``
+     - commit ended while metadata read 018200024 of slice 0 ... waits for its fill
+   * - installed words never marked dirty
+     - ``meta_stress``
+     - after the commit, metadata 018080001 ... lacks written bits (the earlier block-tiles commit fails first)
+   * - a read behind a miss ignores the written mask
+     - ``meta_stress``
+     - port 3 quad (60,36) ... read has clear bit 1 (the earlier R-W-R case fails first)
+   * - stale fills of one cycle counted as one
+     - ``meta_stress``
+     - STATUS counts 4 stale fills after eight more in two cycles, expected 10
+   * - the requests at the pins left out of the credit held at a return
+     - ``credits``
+     - not caught: the run passes
+   * - a commit no longer waits for a BIST
+     - ``bist``
+     - not caught: the run passes
+
+The last two faults were not caught, so the credit check at eight and the
+commit during BIST are not yet shown to work. The planted credit fault may be
+masked by the crossbar's other counters, and the commit may be held by BIST
+control elsewhere. Both need a sharper case.
 
 What the runs do not check
 --------------------------
@@ -250,6 +313,12 @@ What the runs do not check
 * The first failing addresses in MBIST_STATUS are not checked, and no SRAM
   fault is injected. Fault reporting is left to the gate-level BIST
   simulation.
+* A BIST start is not forced into the cycle of a quad handshake, because the
+  TAP's update is asynchronous to the core. The three starts against single
+  reads only make that cycle likely.
+* The install cases sweep the gap between a miss and the quads that follow it,
+  but do not confirm from the ports that a quad was in S3 to S5 during the
+  install.
 * The scan, capture and BIST clock modes of the clock controller are not run
   here, and ``test_mode`` stays low throughout.
 * Throughput figures are judged against their goals by sign-off, not by the

@@ -196,6 +196,7 @@ module bateleur_dsa_tb;
   // CORE MONITOR
   always @(posedge clk) begin
     cycle++;
+    board.now = cycle;
     if (!rst_n) begin
       reset_edges++;
       if ((reset_edges > 1 || powered) && quad_ready !== 8'h00)
@@ -261,7 +262,7 @@ module bateleur_dsa_tb;
     fill_tag   = '0;
     real_fill  = '0;
     if (rst_n)
-      fabric.drive(cycle, credit, fill_valid, fill_data, fill_tag, real_fill);
+      fabric.drive(cycle, fab_req_valid, credit, fill_valid, fill_data, fill_tag, real_fill);
     fab_req_credit = credit;
     fab_fill_valid = fill_valid;
     fab_fill_data  = fill_data;
@@ -649,6 +650,19 @@ module bateleur_dsa_tb;
 
   task automatic test_bist();
     logic [131:0] status;
+    config_t      first;
+    config_t      second;
+    quad_t        tiles [$];
+    int           accepted_starts;
+    first  = board.current;
+    second = source.base_config(1);
+
+    // Clean pairs held in the slices
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(first, 5, slice, 2, tiles, 3);
+      with_quad(tiles[0], 4, 3, 0, slice);
+    end
+    wait_idle(4000);
 
     // BIST on a clean block
     fork
@@ -658,6 +672,60 @@ module bateleur_dsa_tb;
     wait_idle(4000);
     u_tap.mbist_status(status);
     check_bist_pass(status);
+
+    // Writes to the held pairs and a miss on their words after the clear pass
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(first, 5, slice, 2, tiles, 3);
+      with_quad(tiles[0], 9, 3, 1, slice);
+      with_quad(tiles[1], 2, 3, 0, slice);
+    end
+    wait_idle(4000);
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(first, 5, slice, 2, tiles, 3);
+      with_quad(tiles[1], 3, 3, 1, slice);
+      with_quad(tiles[0], 9, 3, 0, (slice + 3) % 8);
+    end
+    wait_idle(4000);
+    commit(first, 0);
+    wait_ready(4000);
+
+    // Commit requested during BIST
+    write_set(second);
+    wait_idle(4000);
+    u_tap.run(u_tap.OP_MBIST_START);
+    wait_cycles(100);
+    if (quad_ready !== 8'h00)
+      bench_error($sformatf("quad_ready %b while BIST runs", quad_ready));
+    commit(second, 0);
+    u_tap.mbist_status(status);
+    check_bist_pass(status);
+    wait_ready(4000);
+    source.raster_top_up(200);
+    wait_idle(20000);
+
+    // Starts against single reads of one held tile, some landing in the cycle of a quad handshake
+    commit(second, 0);
+    wait_ready(4000);
+    accepted_starts = 0;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      int gap;
+      gap = 20 + 7 * attempt;
+      fork
+        u_tap.run(u_tap.OP_MBIST_START);
+        for (int index = 0; index < 400 / gap; index++) begin
+          source.push(attempt, make_quad(index % 4, 4 * attempt + index / 4 % 4, 0, 3, 0));
+          wait_cycles(gap);
+        end
+      join
+      wait_ready(20000);
+      wait_idle(4000);
+      u_tap.mbist_status(status);
+      if (status[2] !== 1'b1) begin
+        accepted_starts++;
+        check_bist_pass(status);
+      end
+    end
+    $display("bist: %0d of 3 starts against single quads accepted", accepted_starts);
 
     // Start in mid-traffic
     source.raster_top_up(400);
@@ -692,6 +760,22 @@ module bateleur_dsa_tb;
     config_t second;
     first  = board.current;
     second = source.base_config(1);
+
+    // Commit while write-only misses wait for their fills
+    fabric.fill_latency = 600;
+    for (int slice = 0; slice < 8; slice++) begin
+      quad_t tiles [$];
+      source.same_word_tiles(first, 4, slice, 1, tiles, 9);
+      with_quad(tiles[0], 6, 3, 1, slice);
+    end
+    while (source.queued() > 0 || quad_valid != 0 || board.outstanding > 0)
+      @(posedge clk);
+    $display("commit: %0d metadata reads outstanding as COMMIT is written", board.reads.size());
+    if (board.reads.size() == 0)
+      bench_error("no write-only miss was outstanding at the commit");
+    commit(first, 0);
+    fabric.fill_latency = 40;
+    wait_idle(4000);
 
     // Commit in mid-traffic
     source.raster_top_up(400);
@@ -732,13 +816,42 @@ module bateleur_dsa_tb;
     fabric.hold_credits = 0;
     wait_idle(60000);
 
-    // Credit returned at eight
-    wait_cycles(200);
+    // Credit returned at eight in the cycle a request spends one
     fabric.inject_credit = 1;
-    wait_cycles(20);
+    idle_percent         = 90;
+    for (int count = 0; count < 20000 && fabric.injected_cycle < 0; count++) begin
+      if (source.queued() < 4)
+        source.tile_visit(count % 8, 0, random.below(64), random.below(32));
+      @(posedge clk);
+    end
+    idle_percent = 0;
+    for (int port = 0; port < 8; port++)
+      source.queue[port].delete();
+    if (fabric.injected_cycle < 0)
+      bench_error("channel 2 never sent while it held eight credits");
+    // STATUS crosses to the ring clock first
+    wait_cycles(40);
     if (fabric.overflow_returns != 1)
       bench_error("the extra credit did not reach a channel holding eight");
+    $display("credits: extra credit returned with a request on channel 2 in cycle %0d", fabric.injected_cycle);
     overflow_expected = 1;
+    begin
+      logic [31:0] status;
+      read_status(status);
+      if (status[3] !== 1'b1)
+        bench_error($sformatf("STATUS %h lacks the credit overflow after a credit returned at eight", status));
+    end
+
+    // The ignored credit must not allow a ninth request
+    foreach (fabric.credits_min[channel])
+      fabric.credits_min[channel] = fabric.credits[channel];
+    fabric.hold_credits = 1;
+    source.credit_traffic();
+    wait_cycles(1500);
+    if (fabric.credits_min[2] != 0)
+      bench_error("channel 2 did not run out of credits after the extra return");
+    fabric.hold_credits = 0;
+    wait_idle(60000);
     source.raster_top_up(300);
     final_flush();
   endtask
@@ -749,6 +862,8 @@ module bateleur_dsa_tb;
     int          base_stale;
     longint      start_cycle;
     longint      start_count;
+    longint      writes_before;
+    quad_t       tiles [$];
     cfg = board.current;
 
     // Two surfaces at one offset
@@ -807,12 +922,77 @@ module bateleur_dsa_tb;
     read_status(status);
     if (int'(status[15:8]) != base_stale + 2)
       bench_error($sformatf("STATUS counts %0d stale fills after two, from %0d", status[15:8], base_stale));
+
+    // Several stale fills in one cycle, then in the next
+    for (int round = 0; round < 2; round++)
+      for (int channel = 0; channel < 4; channel++)
+        fabric.inject_fill(channel, {3'(channel + 1), 1'b1, 2'(round), 1'b0, 1'b1}, '1, cycle + round);
+    wait_idle(2000);
+    stale_expected = base_stale + 10;
+    read_status(status);
+    if (int'(status[15:8]) != base_stale + 10)
+      bench_error($sformatf("STATUS counts %0d stale fills after eight more in two cycles, expected %0d",
+                            status[15:8], base_stale + 10));
     fabric.fill_latency = 40;
 
+    // Read after write of one quad while its pair is fetched
+    fabric.fill_latency = 80;
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 7, slice, 1, tiles, 1);
+      with_quad(tiles[0], 2, 3, 0, slice);
+      with_quad(tiles[0], 5, 3, 1, slice);
+      with_quad(tiles[0], 5, 3, 0, slice);
+      with_quad(tiles[0], 11, 3, 0, slice);
+      with_quad(tiles[0], 11, 3, 1, slice);
+      source.same_word_tiles(cfg, 7, slice, 1, tiles, 2);
+      with_quad(tiles[0], 6, 3, 1, (slice + 4) % 8);
+      with_quad(tiles[0], 6, 3, 0, (slice + 4) % 8);
+    end
+    wait_idle(4000);
+    fabric.fill_latency = 40;
+
+    // Quads of a pair and of its victim in flight while the install runs
+    writes_before = board.meta_writes;
+    for (int gap = 38; gap < 62; gap++) begin
+      int slice;
+      slice = gap % 8;
+      source.same_word_tiles(cfg, 7, slice, 2, tiles, gap - 35);
+      with_quad(tiles[0], 0, 3, 1, slice);
+      wait_idle(2000);
+      with_quad(tiles[1], 0, 3, 0, slice);
+      wait_cycles(gap);
+      with_quad(tiles[1], 4, 3, 1, slice);
+      with_quad(tiles[0], 9, 3, 1, slice);
+      with_quad(tiles[1], 4, 3, 0, slice);
+      wait_idle(2000);
+    end
+    commit(cfg, 0);
+    wait_ready(4000);
+    $display("install in flight: %0d metadata write-backs", board.meta_writes - writes_before);
+
+    // Eviction of a word whose bits came only from the written mask
+    writes_before = board.meta_writes;
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 7, slice, 2, tiles, 70);
+      with_quad(tiles[0], 13, 3, 1, slice);
+      wait_idle(2000);
+      with_quad(tiles[1], 1, 3, 0, slice);
+      wait_idle(2000);
+      with_quad(tiles[0], 13, 3, 0, (slice + 1) % 8);
+      wait_idle(2000);
+    end
+    $display("written-mask eviction: %0d metadata write-backs", board.meta_writes - writes_before);
+    if (board.meta_writes - writes_before < 16)
+      bench_error($sformatf("evicting 8 words dirty through their written masks gave %0d write-backs, expected 16",
+                            board.meta_writes - writes_before));
+
     // Write-backs from one slice
+    writes_before = board.meta_writes;
     source.slice_pairs(6, 320, 1);
     wait_idle(40000);
     source.slice_pairs(6, 320, 0);
+    wait_idle(40000);
+    $display("320 pairs of one slice: %0d metadata write-backs", board.meta_writes - writes_before);
     final_flush();
   endtask
 
@@ -916,6 +1096,15 @@ module bateleur_dsa_tb;
     for (int port = 0; port < 8; port++) begin
       source.push(port, make_quad(4 * port + 1, 17, 2, 1, 0));
       source.push(port, make_quad(4 * port + 1, 17, 3, 1, 0));
+    end
+    wait_idle(4000);
+
+    // pipe_repeated_quad
+    for (int slice = 0; slice < 8; slice++) begin
+      source.same_word_tiles(cfg, 6, slice, 1, tiles, 5);
+      with_quad(tiles[0], 7, 3, 1, slice);
+      with_quad(tiles[0], 7, 3, 1, slice);
+      with_quad(tiles[0], 7, 3, 0, slice);
     end
     wait_idle(4000);
 

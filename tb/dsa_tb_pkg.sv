@@ -251,6 +251,8 @@ package dsa_tb_pkg;
     config_t   current;
     config_t   next;
     bit        commit_open;
+    longint    commit_cycle;
+    longint    now;
     longint    seq;
     int        outstanding;
     longint    accepted;
@@ -259,13 +261,15 @@ package dsa_tb_pkg;
     logic [33:0] trace_address;         // quads and bursts of this address are printed
     bit          trace_on;
     quad_part  waiting [longint][$];
-    logic [63:0] memory [longint];      // metadata elements, by 8-byte address
+    logic [63:0] memory [longint];      // metadata elements as sent, by 8-byte address
+    logic [63:0] performed [longint];   // as the fabric has performed them
     logic [63:0] preload [longint];     // by element key
     logic [63:0] possible [longint];    // every write accepted, by element key
     logic [63:0] certain [longint];     // writes whose descriptor set is known
     logic [63:0] snapshot [longint];
     bit_history  history [longint];
     int          needed [longint];      // slice + 1, by pair key
+    longint      needed_cycle [longint]; // last quad that used the pair
     meta_read_t  reads [$];
     match_record_t recent [longint][$];  // last matches of each request key
 
@@ -293,6 +297,8 @@ package dsa_tb_pkg;
       current          = '0;
       next             = '0;
       commit_open      = 0;
+      commit_cycle     = 0;
+      now              = 0;
       trace_on         = 0;
       trace_address    = '0;
       seq              = 0;
@@ -330,11 +336,13 @@ package dsa_tb_pkg;
       outstanding = 0;
       reads.delete();
       needed.delete();
+      needed_cycle.delete();
       clear_metadata();
     endfunction
 
     function void clear_metadata();
       memory.delete();
+      performed.delete();
       preload.delete();
       possible.delete();
       certain.delete();
@@ -342,7 +350,8 @@ package dsa_tb_pkg;
     endfunction
 
     function void preload_element(int plane, logic [33:0] element, logic [63:0] value);
-      memory[element] = value;
+      memory[element]    = value;
+      performed[element] = value;
       preload[element_key(plane, element)] = value;
     endfunction
 
@@ -350,6 +359,20 @@ package dsa_tb_pkg;
       if (memory.exists(element))
         return memory[element];
       return '0;
+    endfunction
+
+    function logic [63:0] performed_value(logic [33:0] element);
+      if (performed.exists(element))
+        return performed[element];
+      return '0;
+    endfunction
+
+    function void perform_write(logic [33:0] address, logic [31:0] value);
+      logic [33:0] element;
+      element = address >> 1;
+      if (!performed.exists(element))
+        performed[element] = '0;
+      performed[element][32 * int'(address[0]) +: 32] = value;
     endfunction
 
     function void note_certain(longint ekey, logic [5:0] position);
@@ -398,7 +421,8 @@ package dsa_tb_pkg;
           if (needed.exists(pkey) && needed[pkey] != int'(part.slice) + 1)
             bench_error($sformatf("bench: metadata pair %h of plane %0d maps to slices %0d and %0d",
                                   part.element[set], plane, needed[pkey] - 1, part.slice));
-          needed[pkey] = int'(part.slice) + 1;
+          needed[pkey]       = int'(part.slice) + 1;
+          needed_cycle[pkey] = cycle;
           if (part.write) begin
             longint ekey;
             longint bkey;
@@ -769,8 +793,9 @@ package dsa_tb_pkg;
 
     // COMMITS
     function void commit_begin(config_t set);
-      next        = set;
-      commit_open = 1;
+      next         = set;
+      commit_open  = 1;
+      commit_cycle = now;
       snapshot    = certain;
       clear_epoch();
     endfunction
@@ -780,6 +805,24 @@ package dsa_tb_pkg;
       if (!loaded)
         return;
       current = next;
+
+      // No miss of the old set may outlive the load
+      foreach (reads[index])
+        if (reads[index].cycle < commit_cycle)
+          bench_error($sformatf("commit ended while metadata read %h of slice %0d, sent in cycle %0d before the commit, waits for its fill",
+                                reads[index].element, reads[index].slice, reads[index].cycle));
+
+      // Pairs used only before the commit are no longer held, so any later request for them is stale
+      begin
+        longint stale [$];
+        foreach (needed_cycle[key])
+          if (needed_cycle[key] < commit_cycle)
+            stale.push_back(key);
+        foreach (stale[index]) begin
+          needed.delete(stale[index]);
+          needed_cycle.delete(stale[index]);
+        end
+      end
       foreach (snapshot[key]) begin
         logic [33:0] element;
         logic [63:0] value;
@@ -1043,30 +1086,45 @@ package dsa_tb_pkg;
       end
     endfunction
 
-    // Pairs of one slice on one SRAM word. The index only shapes stimulus, and no check depends on it.
-    function void same_word_tiles(config_t cfg, int surface, int slice, int count, ref quad_t tiles [$]);
+    // Pairs of one slice on one SRAM word, with equal B[8:2] and different B[17:9]. The slice's
+    // index and tag only shape stimulus so that victims and write-backs happen. No check depends on them.
+    function void same_word_tiles(config_t cfg, int surface, int slice, int count, ref quad_t tiles [$],
+                                  input int skip = 0);
       int       buckets [128][$];
       surface_t geometry;
+      int       found;
       geometry = cfg.surface[surface];
       tiles.delete();
       for (int y = 0; y < int'(geometry.height_blocks); y++)
         for (int x = 0; x < int'(geometry.pitch_blocks); x++)
           if (((x ^ y) & 3) == slice / 2) begin
-            int block;
-            int index;
+            int  block;
+            int  index;
+            bit  fresh;
             block = y * int'(geometry.pitch_blocks) + x;
-            index = (block ^ (block >> 7) ^ (block >> 14) ^ (surface << 4)) & 127;
-            buckets[index].push_back(y * 65536 + x);
+            index = (block >> 2) & 127;
+            fresh = 1;
+            foreach (buckets[index][member])
+              if ((buckets[index][member] >> 9) == (block >> 9))
+                fresh = 0;
+            if (fresh)
+              buckets[index].push_back(block);
           end
+      found = 0;
       foreach (buckets[index])
-        if (buckets[index].size() >= count && tiles.size() == 0)
+        if (buckets[index].size() >= count && tiles.size() == 0) begin
+          if (found < skip) begin
+            found++;
+            continue;
+          end
           for (int member = 0; member < count; member++) begin
             int x;
             int y;
-            x = buckets[index][member] % 65536;
-            y = buckets[index][member] / 65536;
+            x = buckets[index][member] % int'(geometry.pitch_blocks);
+            y = buckets[index][member] / int'(geometry.pitch_blocks);
             tiles.push_back(make_quad(8 * x, 8 * y + 4 * (slice % 2), surface, 3, 0));
           end
+        end
       if (tiles.size() < count)
         bench_error($sformatf("bench: no %0d pairs of slice %0d share a word on surface %0d", count, slice, surface));
       while (tiles.size() < count)
@@ -1159,13 +1217,16 @@ package dsa_tb_pkg;
   typedef struct {
     longint      arrival;
     int          bank;
-    bit          meta_read;
-    logic [63:0] data;
-    logic [7:0]  tag;
+    int          kind;
+    logic [33:0] address;
+    logic [31:0] payload;
+    longint      first_byte;
+    longint      last_byte;
   } fabric_request_t;
 
-  // Each cycle the oldest request of a channel whose bank is idle starts. Its credit
-  // returns in the next cycle, and a metadata read's fill fill_latency - 1 cycles after the start.
+  // Each cycle the oldest request of a channel whose bank is idle, and that overlaps the bytes
+  // of no older request of the channel, starts. Its credit returns in the next cycle, a metadata
+  // read's fill comes fill_latency - 1 cycles after the start, and memory is read or written at the start.
   class fabric_model;
     scoreboard       board;
     bench_random     random;
@@ -1178,7 +1239,8 @@ package dsa_tb_pkg;
     int              fill_latency;
     int              fill_jitter;
     bit              hold_credits;
-    bit              inject_credit;     // one credit more than owed, on channel 2
+    bit              inject_credit;     // one credit more than owed, on channel 2, as it sends at eight
+    longint          injected_cycle;
     bit              stale_next;        // a fill of the other generation ahead of the next real one
     int              fill_latencies [$]; // for the next metadata reads, in order
     bit              keep_fills;        // fills outlive the next core reset
@@ -1195,6 +1257,7 @@ package dsa_tb_pkg;
       fill_jitter      = 0;
       hold_credits     = 0;
       inject_credit    = 0;
+      injected_cycle   = -1;
       stale_next       = 0;
       overflow_returns = 0;
       keep_fills       = 0;
@@ -1243,11 +1306,29 @@ package dsa_tb_pkg;
       fabric_request_t item;
       requests[channel]++;
       board.request(channel, word, cycle);
-      item.arrival   = cycle;
-      item.bank      = int'(word[36:34]);
-      item.meta_read = int'(word[71:69]) == KIND_META_READ;
-      item.data      = board.element_value(word[65:32]);
-      item.tag       = word[7:0];
+      item.arrival = cycle;
+      item.kind    = int'(word[71:69]);
+      item.address = word[65:32];
+      item.payload = word[31:0];
+
+      // Metadata banks come from the 8-byte element address
+      case (item.kind)
+        KIND_META_READ: begin
+          item.bank       = int'(item.address[4:2]);
+          item.first_byte = longint'(item.address) * 8;
+          item.last_byte  = item.first_byte + 7;
+        end
+        KIND_META_WRITE: begin
+          item.bank       = int'(item.address[5:3]);
+          item.first_byte = longint'(item.address) * 4;
+          item.last_byte  = item.first_byte + 3;
+        end
+        default: begin
+          item.bank       = int'(item.address[4:2]);
+          item.first_byte = longint'(item.address) * 64;
+          item.last_byte  = item.first_byte + 63;
+        end
+      endcase
       pending[channel].push_back(item);
     endfunction
 
@@ -1269,7 +1350,15 @@ package dsa_tb_pkg;
     endfunction
 
     // What the fabric drives for the next rising edge, cycle + 1
-    function void drive(longint cycle, output logic [3:0] credit, output logic [3:0] fill_valid,
+    function bit overlaps_older(int channel, int index);
+      for (int older = 0; older < index; older++)
+        if (pending[channel][older].first_byte <= pending[channel][index].last_byte
+            && pending[channel][index].first_byte <= pending[channel][older].last_byte)
+          return 1;
+      return 0;
+    endfunction
+
+    function void drive(longint cycle, logic [3:0] sending, output logic [3:0] credit, output logic [3:0] fill_valid,
                         output logic [255:0] fill_data, output logic [31:0] fill_tag,
                         output logic [3:0] fill_real);
       longint now;
@@ -1284,23 +1373,25 @@ package dsa_tb_pkg;
           for (int index = 0; index < pending[channel].size(); index++) begin
             fabric_request_t item;
             item = pending[channel][index];
-            if (item.arrival < now && bank_free[channel][item.bank] <= now) begin
+            if (item.arrival < now && bank_free[channel][item.bank] <= now && !overlaps_older(channel, index)) begin
               bank_free[channel][item.bank] = now + bank_busy;
               credit_due[channel].push_back(now + 1);
-              if (item.meta_read) begin
+              if (item.kind == KIND_META_WRITE)
+                board.perform_write(item.address, item.payload);
+              if (item.kind == KIND_META_READ) begin
                 fill_t fill;
                 int    latency;
                 latency        = fill_latencies.size() > 0 ? fill_latencies.pop_front() : fill_latency;
                 fill.due       = now + latency - 1 + random.below(fill_jitter + 1);
-                fill.data      = item.data;
-                fill.tag       = item.tag;
+                fill.data      = board.performed_value(item.address);
+                fill.tag       = item.payload[7:0];
                 fill.real_fill = 1;
                 insert_fill(channel, fill);
                 if (stale_next) begin
                   stale_next     = 0;
                   fill.due       = now + 1;
-                  fill.data      = ~item.data;
-                  fill.tag       = item.tag ^ 8'h02;
+                  fill.data      = ~fill.data;
+                  fill.tag       = fill.tag ^ 8'h02;
                   fill.real_fill = 0;
                   insert_fill(channel, fill);
                 end
@@ -1312,8 +1403,9 @@ package dsa_tb_pkg;
         if (credit_due[channel].size() > 0 && credit_due[channel][0] <= now) begin
           void'(credit_due[channel].pop_front());
           credit[channel] = 1'b1;
-        end else if (inject_credit && channel == 2) begin
+        end else if (inject_credit && channel == 2 && sending[channel] === 1'b1 && credits[channel] == 8) begin
           inject_credit   = 0;
+          injected_cycle  = now;
           credit[channel] = 1'b1;
         end
         if (fills[channel].size() > 0 && fills[channel][0].due <= now) begin
