@@ -16,6 +16,9 @@ module coalescer #(
   input  logic [1:0]  part_clear,
   input  logic [1:0]  part_pending,
   input  logic [1:0]  part_entry [2],
+  // S4 address of the parts that arrive next
+  input  logic [2:0]  next_surface [2],
+  input  logic [21:0] next_offset [2],
   // installs of each plane
   input  logic [1:0]  resolve_valid,
   input  logic [1:0]  resolve_entry [2],
@@ -70,10 +73,13 @@ module coalescer #(
 
   // ISSUE CHOICE
   // The oldest entry that has no older entry of its address, no pending quad
-  // and a bank outside the recent window.
-  logic [2:0]         recent_bank [3];
-  logic [2:0]         recent_valid;
-  logic [ENTRIES-1:0] bank_clear;
+  // and a bank outside the recent window. The window's banks are held as a
+  // mask that is formed a cycle ahead from the issue history.
+  logic [2:0]         recent_bank [2];
+  logic [1:0]         recent_valid;
+  logic [7:0]         blocked;
+  logic [7:0]         blocked_next;
+  logic [2:0]         issue_bank;
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] candidate;
   logic [INDEX_BITS-1:0] issue_index;
@@ -81,13 +87,7 @@ module coalescer #(
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      bank_clear[i] = 1'b1;
-      for (int k = 0; k < 3; k++) begin
-        if (cfg_bank_window > 2'(k) && recent_valid[k] && recent_bank[k] == offset[i][4:2]) begin
-          bank_clear[i] = 1'b0;
-        end
-      end
-      eligible[i] = valid[i] && !pred_valid[i] && !waiting[i] && bank_clear[i];
+      eligible[i] = valid[i] && !pred_valid[i] && !waiting[i] && !blocked[offset[i][4:2]];
     end
     for (int i = 0; i < ENTRIES; i++) begin
       candidate[i] = eligible[i];
@@ -103,9 +103,11 @@ module coalescer #(
   always_comb begin
     issue_word  = 60'd0;
     issue_index = '0;
+    issue_bank  = 3'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (candidate[i]) begin
         issue_index = INDEX_BITS'(i);
+        issue_bank  = issue_bank | offset[i][4:2];
         issue_word  = issue_word | {1'b0, plane[i], write[i], surface[i], offset[i], mask[i], write[i] ? 16'd0 : clear[i]};
       end
     end
@@ -114,24 +116,45 @@ module coalescer #(
   assign issue_valid = |eligible;
   assign fire        = issue_valid && issue_ack;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      recent_valid <= 3'b000;
-    end else begin
-      recent_valid <= {recent_valid[1:0], fire};
+  // BANK WINDOW
+  // The mask for the next cycle holds the bank issued now and the banks of
+  // the last one or two cycles, as many as the window asks for.
+  always_comb begin
+    blocked_next = 8'd0;
+    if (cfg_bank_window >= 2'd1 && fire) begin
+      blocked_next[issue_bank] = 1'b1;
+    end
+    if (cfg_bank_window >= 2'd2 && recent_valid[0]) begin
+      blocked_next[recent_bank[0]] = 1'b1;
+    end
+    if (cfg_bank_window == 2'd3 && recent_valid[1]) begin
+      blocked_next[recent_bank[1]] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    recent_bank[0] <= offset[issue_index][4:2];
+    if (!rst_n) begin
+      recent_valid <= 2'b00;
+      blocked      <= 8'd0;
+    end else begin
+      recent_valid <= {recent_valid[0], fire};
+      blocked      <= blocked_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_bank[0] <= issue_bank;
     recent_bank[1] <= recent_bank[0];
-    recent_bank[2] <= recent_bank[1];
   end
 
   // ADDRESS COMPARE
   // A part joins only the youngest entry of its plane, surface and offset, and
   // only with the same direction and its quad still absent. An entry that may
-  // issue in this cycle takes no part.
+  // issue in this cycle takes no part. The address is compared a cycle early,
+  // while the part is in S4, against the entries as the next cycle finds them.
+  logic [ENTRIES-1:0] same_address [2];
+  logic [ENTRIES-1:0] same_address_next [2];
+  logic [1:0]         address_repeats;
   logic [15:0]        quad_onehot [2];
   logic [ENTRIES-1:0] match [2];
   logic [ENTRIES-1:0] youngest [2];
@@ -145,7 +168,7 @@ module coalescer #(
     for (int p = 0; p < 2; p++) begin
       quad_onehot[p] = 16'd1 << part_quad[p];
       for (int i = 0; i < ENTRIES; i++) begin
-        match[p][i] = valid[i] && (plane[i] == 1'(p)) && (surface[i] == part_surface[p]) && (offset[i] == part_offset[p]);
+        match[p][i] = valid[i] && same_address[p][i];
       end
       for (int i = 0; i < ENTRIES; i++) begin
         youngest[p][i] = match[p][i];
@@ -191,6 +214,27 @@ module coalescer #(
     end
     created[0] = allocate[0] ? slot[0] : '0;
     created[1] = allocate[1] ? slot[1] : '0;
+  end
+
+  // An entry made in this cycle holds the address of the part that made it
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      address_repeats[p] = (part_surface[p] == next_surface[p]) && (part_offset[p] == next_offset[p]);
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (created[p][i]) begin
+          same_address_next[p][i] = address_repeats[p];
+        end else if (created[1 - p][i]) begin
+          same_address_next[p][i] = 1'b0;
+        end else begin
+          same_address_next[p][i] = (plane[i] == 1'(p)) && (surface[i] == next_surface[p]) && (offset[i] == next_offset[p]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    same_address[0] <= same_address_next[0];
+    same_address[1] <= same_address_next[1];
   end
 
   // RESOLUTION OF PENDING READS

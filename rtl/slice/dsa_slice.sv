@@ -47,9 +47,48 @@ module dsa_slice #(
     end
   end
 
+  // SETTINGS
+  // The settings change only while the slice is flushed, so they are taken
+  // through one register on entry to keep the input wires off the coalescer's
+  // issue choice and the hash.
+  logic       hash_en;
+  logic [1:0] bank_window;
+
+  always_ff @(posedge clk) begin
+    hash_en     <= cfg_hash_en;
+    bank_window <= cfg_bank_window;
+  end
+
+  // FILL AND BIST INPUTS
+  // Fills and the BIST request are registered on entry, so that the input
+  // budget is spent on the wire alone. A fill is then taken one cycle later,
+  // which only lengthens a miss.
+  logic        fill_taken_valid;
+  logic [31:0] fill_taken_data;
+  logic [3:0]  fill_taken_tag;
+  logic        bist_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_taken_valid <= 1'b0;
+      bist_request     <= 1'b0;
+    end else begin
+      fill_taken_valid <= fill_valid;
+      bist_request     <= bist_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_valid) begin
+      fill_taken_data <= fill_data;
+      fill_taken_tag  <= fill_tag;
+    end
+  end
+
   // INGRESS (S0)
   logic        ports_open;
   logic        admit;
+  logic        quad_accept;
   logic [13:0] qx;
   logic [13:0] qy;
   logic [3:0]  mip;
@@ -89,6 +128,7 @@ module dsa_slice #(
     .load_s2       (load_s2),
     .load_s3       (load_s3),
     .s3_valid      (s3_valid),
+    .accept        (quad_accept),
     .busy          (front_busy)
   );
 
@@ -135,7 +175,7 @@ module dsa_slice #(
     .load_s2     (load_s2),
     .load_s3     (load_s3),
     .block       (block),
-    .cfg_hash_en (cfg_hash_en),
+    .cfg_hash_en (hash_en),
     .part_s3     (depth_part),
     .write_s3    (depth_write),
     .offset      (depth_offset),
@@ -152,7 +192,7 @@ module dsa_slice #(
     .load_s2     (load_s2),
     .load_s3     (load_s3),
     .block       (block),
-    .cfg_hash_en (cfg_hash_en),
+    .cfg_hash_en (hash_en),
     .part_s3     (stencil_part),
     .write_s3    (stencil_write),
     .offset      (stencil_offset),
@@ -185,6 +225,8 @@ module dsa_slice #(
   logic [1:0]  part_clear;
   logic [1:0]  part_pending;
   logic [1:0]  part_entry [2];
+  logic [2:0]  next_surface [2];
+  logic [21:0] next_offset [2];
   logic [1:0]  resolve_valid;
   logic [1:0]  resolve_entry [2];
   logic [31:0] resolve_bits [2];
@@ -215,8 +257,8 @@ module dsa_slice #(
   assign lookup_quad[0]   = depth_quad;
   assign lookup_quad[1]   = stencil_quad;
 
-  assign plane_fill[0] = fill_valid && !fill_tag[3];
-  assign plane_fill[1] = fill_valid && fill_tag[3];
+  assign plane_fill[0] = fill_taken_valid && !fill_taken_tag[3];
+  assign plane_fill[1] = fill_taken_valid && fill_taken_tag[3];
 
   for (genvar p = 0; p < 2; p++) begin : g_plane
     logic        ram_ce;
@@ -248,18 +290,20 @@ module dsa_slice #(
       .part_clear      (part_clear[p]),
       .part_pending    (part_pending[p]),
       .part_entry      (part_entry[p]),
+      .next_surface    (next_surface[p]),
+      .next_offset     (next_offset[p]),
       .resolve_valid   (resolve_valid[p]),
       .resolve_entry   (resolve_entry[p]),
       .resolve_bits    (resolve_bits[p]),
       .fill_valid      (plane_fill[p]),
-      .fill_data       (fill_data),
-      .fill_entry      (fill_tag[2:1]),
-      .fill_generation (fill_tag[0]),
+      .fill_data       (fill_taken_data),
+      .fill_entry      (fill_taken_tag[2:1]),
+      .fill_generation (fill_taken_tag[0]),
       .stale_fill      (plane_stale[p]),
       .meta_room       (meta_room),
       .meta_push       (meta_push[p]),
       .meta_word       (meta_word[p]),
-      .upstream_idle   (!front_busy),
+      .upstream_idle   (!front_busy && !quad_accept),
       .flush_req       (flush_req),
       .flush_done      (plane_flush_done[p]),
       .bist_active     (bist_active),
@@ -290,7 +334,14 @@ module dsa_slice #(
     );
   end
 
-  assign stale_fill = |plane_stale;
+  // Registered, so that no path runs from the fill ports to this output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_fill <= 1'b0;
+    end else begin
+      stale_fill <= |plane_stale;
+    end
+  end
 
   // COALESCER (S5, S6)
   logic       burst_valid;
@@ -305,7 +356,7 @@ module dsa_slice #(
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .cfg_bank_window (cfg_bank_window),
+    .cfg_bank_window (bank_window),
     .part_valid      (part_valid),
     .part_write      (part_write),
     .part_surface    (part_surface),
@@ -315,6 +366,8 @@ module dsa_slice #(
     .part_clear      (part_clear),
     .part_pending    (part_pending),
     .part_entry      (part_entry),
+    .next_surface    (next_surface),
+    .next_offset     (next_offset),
     .resolve_valid   (resolve_valid),
     .resolve_entry   (resolve_entry),
     .resolve_bits    (resolve_bits),
@@ -356,7 +409,7 @@ module dsa_slice #(
 
   assign admit = plane_room[0] && plane_room[1] && (free_count >= {3'd0, parts_ahead} + 6'd2);
 
-  assign ports_open = plane_cleared[0] && plane_cleared[1] && !flush_req && !bist_run;
+  assign ports_open = plane_cleared[0] && plane_cleared[1] && !flush_req && !bist_run && !bist_request;
 
   // STATUS
   assign flush_done = plane_flush_done[0] && plane_flush_done[1] && window_empty && egress_empty;
@@ -367,7 +420,7 @@ module dsa_slice #(
   slice_mbist u_mbist (
     .clk            (clk),
     .rst_n          (rst_n),
-    .bist_run       (bist_run),
+    .bist_run       (bist_request),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
     .bist_fail_addr (bist_fail_addr),

@@ -25,6 +25,9 @@ module meta_cache #(
   output logic        part_clear,
   output logic        part_pending,
   output logic [1:0]  part_entry,
+  // S4 address of the part that reaches S5 next
+  output logic [2:0]  next_surface,
+  output logic [21:0] next_offset,
   // install result for pending reads
   output logic        resolve_valid,
   output logic [1:0]  resolve_entry,
@@ -701,7 +704,9 @@ module meta_cache #(
     end
   end
 
-  assign s4_busy = s4_valid;
+  assign s4_busy      = s4_valid;
+  assign next_surface = s4_surface;
+  assign next_offset  = s4_offset;
 
   // S5 REGISTER
   // An install in this cycle resolves a read still pending here. S4 never

@@ -72,28 +72,40 @@ module slice_egress (
 
   // GRANT
   // Bursts go first so that a quad's burst is never held behind the metadata
-  // read of its own miss. Metadata that has lost three grants goes next.
-  logic       load;
-  logic       meta_want;
-  logic       take_meta;
-  logic       take_burst;
-  logic [1:0] meta_wait;
+  // read of its own miss. Metadata that has lost three grants goes next. A word
+  // is taken only while the spare register is empty, so the grant never waits
+  // for req_ready, which arrives late from the crossbar.
+  logic        room;
+  logic        meta_want;
+  logic        take_meta;
+  logic        take_burst;
+  logic        take;
+  logic        head_load;
+  logic [1:0]  meta_wait;
+  logic [59:0] grant_word;
+  logic        spare_valid;
+  logic [59:0] spare_data;
 
-  assign load       = !req_valid || req_ready;
+  assign room       = !spare_valid;
   assign meta_want  = (count != 3'd0);
-  assign take_meta  = load && meta_want && (!burst_valid || meta_wait == 2'd3);
-  assign take_burst = load && burst_valid && !take_meta;
+  assign take_meta  = room && meta_want && (!burst_valid || meta_wait == 2'd3);
+  assign take_burst = room && burst_valid && !take_meta;
+  assign take       = take_meta || take_burst;
+  assign grant_word = take_meta ? queue[head] : burst_word;
   assign pop        = take_meta;
   assign burst_ack  = take_burst;
+  assign head_load  = !req_valid || req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid <= 1'b0;
-      meta_wait <= 2'd0;
+      req_valid   <= 1'b0;
+      spare_valid <= 1'b0;
+      meta_wait   <= 2'd0;
     end else begin
-      if (load) begin
-        req_valid <= take_meta || take_burst;
+      if (head_load) begin
+        req_valid <= spare_valid || take;
       end
+      spare_valid <= spare_valid ? !head_load : (take && !head_load);
       if (take_meta) begin
         meta_wait <= 2'd0;
       end else if (take_burst && meta_want) begin
@@ -102,12 +114,18 @@ module slice_egress (
     end
   end
 
-  // REQUEST REGISTER
+  // REQUEST AND SPARE REGISTERS
+  // The spare register holds a word taken while the request register waits.
+  // It goes out next, ahead of any new grant.
   always_ff @(posedge clk) begin
-    if (take_meta) begin
-      req_data <= queue[head];
-    end else if (take_burst) begin
-      req_data <= burst_word;
+    if (head_load && (spare_valid || take)) begin
+      req_data <= spare_valid ? spare_data : grant_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && !head_load) begin
+      spare_data <= grant_word;
     end
   end
 
