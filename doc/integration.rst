@@ -110,5 +110,9 @@ d}`` in [4:0]; the crossbar adds the slice number as [7:5] of the fill tag and
 adds the base that the kind and surface select.
 
 A quad enters the slice's input register in the cycle after the handshake,
-and its requests leave the slice's request register no earlier than seven
-cycles after that.
+or later when the slice holds it in its skid register, and its requests leave
+the slice's request register no earlier than seven cycles after the
+handshake. The slice's ``quad_ready`` comes from a register, so it can still be
+high in the first cycle of a core reset. The top resets its staging register at
+the same edge and gates its own ports with the reset, so such a transfer is
+dropped on both sides.
