@@ -13,10 +13,11 @@ module coalescer #(
   input  logic [21:0] part_offset [2],
   input  logic [3:0]  part_quad [2],
   input  logic [4:0]  part_bit [2],
-  input  logic [1:0]  part_clear,
-  input  logic [1:0]  part_pending,
-  input  logic [1:0]  part_entry [2],
-  // S4 address of the parts that arrive next
+  // metadata results of the parts placed in the cycle before
+  input  logic [1:0]  result_clear,
+  input  logic [1:0]  result_pending,
+  input  logic [1:0]  result_entry [2],
+  // S3 address of the parts that arrive next
   input  logic [2:0]  next_surface [2],
   input  logic [21:0] next_offset [2],
   // installs of each plane
@@ -71,32 +72,67 @@ module coalescer #(
     end
   end
 
+  // LATE METADATA RESULTS
+  // A part's clear and pending bits arrive in the cycle after it was placed.
+  // Until they are written, a pending part holds its entry and a clear bit is
+  // added to the issued word.
+  logic [ENTRIES-1:0] placed [2];
+  logic [15:0]        placed_quad [2];
+  logic [1:0]         placed_read;
+  logic [ENTRIES-1:0] held;
+  logic [15:0]        late_clear [ENTRIES];
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      held[i]       = (placed[0][i] && result_pending[0]) || (placed[1][i] && result_pending[1]);
+      late_clear[i] = 16'd0;
+      for (int p = 0; p < 2; p++) begin
+        if (placed[p][i] && placed_read[p] && (result_clear[p] || result_pending[p])) begin
+          late_clear[i] = late_clear[i] | placed_quad[p];
+        end
+      end
+    end
+  end
+
   // ISSUE CHOICE
-  // The oldest entry that has no older entry of its address, no pending quad
-  // and a bank outside the recent window. The window's banks are held as a
-  // mask that is formed a cycle ahead from the issue history.
+  // The oldest entry that has no older entry of its address and no pending
+  // quad, taking a bank outside the recent window first. When every such
+  // entry is in the window the oldest goes anyway, so that the second burst
+  // of a quad is not held by the first. The window's banks are held as a mask
+  // that is formed a cycle ahead from the issue history.
   logic [2:0]         recent_bank [2];
   logic [1:0]         recent_valid;
   logic [7:0]         blocked;
   logic [7:0]         blocked_next;
   logic [2:0]         issue_bank;
   logic [ENTRIES-1:0] eligible;
+  logic [ENTRIES-1:0] preferred;
+  logic               any_preferred;
+  logic [ENTRIES-1:0] oldest_eligible;
+  logic [ENTRIES-1:0] oldest_preferred;
   logic [ENTRIES-1:0] candidate;
   logic [INDEX_BITS-1:0] issue_index;
   logic               fire;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = valid[i] && !pred_valid[i] && !waiting[i] && !blocked[offset[i][4:2]];
+      eligible[i]  = valid[i] && !pred_valid[i] && !waiting[i] && !held[i];
+      preferred[i] = eligible[i] && !blocked[offset[i][4:2]];
     end
+    any_preferred = |preferred;
     for (int i = 0; i < ENTRIES; i++) begin
-      candidate[i] = eligible[i];
+      oldest_eligible[i]  = eligible[i];
+      oldest_preferred[i] = preferred[i];
       for (int j = 0; j < ENTRIES; j++) begin
         if (eligible[j] && older[j][i]) begin
-          candidate[i] = 1'b0;
+          oldest_eligible[i] = 1'b0;
+        end
+        if (preferred[j] && older[j][i]) begin
+          oldest_preferred[i] = 1'b0;
         end
       end
     end
+    candidate = any_preferred ? oldest_preferred : oldest_eligible;
   end
 
   // Burst kinds 0 to 3 are {plane, write}
@@ -108,7 +144,7 @@ module coalescer #(
       if (candidate[i]) begin
         issue_index = INDEX_BITS'(i);
         issue_bank  = issue_bank | offset[i][4:2];
-        issue_word  = issue_word | {1'b0, plane[i], write[i], surface[i], offset[i], mask[i], write[i] ? 16'd0 : clear[i]};
+        issue_word  = issue_word | {1'b0, plane[i], write[i], surface[i], offset[i], mask[i], write[i] ? 16'd0 : clear[i] | late_clear[i]};
       end
     end
   end
@@ -151,7 +187,7 @@ module coalescer #(
   // A part joins only the youngest entry of its plane, surface and offset, and
   // only with the same direction and its quad still absent. An entry that may
   // issue in this cycle takes no part. The address is compared a cycle early,
-  // while the part is in S4, against the entries as the next cycle finds them.
+  // while the part is in S3, against the entries as the next cycle finds them.
   logic [ENTRIES-1:0] same_address [2];
   logic [ENTRIES-1:0] same_address_next [2];
   logic [1:0]         address_repeats;
@@ -273,11 +309,6 @@ module coalescer #(
   logic [ENTRIES-1:0] waiting_next;
   logic [15:0]        mask_next [ENTRIES];
   logic [15:0]        clear_next [ENTRIES];
-  logic [1:0]         read_bit;
-
-  // a pending read enters with clear bit 1
-  assign read_bit[0] = !part_write[0] && (part_clear[0] || part_pending[0]);
-  assign read_bit[1] = !part_write[1] && (part_clear[1] || part_pending[1]);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
@@ -286,12 +317,13 @@ module coalescer #(
       p        = created[1][i] || target[1][i];
       quad_bit = quad_onehot[p];
 
+      // a pending read is written with clear bit 1
       valid_next[i]      = valid[i];
       pred_valid_next[i] = pred_valid[i];
-      waiting_next[i]    = waiting[i] && !resolving[i];
+      waiting_next[i]    = (waiting[i] && !resolving[i]) || held[i];
       mask_next[i]       = mask[i];
-      clear_next[i]      = resolving[i] ? resolved_clear[i] : clear[i];
-      entry_update[i]    = resolving[i];
+      clear_next[i]      = (resolving[i] ? resolved_clear[i] : clear[i]) | late_clear[i];
+      entry_update[i]    = resolving[i] || placed[0][i] || placed[1][i];
 
       if (fire && pred_valid[i] && pred[i] == issue_index) begin
         pred_valid_next[i] = 1'b0;
@@ -304,18 +336,12 @@ module coalescer #(
         entry_update[i]    = 1'b1;
         valid_next[i]      = 1'b1;
         pred_valid_next[i] = has_older[p];
-        waiting_next[i]    = part_pending[p];
+        waiting_next[i]    = 1'b0;
         mask_next[i]       = quad_bit;
-        clear_next[i]      = read_bit[p] ? quad_bit : 16'd0;
+        clear_next[i]      = 16'd0;
       end else if ((merge[0] && target[0][i]) || (merge[1] && target[1][i])) begin
         entry_update[i] = 1'b1;
         mask_next[i]    = mask[i] | quad_bit;
-        if (read_bit[p]) begin
-          clear_next[i] = clear_next[i] | quad_bit;
-        end
-        if (part_pending[p]) begin
-          waiting_next[i] = 1'b1;
-        end
       end
     end
   end
@@ -365,8 +391,8 @@ module coalescer #(
         tile_bits_q <= {part_bit[from_stencil][4], part_bit[from_stencil][3], part_bit[from_stencil][1]};
         pred_q      <= youngest_index[from_stencil];
       end
-      if (part_pending[from_stencil] && (new_entry || target[from_stencil][i])) begin
-        wait_entry_q <= part_entry[from_stencil];
+      if (held[i]) begin
+        wait_entry_q <= result_entry[placed[1][i]];
       end
       mask_q  <= mask_next[i];
       clear_q <= clear_next[i];
@@ -381,6 +407,24 @@ module coalescer #(
     assign wait_entry[i] = wait_entry_q;
     assign tile_bits[i]  = tile_bits_q;
     assign pred[i]       = pred_q;
+  end
+
+  // PLACED PARTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      placed[0] <= '0;
+      placed[1] <= '0;
+    end else begin
+      placed[0] <= created[0] | (merge[0] ? target[0] : '0);
+      placed[1] <= created[1] | (merge[1] ? target[1] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed_quad[0] <= quad_onehot[0];
+    placed_quad[1] <= quad_onehot[1];
+    placed_read[0] <= !part_write[0];
+    placed_read[1] <= !part_write[1];
   end
 
   // AGE ORDER

@@ -222,9 +222,9 @@ module dsa_slice #(
   logic [21:0] part_offset [2];
   logic [3:0]  part_quad [2];
   logic [4:0]  part_bit [2];
-  logic [1:0]  part_clear;
-  logic [1:0]  part_pending;
-  logic [1:0]  part_entry [2];
+  logic [1:0]  result_clear;
+  logic [1:0]  result_pending;
+  logic [1:0]  result_entry [2];
   logic [2:0]  next_surface [2];
   logic [21:0] next_offset [2];
   logic [1:0]  resolve_valid;
@@ -239,7 +239,6 @@ module dsa_slice #(
   logic [1:0]  plane_flush_done;
   logic [1:0]  plane_cleared;
   logic [1:0]  plane_room;
-  logic [1:0]  plane_s4_busy;
   logic [1:0]  plane_quiet;
   logic [1:0]  plane_written;
 
@@ -287,9 +286,9 @@ module dsa_slice #(
       .part_offset     (part_offset[p]),
       .part_quad       (part_quad[p]),
       .part_bit        (part_bit[p]),
-      .part_clear      (part_clear[p]),
-      .part_pending    (part_pending[p]),
-      .part_entry      (part_entry[p]),
+      .result_clear    (result_clear[p]),
+      .result_pending  (result_pending[p]),
+      .result_entry    (result_entry[p]),
       .next_surface    (next_surface[p]),
       .next_offset     (next_offset[p]),
       .resolve_valid   (resolve_valid[p]),
@@ -309,7 +308,6 @@ module dsa_slice #(
       .bist_active     (bist_active),
       .cleared         (plane_cleared[p]),
       .room            (plane_room[p]),
-      .s4_busy         (plane_s4_busy[p]),
       .quiet           (plane_quiet[p]),
       .written         (plane_written[p]),
       .ram_ce          (ram_ce),
@@ -343,7 +341,7 @@ module dsa_slice #(
     end
   end
 
-  // COALESCER (S5, S6)
+  // COALESCER (S4, S5)
   logic       burst_valid;
   logic [59:0] burst_word;
   logic       burst_ack;
@@ -363,9 +361,9 @@ module dsa_slice #(
     .part_offset     (part_offset),
     .part_quad       (part_quad),
     .part_bit        (part_bit),
-    .part_clear      (part_clear),
-    .part_pending    (part_pending),
-    .part_entry      (part_entry),
+    .result_clear    (result_clear),
+    .result_pending  (result_pending),
+    .result_entry    (result_entry),
     .next_surface    (next_surface),
     .next_offset     (next_offset),
     .resolve_valid   (resolve_valid),
@@ -400,11 +398,10 @@ module dsa_slice #(
   // ADMISSION INTO S3
   // S3 and S4 never stall, so a quad moves into S3 only when the tile buffers,
   // the miss entries and the coalescer have room for it and for every part
-  // already between S3 and the coalescer.
+  // in S3 and S4, which is placed in the coalescer.
   logic [2:0] parts_ahead;
 
   assign parts_ahead = {2'd0, lookup_valid[0]} + {2'd0, lookup_valid[1]}
-                     + {2'd0, plane_s4_busy[0]} + {2'd0, plane_s4_busy[1]}
                      + {2'd0, part_valid[0]} + {2'd0, part_valid[1]};
 
   assign admit = plane_room[0] && plane_room[1] && (free_count >= {3'd0, parts_ahead} + 6'd2);

@@ -15,17 +15,18 @@ module meta_cache #(
   input  logic [4:0]  lookup_bit,
   input  logic [21:0] lookup_offset,
   input  logic [3:0]  lookup_quad,
-  // S5 part to the coalescer
+  // S4 part to the coalescer
   output logic        part_valid,
   output logic        part_write,
   output logic [2:0]  part_surface,
   output logic [21:0] part_offset,
   output logic [3:0]  part_quad,
   output logic [4:0]  part_bit,
-  output logic        part_clear,
-  output logic        part_pending,
-  output logic [1:0]  part_entry,
-  // S4 address of the part that reaches S5 next
+  // S5 metadata result of the part placed in the cycle before
+  output logic        result_clear,
+  output logic        result_pending,
+  output logic [1:0]  result_entry,
+  // S3 address of the part that reaches S4 next
   output logic [2:0]  next_surface,
   output logic [21:0] next_offset,
   // install result for pending reads
@@ -49,7 +50,6 @@ module meta_cache #(
   input  logic        bist_active,
   output logic        cleared,
   output logic        room,
-  output logic        s4_busy,
   output logic        quiet,
   output logic        written,
   // SRAM
@@ -130,10 +130,7 @@ module meta_cache #(
   logic [2:0]  s4_tile;
   logic [1:0]  s4_entry;
 
-  logic        s5_write;
-  logic [2:0]  s5_surface;
-  logic [21:0] s5_offset;
-  logic [3:0]  s5_quad;
+  logic        s5_valid;
   logic [4:0]  s5_bit;
   logic        s5_clear;
   logic        s5_pending;
@@ -704,27 +701,32 @@ module meta_cache #(
     end
   end
 
-  assign s4_busy      = s4_valid;
-  assign next_surface = s4_surface;
-  assign next_offset  = s4_offset;
+  assign next_surface = lookup_surface;
+  assign next_offset  = lookup_offset;
 
-  // S5 REGISTER
+  // The part goes to the coalescer from S4, and the tag compare's clear and
+  // pending bits follow it one cycle later. The merge therefore stays off the
+  // SRAM's read path without a stage of its own.
+  assign part_valid   = s4_valid;
+  assign part_write   = s4_write;
+  assign part_surface = s4_surface;
+  assign part_offset  = s4_offset;
+  assign part_quad    = s4_quad;
+  assign part_bit     = s4_bit;
+
+  // S5 RESULT REGISTER
   // An install in this cycle resolves a read still pending here. S4 never
   // holds one then, because the install runs with S3 empty.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_valid <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
-      part_valid <= s4_valid;
+      s5_valid <= s4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (s4_valid) begin
-      s5_write   <= s4_write;
-      s5_surface <= s4_surface;
-      s5_offset  <= s4_offset;
-      s5_quad    <= s4_quad;
       s5_bit     <= s4_bit;
       s5_clear   <= s4_result_clear && !s4_write;
       s5_pending <= s4_result_pending && !s4_write;
@@ -734,15 +736,10 @@ module meta_cache #(
 
   logic s5_resolved;
 
-  assign s5_resolved  = s5_pending && install_done && (install_entry == s5_entry);
-  assign part_write   = s5_write;
-  assign part_surface = s5_surface;
-  assign part_offset  = s5_offset;
-  assign part_quad    = s5_quad;
-  assign part_bit     = s5_bit;
-  assign part_entry   = s5_entry;
-  assign part_pending = s5_pending && !s5_resolved;
-  assign part_clear   = s5_resolved ? !resolve_bits[s5_bit] : s5_clear;
+  assign s5_resolved    = s5_pending && install_done && (install_entry == s5_entry);
+  assign result_entry   = s5_entry;
+  assign result_pending = s5_pending && !s5_resolved;
+  assign result_clear   = s5_resolved ? !resolve_bits[s5_bit] : s5_clear;
 
   // CLEAR PASS
   // Runs after every core reset and after every BIST, before the ports open.
@@ -769,7 +766,7 @@ module meta_cache #(
   logic all_idle;
 
   always_comb begin
-    all_idle = !s4_valid && !part_valid && !install_write;
+    all_idle = !s4_valid && !s5_valid && !install_write;
     for (int m = 0; m < MISSES; m++) begin
       if (miss_state[m] != MISS_IDLE) begin
         all_idle = 1'b0;
