@@ -169,16 +169,13 @@ Slice pipeline
      - burst offset and hash per plane, lookup of ``{surface, B}`` in the tile buffer and the miss entries, SRAM read on a tile change
    * - S4
      - ``meta_cache`` (one per plane), ``coalescer``
-     - SRAM read, 14-bit tag compare and hit select in one cycle, coalescer address compare
+     - SRAM read, 14-bit tag compare and hit select in one cycle; merge or allocate in the coalescer
    * - S5
-     - ``coalescer``
-     - merge or allocate
-   * - S6
      - ``coalescer``, ``slice_egress``
-     - issue choice into the request register
+     - clear and pending bits of the parts placed in S4; issue choice into the request register
 
 A quad moves from S2 into S3 only when both planes and the coalescer have room
-for it and for every part already between S3 and the coalescer. S3 and S4 then
+for it and for every part in S3 and S4. S3 and S4 then
 never stall, which keeps hold logic off the one-cycle SRAM compare. A plane has
 room when no filled miss entry waits to install, no install runs, and a
 replaceable tile buffer entry and a free miss entry are left after counting
@@ -259,11 +256,14 @@ Coalescer
 The coalescer holds ``COALESCE_ENTRIES`` bursts. An entry records the plane,
 direction, surface, hashed offset, quad mask and clear mask, whether a read in
 it is pending and on which miss entry, and the older entry of the same address
-if there is one. In S5 a part merges only into the youngest entry of its
+if there is one. In S4 a part merges only into the youngest entry of its
 plane, surface and offset, only with the same direction, only if its quad bit
 is still clear there, and never into the entry chosen to issue in that cycle.
 Otherwise it allocates an entry. The address compare runs a cycle early, while
-the part is in S4, against the entries as the next cycle will hold them. Both
+the part is in S3, against the entries as the next cycle will hold them. The
+part's clear and pending bits come from the tag compare and reach its entry a
+cycle after the merge, off the SRAM path. Until they arrive the entry does not
+issue a read that may be pending. Both
 planes of a quad are placed in the same cycle. The depth part takes the lowest
 free entry and counts as the older.
 
@@ -273,10 +273,11 @@ the fill's bit is set. An entry with a pending read does not issue. It holds its
 burst for a metadata round trip, and a later write of the same burst waits
 behind it in a younger entry.
 
-In S6 an entry may issue when no older entry has its address, no read in it
-is pending, and its bank, ``offset[4:2]``, was not issued in the last
-``bank_window`` cycles (CONTROL). The oldest such entry issues. When none
-qualifies, nothing issues in that cycle. Bases aligned to 2 KB keep this bank
+An entry may issue when no older entry has its address and no read in it is
+pending. Of those, the oldest whose bank, ``offset[4:2]``, was not issued in
+the last ``bank_window`` cycles (CONTROL) issues. When every issuable entry's
+bank was issued recently, the oldest issuable entry goes anyway, as in the
+reference model, so a quad's second burst never waits behind its own first. Bases aligned to 2 KB keep this bank
 equal to the memory's.
 
 The request register takes one request a cycle. A spare register behind it
@@ -576,13 +577,16 @@ on the RTL (``+test=workload``, same raster, same window of 5,000 cycles after
    * - seed
      - ``FIGURE quads_per_slice_cycle``
    * - 1
-     - 0.8983
+     - 0.9152
    * - 2
-     - 0.9022
+     - 0.9131
    * - 3
-     - 0.9123
+     - 0.9187
 
-Seed 1 is 0.0017 short of the goal (see Open points).
+These come from the slice with the merge in S4 and work-conserving issue. With
+the merge in a stage of its own the same runs gave 0.8983, 0.9022 and 0.9123,
+because the room rule then reserved entries for ten parts of two-plane writes
+and left only six of the sixteen entries for bursts.
 
 Latency budget
 --------------
@@ -601,24 +605,21 @@ is issued in the cycle that ``fab_req_valid`` is high.
      - port register, run choice and window entry, slice staging register
      - 3
    * - slice
-     - input register (S0), S1, S2, S3, S4, S5, coalescer entry (S6), request register
-     - 8
+     - input register (S0), S1, S2, S3, S4 with the coalescer entry, request register
+     - 7
    * - crossbar
      - input register, channel register, fabric output register
      - 3
    * - total
      -
-     - 14 (limit 14)
+     - 13 (limit 14)
 
-A quad of one plane makes its burst at cycle 14, which meets the limit with no
-margin. A quad of both planes makes two bursts that enter the coalescer in one
-cycle, and the slice issues one a cycle, so the second leaves at 15. When its
-bank equals that of the first, ``bank_window`` 2 holds it two cycles more and
-it leaves at 17. The latency run on the RTL (``+test=latency``, seeds 1 to 3)
-measures 14 cycles for depth bursts and 17 for stencil bursts, and prints
-``FIGURE quad_to_burst_cycles 17``. The second burst of a two-plane quad
-therefore misses the limit (see Open points). The study's cycle model gives
-13 cycles, and 14 for the second burst, one cycle less than the RTL.
+A quad of one plane makes its burst at cycle 13. A quad of both planes makes
+two bursts that enter the coalescer in one cycle, and the slice issues one a
+cycle, so the second leaves at 14, which meets the limit with no margin. The
+latency run on the RTL (``+test=latency``, seeds 1 to 3) measures 13 cycles for
+depth bursts and 14 for stencil bursts, and prints
+``FIGURE quad_to_burst_cycles 14``, as the study's cycle model gives.
 
 A read whose metadata misses sends its metadata read from S4 through the
 metadata queue. The fill passes the fill router's input register, slot and
@@ -852,16 +853,11 @@ counterexample there is a testbench case.
 Open points
 -----------
 
-* The second burst of a quad that uses both planes leaves 15 to 17 cycles
-  after the handshake, against the limit of 14
-  (``FIGURE quad_to_burst_cycles 17``).
-* The workload run on the RTL gives 0.8983 quads per slice per cycle on seed
-  1, under the goal of 0.9. Seeds 2 and 3 meet it. The throughput study has not
-  been rerun with the RTL's distributor, pending reads and two-cycle installs.
+* The workload run on the RTL meets 0.9 quads per slice per cycle by a small
+  margin (0.913 to 0.919 over seeds 1 to 3). The room rule still reserves an
+  entry for each part in S3 and S4, including parts that will merge; counting
+  only real allocations would add margin. The throughput study has not been
+  rerun with the RTL's distributor, pending reads and two-cycle installs.
 * The top has 46,067 cells against its estimate of 16,000 (see Sizing).
-* The testbench picks the pairs that share an SRAM word with the hashed index
-  of the study's model. Under the index ``B[8:2]`` such pairs never share a
-  word while ``B`` is below 2^14, so the cases written for victims and write-backs on one word need
-  pairs chosen by ``B[8:2]``.
 * Timing of both levels and the slice's drop estimate are open, as listed in
   *Bateleur-DSA floorplan*, section *Open points*.
