@@ -180,3 +180,125 @@ fix holds. Runs of the testbench are named by their plusarg.
        clock, and the static input capture_domain picks the one domain pulsed
        in a capture.
      - capture-mode simulation (planned), timing in capture mode
+
+Review of the changed plan
+--------------------------
+
+The distributor, the metadata cache rules, the sizes and the latency budget
+changed once the reference model and the Murphi models had run, so the plan was
+reviewed again in the same way. The reviewer read only the requirements, the
+plan and the interface. Where a case did not happen in the RTL, the row says
+what prevents it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 30 17
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 20
+     - A read of a quad written earlier takes its clear bit from the fill
+       alone, so it reads as clear while the pair is being fetched.
+     - serious
+     - None needed: a read takes pending and clear from the miss entry's
+       written mask, so a written quad is never clear.
+     - ``+test=meta_stress``
+   * - 21
+     - An install frees its miss entry or drops the victim's buffer entry while
+       quads of those pairs are still in S3 to S5.
+     - serious
+     - None needed: an install starts only with S3 empty and no tile change in
+       S4, and entry into S3 is closed while a filled entry waits.
+     - ``+test=meta_stress``
+   * - 22
+     - A metadata write-back and a later read of the same element travel in
+       different units and banks, so the fabric may reorder them.
+     - serious
+     - The interface orders requests to overlapping bytes on a channel, and
+       both take their channel and bank from the element address.
+     - ``+test=meta_stress``, Murphi protocol model
+   * - 23
+     - A commit flush runs while a write-only miss is outstanding, and the late
+       fill installs a dirty word under the old set.
+     - serious
+     - None needed: the flush starts only when every miss entry is idle.
+     - ``+test=commit``
+   * - 24
+     - The clear pass after a BIST leaves valid tile buffer entries, and a
+       later install loses written bits.
+     - serious
+     - None needed: the clear pass empties the tile buffers and frees every
+       miss entry.
+     - ``+test=bist``
+   * - 25
+     - A commit during a BIST flushes March C- data as metadata.
+     - serious
+     - A commit now waits until the BIST and its clear pass have ended.
+     - ``+test=bist``
+   * - 26
+     - A quad joins a run in the cycle its slice lets the run go, or in the
+       cycle a waiting run starts, and is lost.
+     - serious
+     - None needed: a join needs the live hold flag, and a joining quad's bit
+       is ORed into the run as it starts.
+     - ``+test=workload``, ``+test=random``
+   * - 27
+     - The second burst of a two-plane quad leaves at 15 to 18 cycles.
+     - serious
+     - The slice merges in S4 and issues work-conserving, so the bursts leave
+       at 13 and 14 cycles.
+     - ``+test=latency`` (FIGURE quad_to_burst_cycles)
+   * - 28
+     - The room rule reserves coalescer entries for every part in flight, so
+       two-plane writes leave only six entries for bursts and the workload
+       falls under 0.9.
+     - serious
+     - With the merge in S4 fewer parts are in flight; the workload meets 0.9
+       on three seeds. Counting only real allocations is left open.
+     - ``+test=workload`` (FIGURE quads_per_slice_cycle)
+   * - 29
+     - A run switch finds the staging register still full.
+     - moderate
+     - None needed: a run starts only in a cycle in which the staging register
+       is free, else the choice is dropped and the run waits.
+     - ``+test=workload``
+   * - 30
+     - An MBIST start and a quad handshake meet in one cycle.
+     - moderate
+     - The start closes the ports first and is refused if the block is not
+       drained within 64 cycles.
+     - ``+test=bist``
+   * - 31
+     - An installed word whose bits come from the written mask is left clean
+       and loses them on eviction.
+     - moderate
+     - None needed: a word is installed dirty when any bit was written.
+     - ``+test=meta_stress``
+   * - 32
+     - A credit returned while the block holds 8, in a cycle in which a
+       request spends one, is counted instead of flagged.
+     - moderate
+     - The overflow is judged against the count held at the pins' cycle.
+     - ``+test=credits``
+   * - 33
+     - The stale-fill count can step by more than one a cycle across a Gray
+       crossing.
+     - moderate
+     - None needed: the Gray copy follows the count by at most one a cycle.
+     - ``+test=meta_stress``
+   * - 34
+     - The generation flop has no reset, so a four-state run sees unknown fill
+       matches.
+     - moderate
+     - Kept by design, since a reset must not clear it. The four-state check
+       gives it a start value, as silicon would have one.
+     - four-state check after reset
+   * - 35
+     - The south-edge interfaces do not fit a 12 um trunk.
+     - moderate
+     - Wrong case: 12 um bounds the channels between slices; the trunk is
+       about 300 um wide and holds every pin at its foot.
+     - floorplan check
