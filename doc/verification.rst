@@ -323,3 +323,187 @@ What the runs do not check
   here, and ``test_mode`` stays low throughout.
 * Throughput figures are judged against their goals by sign-off, not by the
   bench. A run that misses its goal still passes if every check passes.
+
+Test-structure simulations
+--------------------------
+
+Three short simulations of our own cover the test structures that the bench
+leaves out. They run in four states and write their logs to
+``build/teststruct``. Each ends with a ``PASS`` line or raises ``$error``, and
+its make target fails when the run fails or cannot start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design
+     - checks
+   * - ``make xcheck``
+     - RTL of ``bateleur_dsa`` (``tests/xcheck``)
+     - no control output is unknown after reset
+   * - ``make capture-check``
+     - RTL of ``bateleur_dsa`` (``tests/capture``)
+     - two capture pulses in the selected domain and none elsewhere
+   * - ``make scan-shift``
+     - stitched netlists of the slice and the top (``tests/scan``)
+     - every chain shifts, and every flop sits where the chain map says
+
+The clock gate of the RTL and every cell of the netlists use the kit's
+behavioural models. Since the kit has them for RVT only, the runs build a copy
+with LVT and SLVT names in the build folder. In that copy each flop and latch
+drives its output 10 ps after its clock edge. The models have no delay of their
+own, and without one a flop at the end of a longer buffered clock path can
+take its neighbour's new value within the same time step.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+Every input, the clocks included, is unknown for the first 5 ns. The clocks then
+start, the three resets are asserted together, and the data inputs stay unknown
+for the first 30 cycles of the 60-cycle reset. After the release the bench waits
+for the clear pass, writes descriptor 0 and CONTROL over the ring, commits, and
+polls STATUS until the set is committed. Each port then sends six quads of both
+planes, three writes and then three reads. The fabric returns a credit for each request and an
+all-clear fill 40 cycles after each metadata read. The run ends with an IDCODE
+scan.
+
+The control outputs are checked at every edge of their own clock:
+
+* ``quad_ready`` and ``fab_req_valid`` on ``clk``, from the third edge after
+  ``rst_n`` is asserted
+* ``ring_out_valid`` on ``ring_clk``, from the third edge after ``ring_rst_n``
+  is asserted
+* ``tdo`` on ``tck``, in every Shift-DR cycle
+
+Each slice's ``generation`` flop has no reset, and its power-up value is
+arbitrary by design (*Bateleur-DSA interface*, section *Fill return port*). The
+bench deposits 0 into it in all eight slices before the first clock edge, with
+a force that is released 1 ns later. This is a choice of the simulation only,
+and the RTL is unchanged. Without the deposit the run still shows no unknown
+control output, but an unknown generation makes every fill's acceptance
+unknown, and the block then sent 72 fabric requests instead of 104.
+
+``tdo`` is not checked outside Shift-DR. It is unknown after ``trst_n`` until
+the first data register capture, which the interface allows because it does
+not define ``tdo`` outside the shift states.
+
+Capture check
+~~~~~~~~~~~~~
+
+With ``test_mode`` high, each ``capture_domain`` in turn gets a shift of eight
+``scan_clk`` cycles at 10 ns with ``clk``, ``ring_clk`` and ``tck`` running.
+``scan_en`` then falls while ``scan_clk`` is low, and ``scan_clk`` stays low for
+a window of 1.2 us, which covers the TAP controller's six quiet ``tck`` cycles
+and its two pulses. The bench counts rising edges at ten points: the ``clk`` pin
+of each slice, the ring root and the TAP root.
+
+* During the shift, every point must see all eight ``scan_clk`` pulses.
+* In the window, every point of the selected domain must see exactly two
+  pulses and every other point none.
+* No pulse, and no low time between pulses, may be narrower than half the
+  period of its domain's clock, rounded down to 471 ps, 2.5 ns and 10 ns.
+* No point may be unknown while it is counted.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The run takes the netlist and the chain map from make variables
+(``SCAN_SLICE_NETLIST``, ``SCAN_SLICE_MAP``, ``SCAN_TOP_NETLIST`` and
+``SCAN_TOP_MAP``), by default the layout's ``final.v`` and ``chain_map.csv`` of
+each level. The top takes the slices as their netlist. The netlists are not
+make prerequisites, so a shift run never starts the layout.
+
+``tests/scan/expected_stream.py`` reads the chain map and first fails if any of
+its elements is not an instance of the netlist. From the map it takes each
+chain's length, counted in flops, and the inversions along it. Each SDFH flop
+and each scan-muxed TAP flop inverts, and a lockup latch neither inverts nor
+adds a cycle, because it is open while the shift clock is low. It then writes
+the stream that the bench shifts in and the stream expected at ``scan_out``.
+That is the input delayed by the chain's length, inverted when the chain
+inverts an odd number of times.
+
+A stream that comes out right shows that each chain is whole. It does not show
+that the map names its flops in the right order, and the map is handed on. The
+stream is therefore built from ``ceil(log2 L)`` loads of ``L`` cycles, where
+``L`` is the longest chain, and a random tail of ``L + 16`` cycles. After load
+``b`` every flop holds bit ``b`` of its position in the map, and the bench reads
+each flop's output by its netlist name and compares. Any two flops differ after
+some load, so a map that misplaces one is caught. The bench reports each chain
+with its length and a pass or fail for the stream and for the flops.
+
+With ``test_mode`` and ``scan_en`` high, the slice is clocked by the shift clock
+directly. The top gets ``scan_clk`` through its clock controllers, with the
+functional clocks running so that the controllers see ``scan_en``.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - ``make xcheck``
+     - pass: 48 quads taken, 104 fabric requests, 32 fills, 2,235 output
+       samples checked
+     - 1.7 s
+   * - ``make capture-check``
+     - pass: 2 pulses at the eight slice pins for domain 0, 2 at the ring root
+       for domain 1, 2 at the TAP root for domain 2, none elsewhere
+     - 1.1 s
+   * - ``make scan-shift-slice`` on the routed slice
+     - pass: 4 chains of 1,021 flops, 10 loads, 11,247 shift cycles, streams and
+       flops of every chain pass
+     - 4.1 s
+   * - ``make scan-shift-top`` on the routed top
+     - fail: the top's chain map names 496 slice flops that are not in the
+       current slice netlist, because the top was stitched against an earlier
+       slice layout
+     - 3 s
+   * - top segments alone (the top's chain map without its slice elements)
+     - the flops of all 32 top segments (463 and 464 flops) pass every load.
+       The streams fail as expected, because ``scan_out`` follows the slice
+       chains that were left out of this map
+     - 78 s
+   * - slice ``placed.v``
+     - fail: 399 elements of the chain map are not in it, because it predates the
+       current slice layout
+     - 1 s
+
+The top has not yet passed a shift run. It needs a top layout stitched against
+the slice netlist that it is simulated with.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each check was run once with a fault planted, and each one failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault planted
+     - run
+     - failure printed
+   * - ``quad_ready[3]`` forced unknown for 4 cycles after the commit
+     - ``make xcheck XCHECK_ARGS=+plant=quad_ready``
+     - ``quad_ready is 1111x111`` at four edges
+   * - a third full-width pulse forced on the core root in domain 0's window
+     - ``make capture-check CAPTURE_ARGS=+plant=third_pulse``
+     - each of the eight slice pins saw 3 pulses, expected 2
+   * - a 100 ps pulse forced on the ring root in domain 1's window
+     - ``make capture-check CAPTURE_ARGS=+plant=narrow_pulse``
+     - the ring root saw 3 pulses, 1 narrow
+   * - positions 100 and 101 of slice chain 1 swapped in the chain map
+       (``tests/cases/scan_map_swap.csv``)
+     - ``make scan-shift-slice SCAN_PLANT=tests/cases/scan_map_swap.csv``
+     - chain 1 stream pass, flops fail at both positions after load 0
+
+What these runs do not check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The netlist runs have no delays, so shift hold and the timing of lockup
+  latches are left to the timing sign-off of the shift mode.
+* The four-state check and the capture check run on the RTL only.
+* No capture data is simulated. The capture check counts clock pulses and
+  does not load or compare flops.
