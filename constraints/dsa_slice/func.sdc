@@ -1,0 +1,14 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+
+# MODE
+# Functional mode holds both test controls low
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# INTERFACE
+source [file join [file dirname [info script]] ports.sdc]
+
+# Scan outputs carry chain data only in shift, where they are timed on the
+# scan clock. In this mode the tester does not strobe them, and the lockup
+# latch at each chain's end launches on the falling edge.
+set_false_path -to [get_ports scan_out*]

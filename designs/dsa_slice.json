@@ -1,0 +1,95 @@
+{
+  "top": "dsa_slice",
+  "files": [
+    "rtl/common/dsa_pkg.sv",
+    "rtl/common/dsa_clock_gate.sv",
+    "rtl/common/dsa_reset_sync.sv",
+    "rtl/common/dsa_sync.sv",
+    "rtl/slice/addr_depth.sv",
+    "rtl/slice/addr_meta.sv",
+    "rtl/slice/addr_stencil.sv",
+    "rtl/slice/coalescer.sv",
+    "rtl/slice/dsa_slice.sv",
+    "rtl/slice/meta_cache.sv",
+    "rtl/slice/meta_sram.sv",
+    "rtl/slice/slice_egress.sv",
+    "rtl/slice/slice_ingress.sv",
+    "rtl/slice/slice_mbist.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "bateleur_dsa_tb",
+    "files": [
+      "rtl/top/bateleur_dsa.sv",
+      "rtl/top/cfg_ring.sv",
+      "rtl/top/commit_ctrl.sv",
+      "rtl/top/desc_table.sv",
+      "rtl/top/distributor.sv",
+      "rtl/top/dsa_occ.sv",
+      "rtl/top/dsa_tap.sv",
+      "rtl/top/dsa_test_ctrl.sv",
+      "rtl/top/fill_router.sv",
+      "rtl/top/mbist_ctrl.sv",
+      "rtl/top/quad_ingress.sv",
+      "rtl/top/quad_window.sv",
+      "rtl/top/rr_arbiter.sv",
+      "rtl/top/skid_buffer.sv",
+      "rtl/top/xbar.sv",
+      "rtl/models/fakeram7_128x64.sv",
+      "tb/dsa_tb_pkg.sv",
+      "tb/dsa_ring_driver.sv",
+      "tb/dsa_tap_driver.sv",
+      "tb/bateleur_dsa_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=random",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_tap",
+      "+test=commit",
+      "+test=bist",
+      "+test=meta_stress",
+      "+test=credits",
+      "+test=models"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ref/cycle.py",
+  "macros": [
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dsa_slice/config.tcl",
+    "sdc": [
+      "constraints/dsa_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
