@@ -1,6 +1,6 @@
 // Slice partition of the depth-stencil surface addresser.
 module dsa_slice #(
-  parameter int COALESCE_ENTRIES = 16
+  parameter int COALESCE_ENTRIES = 17
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
