@@ -77,6 +77,7 @@ module bateleur_dsa
 
   // RESETS AND TEST CONTROL
   logic core_rst_n;
+  logic port_rst_n;
   logic ring_domain_rst_n;
   logic tap_trst_n;
   logic test_enable;
@@ -90,6 +91,7 @@ module bateleur_dsa
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .core_rst_n        (core_rst_n),
+    .port_rst_n        (port_rst_n),
     .ring_domain_rst_n (ring_domain_rst_n),
     .tap_trst_n        (tap_trst_n),
     .test_enable       (test_enable)
@@ -120,6 +122,7 @@ module bateleur_dsa
     quad_ingress u_ingress (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
+      .port_rst_n  (port_rst_n),
       .test_enable (test_enable),
       .open        (ports_open),
       .quad_valid  (quad_valid[p]),
@@ -300,6 +303,7 @@ module bateleur_dsa
   xbar u_xbar (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (port_rst_n),
     .test_enable      (test_enable),
     .slice_req_valid  (slice_req_valid),
     .slice_req_ready  (slice_req_ready),

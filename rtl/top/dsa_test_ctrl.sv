@@ -8,6 +8,7 @@ module dsa_test_ctrl (
   input  logic test_mode,
   input  logic scan_en,
   output logic core_rst_n,
+  output logic port_rst_n,         // masks the block's port handshakes
   output logic ring_domain_rst_n,
   output logic tap_trst_n,
   output logic test_enable
@@ -19,6 +20,15 @@ module dsa_test_ctrl (
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  // A second copy drives only the masks at the ports, so that their paths do not
+  // wait for the core reset's buffer tree.
+  dsa_reset_sync u_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_rst_n)
   );
 
   dsa_reset_sync u_ring_reset (

@@ -4,6 +4,7 @@ module quad_ingress
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                port_rst_n,
   input  logic                test_enable,
   input  logic                open,
   input  logic                quad_valid,
@@ -35,8 +36,8 @@ module quad_ingress
   );
 
   // The synchronized reset asserts at once but the ready flop clears only on the
-  // next edge, so ready is also masked by the reset itself.
-  assign quad_ready = ready_flop & rst_n;
+  // next edge, so ready is also masked by the port's copy of the reset.
+  assign quad_ready = ready_flop & port_rst_n;
 
   // Closed and holding nothing
   assign idle = empty & ~ready_flop;

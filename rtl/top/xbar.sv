@@ -4,6 +4,7 @@ module xbar
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   port_rst_n,
   input  logic                                   test_enable,
   input  logic [SLICES-1:0]                      slice_req_valid,
   output logic [SLICES-1:0]                      slice_req_ready,
@@ -281,7 +282,7 @@ module xbar
     end
   end
 
-  assign fab_req_valid = out_valid & {CHANNELS{rst_n}};
+  assign fab_req_valid = out_valid & {CHANNELS{port_rst_n}};
 
   // FILL RETURN
   fill_router u_fill_router (
