@@ -342,8 +342,8 @@ Sizing
      - 2, one bus per slice row, at most one from a port
      - top RTL
    * - ``COALESCE_ENTRIES``
-     - 16
-     - first synthesis, for the slice nearest 26,000 cells within 16 to 32
+     - 17
+     - synthesis, for the slice nearest 26,000 cells within 16 to 32
    * - tile buffer
      - 8 pairs a plane
      - one for each port that can interleave into a slice
@@ -368,9 +368,11 @@ Slice
 
 The throughput study rules out 8 coalescer entries, which fall just short of
 0.9 on the lowest seed, so the range left for the size trim is 16 to 32.
-``COALESCE_ENTRIES`` is set once, after the first synthesis of the slice. At 16
-entries that synthesis gave 26,904 cells and 4,114 flops, the nearest to
-26,000 in the range, and the value stays 16.
+``COALESCE_ENTRIES`` is set after synthesis of the slice. The first synthesis
+gave 26,904 cells at 16 entries. Once the slice's long paths were fixed in RTL,
+16 entries gave 25,187 cells, 17 gave 26,173 and 18 gave 26,483, so the value
+is 17, the nearest to 26,000. The workload run gives 0.929 quads per slice
+cycle at 17 entries (seed 1).
 
 .. list-table:: Slice cells against ``COALESCE_ENTRIES``, first slice RTL
    :header-rows: 1
@@ -391,14 +393,15 @@ entries that synthesis gave 26,904 cells and 4,114 flops, the nearest to
      -
      - 39,599
 
-A later synthesis of the revised slice RTL has 24,529 cells and 3,832 flops
-(run record "Second slice synthesis"). The entry count is not reopened.
+The table is from the first slice RTL; the figures above are from the RTL as it
+stands.
 
 Top
 ~~~
 
 The top's synthesis with ``WINDOW_RUNS`` = 8, with the slices as macros, has
-46,067 cells.
+46,083 cells (46,041 logic cells). The whole block is therefore
+8 x 26,173 + 46,083 = 255,467 cells against the 224,000 planned.
 
 .. list-table:: Top cells by unit
    :header-rows: 1
