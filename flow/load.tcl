@@ -11,13 +11,35 @@ foreach vt {R L SL} {
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*] 0]
-  }
+
+# Placement times the slow corner alone. Later stages name their corners
+# (CORNERS), and each corner gets the kit's libraries of its process and the
+# level's own views for that corner.
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-foreach lib $::env(ADDITIONAL_LIBS) {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  set option {}
+  if {[llength $corners] > 1} {
+    set option [list -corner $corner]
+  }
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt {LVT RVT SLVT} {
+      read_liberty {*}$option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
+    }
+  }
+  set libraries $::env(ADDITIONAL_LIBS)
+  if {[info exists ::env(CORNER_LIBS_$corner)]} {
+    lappend libraries {*}$::env(CORNER_LIBS_$corner)
+  }
+  foreach lib $libraries {
+    read_liberty {*}$option $lib
+  }
 }
 
 # DESIGN
@@ -29,14 +51,30 @@ if {[info exists ::env(START_DB)]} {
 }
 
 # CONSTRAINTS
+# Behind the clock tree the port budgets count from the registers' mean
+# clock arrival, which the constraints find only once this flag is set.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+
 # A constraint that matches nothing is only a warning to the timer, so it is
-# caught here and stops the run.
+# caught here and stops the run. Remarks that the timer makes about the
+# libraries while it links (SDC_REMARKS, by message code) pass.
 with_output_to_variable sdc_log {
   read_sdc $::env(SDC_FILE)
 }
 puts -nonewline $sdc_log
-if {[regexp -line -nocase {^.*warning.*$} $sdc_log unmatched]} {
-  error "constraints: $unmatched"
+set warnings [lsearch -all -inline -regexp [split $sdc_log "\n"] {(?i)warning}]
+if {[info exists ::env(SDC_REMARKS)]} {
+  foreach remark $::env(SDC_REMARKS) {
+    set warnings [lsearch -all -inline -not $warnings "*$remark*"]
+  }
+}
+if {[llength $warnings] > 0} {
+  error "constraints: [lindex $warnings 0]"
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

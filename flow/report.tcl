@@ -47,10 +47,8 @@ if {[info exists ::env(SRAM_MASTER)]} {
   }
 }
 
-# VIEWS
-# The abstract and timing model serve the top's placement until the slice
-# is routed; they are written with the functional constraints as read.
+# PLACED LAYOUT
+# The views for the level above come from the routed layout (final.tcl and
+# views.tcl).
 write_def $::env(RESULTS_DIR)/placed.def
 write_verilog $::env(RESULTS_DIR)/placed.v
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
-write_timing_model -library_name ${design}_placed $::env(RESULTS_DIR)/$design.lib

@@ -12,3 +12,15 @@ slice-2,dsa_slice,second synthesis,detailed placement,-231.0,-23497,-5.9,,not ru
 slice-2,dsa_slice,second synthesis,global route,-224.4,-29424,,none,not run,4540,8936,second_synthesis.rst
 top-3,bateleur_dsa,first synthesis with slice-2 views,detailed placement,-508.9,-333658,-6.0,,not run,81926,193492,second_synthesis.rst
 top-3,bateleur_dsa,first synthesis with slice-2 views,global route,-446.1,-218431,,3 gcell edges by 3 tracks,not run,81926,193492,second_synthesis.rst
+slice-3,dsa_slice,third synthesis,clock tree,-339.1,-10540,-225.1,,not run,,8872,slice_route.rst
+slice-3,dsa_slice,third synthesis,repair after the tree,-229.9,-19473,1.8,,not run,,8872,slice_route.rst
+slice-3,dsa_slice,third synthesis,global route,-220.8,-28949,1.9,none,not run,,8872,slice_route.rst
+slice-3,dsa_slice,third synthesis,routed,-214.8,-28388,0.5,none,0 router markers,3920,8872,slice_route.rst
+slice-4,dsa_slice,fourth synthesis,repair after the tree,-39.4,-156,10.0,,not run,,9066,slice_route.rst
+slice-4,dsa_slice,fourth synthesis,global route,-35.9,-142,10.3,none,not run,,9066,slice_route.rst
+slice-4,dsa_slice,fourth synthesis,routed,-38.2,-152,10.6,none,0 router markers,3993,9066,slice_route.rst
+slice-4b,dsa_slice,fourth synthesis,routed,-37.6,-150,10.8,none,0 router markers,4012,9066,slice_route.rst
+slice-5,dsa_slice,fifth synthesis,detailed placement,84.7,0,,,not run,,9118,slice_route.rst
+slice-5,dsa_slice,fifth synthesis,repair after the tree,0.0,0,10.0,,not run,,9118,slice_route.rst
+slice-5,dsa_slice,fifth synthesis,global route,0.0,0,10.2,none,not run,,9118,slice_route.rst
+slice-5,dsa_slice,fifth synthesis,routed,18.2,0,6.3,none,0 router markers,4027,9118,slice_route.rst

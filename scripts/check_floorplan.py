@@ -26,6 +26,7 @@ BAND_USE_MAX = 0.10           # share of a hold-buffer band that logic may take
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFER = re.compile(r"^(BUF|INV|HB)")
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 
 
@@ -302,7 +303,7 @@ def check_slice(results, design, sizes, settings, chain_map):
             cell_box = box_of(cell, sizes)
             if overlap(cell_box, halo) > 0:
                 intruders.append(other)
-            if not BUFFER.match(cell["master"]):
+            if not BUFFER.match(cell["master"]) and not PHYSICAL.match(cell["master"]):
                 logic += overlap(cell_box, band_box)
         band_area = (band_box[2] - band_box[0]) * (band_box[3] - band_box[1])
         band_use.append(logic / band_area)

@@ -1,10 +1,13 @@
 # DESIGN
 set ::env(DESIGN_NAME) bateleur_dsa
 set ::env(SLICE_MASTER) dsa_slice
-set ::env(ADDITIONAL_LEFS) [list $::env(SLICE_LEF)]
+set ::env(ADDITIONAL_LEFS) [list $::env(SLICE_VIEWS)/dsa_slice.lef]
 # The SRAM's view is read here too, as sign-off reads it at this level, so
 # the constraints' derate on the SRAM finds its cell.
-set ::env(ADDITIONAL_LIBS) [list $::env(SLICE_LIB) $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib]
+set ::env(ADDITIONAL_LIBS) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib]
+foreach corner {slow typical fast} {
+  set ::env(CORNER_LIBS_$corner) [list $::env(SLICE_VIEWS)/dsa_slice_$corner.lib]
+}
 set ::env(DONT_USE_CELLS) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # FLOORPLAN
@@ -33,6 +36,8 @@ set ::env(PDN_M6_PITCH) 4.32
 set ::env(PDN_M7_PITCH) 10.8
 set ::env(PDN_M8_PITCH) 10.8
 set ::env(BUMP_PITCH) 50.0
+set ::env(BUMP_SIZE) 16
+set ::env(SUPPLY_VOLTAGE) 0.63
 
 # SCAN
 set ::env(SCAN_CHAINS) 32
@@ -48,3 +53,33 @@ set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(PLACE_DENSITY) 0.45
+
+# CLOCK TREE
+# The slices' clock pins are sinks whose latency their timing views give, so
+# the top's own registers are balanced against the slices' registers.
+set ::env(CLOCK_WIRE_LAYER) M5
+set ::env(CTS_ROOT_BUF) BUFx12_ASAP7_75t_L
+set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Longer spans between tree buffers take levels out of a tree that crosses
+# the whole die, and every picosecond of insertion delay costs hold margin
+# at the ports through the 5% derates.
+set ::env(CTS_BUF_DISTANCE) 100
+
+# TIMING REPAIR
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 5
+set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# ROUTING
+# The limit for detailed routing lies under the top's known misses: the chain
+# ends, which the functional constraints time as data ports, and the
+# distributor's port gating cone.
+set ::env(CLOCK_ROUTING_LAYERS) M4-M7
+set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
+set ::env(ROUTE_MIN_SETUP_SLACK) -450
+
+# FILL
+# Each threshold voltage needs decaps and fillers of its own, which continue
+# its neighbours' implant layers.
+set ::env(DECAP_CELLS) {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+set ::env(FILL_CELLS) {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -38,3 +38,31 @@ set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M6
 set ::env(PLACE_DENSITY) 0.62
+
+# CLOCK TREE
+set ::env(CLOCK_PORT) clk
+set ::env(SRAM_CLOCK_PIN) clk
+set ::env(SRAM_CLOCK_BUF) BUFx8_ASAP7_75t_L
+set ::env(CLOCK_WIRE_LAYER) M5
+set ::env(CTS_ROOT_BUF) BUFx12_ASAP7_75t_L
+set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# TIMING REPAIR
+# Flat timing reads hold inside a block a few picoseconds worse than the
+# block alone, so the slice keeps 10 ps of hold in hand at every corner.
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+
+# ROUTING
+# The limit for detailed routing lies just under the worst port-to-port path
+# of the current netlist (rst_n to quad_ready), which routing cannot mend.
+set ::env(CLOCK_ROUTING_LAYERS) M4-M6
+set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
+set ::env(ROUTE_MIN_SETUP_SLACK) -250
+
+# FILL
+# Each threshold voltage needs decaps and fillers of its own, which continue
+# its neighbours' implant layers.
+set ::env(DECAP_CELLS) {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL}
+set ::env(FILL_CELLS) {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
