@@ -38,7 +38,7 @@ test-mode control, so the slice holds no synchronizer of its own.
      - scan enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
+     - 5
      - chain ends
    * - ``quad_valid``, ``quad_ready``
      - in, out

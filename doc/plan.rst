@@ -781,8 +781,8 @@ Scan
 ----
 
 Every flop is on a chain except the clock controllers' own. Each slice has
-``SLICE_CHAINS`` = 4 chains of equal length. Each top chain is a segment of top
-flops followed by one slice chain, which gives 32 top chains. Top segments are
+``SLICE_CHAINS`` = 5 chains of equal length. Each top chain is a segment of top
+flops followed by one slice chain, which gives 40 top chains. Top segments are
 equal to within one flop, which keeps all chains within a few flops of each
 other.
 
@@ -799,16 +799,18 @@ which must stay at or under 1,500.
 
    * - part
      - flops
-   * - slice, second synthesis, ``F_slice``
-     - 3,832
+   * - slice at ``COALESCE_ENTRIES`` = 17, routed, ``F_slice``
+     - 4,192
    * - top, synthesis with ``WINDOW_RUNS`` = 8, ``F_top``
      - 14,826 (14,850 less the 24 controller flops)
    * - top chain at K = 4
-     - 463 to 464 + 958 = 1,421 to 1,422
+     - 463 to 464 + 1,048 = 1,511 to 1,512, over the limit
+   * - top chain at K = 5
+     - 370 to 371 + 838 to 839 = 1,208 to 1,210
 
-K = 4 leaves 78 flops a chain. About 310 more slice flops, or about 2,500 more
-top flops, would pass 1,500. The chain lengths in *Bateleur-DSA floorplan*,
-section *Scan*, come from the earlier top netlist with 14,391 flops on chains.
+K was 4 until the slice grew to 17 coalescer entries and registered its inputs;
+its routed chains then held 1,048 flops each, which put every top chain over
+1,500. K = 5 leaves about 290 flops a chain.
 
 Floorplan
 ---------

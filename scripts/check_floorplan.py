@@ -11,7 +11,7 @@ import pin_plan  # noqa: E402
 SLICE_ASPECT = 1.6            # height over width
 SLICE_UTILIZATION = 54.0      # percent, cells and macros over the core
 SLICE_TOP_LAYER = "M6"
-SLICE_CHAINS = 4
+SLICE_CHAINS = 5
 TOP_ASPECT = 0.5
 TOP_TOP_LAYER = "M7"
 TOP_SUPPLY_LAYERS = {"M8", "M9"}

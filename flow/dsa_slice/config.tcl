@@ -26,7 +26,7 @@ set ::env(PDN_M6_PITCH) 4.32
 set ::env(SRAM_POWER) 0.003
 
 # SCAN
-set ::env(SCAN_CHAINS) 4
+set ::env(SCAN_CHAINS) 5
 set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_CLOCK_PORT) scan_clk
 set ::env(SCAN_IN_PORT) scan_in

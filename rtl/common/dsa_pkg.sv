@@ -37,7 +37,7 @@ package dsa_pkg;
   // PARTITIONS AND TEST
   localparam int SLICES        = 8;
   localparam int PORTS         = 8;
-  localparam int SLICE_CHAINS  = 4;
+  localparam int SLICE_CHAINS  = 5;
   localparam int TOP_CHAINS    = SLICES * SLICE_CHAINS;
 
   // CONFIGURATION RING
