@@ -32,3 +32,4 @@ report_worst_slack -max
 report_tns
 write_db $::env(RESULT_DB)
 write_def $::env(RESULTS_DIR)/global_place.def
+write_verilog $::env(RESULTS_DIR)/global_place.v

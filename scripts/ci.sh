@@ -36,7 +36,7 @@ step function-top signoff run signoff/bateleur_dsa.toml --only lock,design,bench
 step synth-slice make synth-slice THREADS="$threads"
 step place-slice make place-slice THREADS="$threads"
 step floorplan-check-fails make check-floorplan-test
-step equiv-slice make equiv-slice EQUIV_NETLIST=build/pnr/dsa_slice/global_place.v
+step equiv-slice make equiv-slice-placed PLACED_NETLIST=build/pnr/dsa_slice/global_place.v
 step early-slice signoff run signoff/dsa_slice.toml --early build/pnr/dsa_slice/global_place.def -j "$threads" --out "$out/early-slice"
 
 # TOP FROM ITS NETLIST
