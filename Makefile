@@ -22,3 +22,13 @@ clean:
 # CONTINUOUS INTEGRATION
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# WHOLE BUILD AND SIGN-OFF
+# Rebuilds both levels from the committed sources, runs the sign-off command at
+# each level, slice first, and then the project's own checks.
+signoff:
+	$(MAKE) synth-slice synth-sdc route-slice THREADS=$(THREADS)
+	signoff run signoff/dsa_slice.toml -j $(THREADS)
+	$(MAKE) synth-top route-top THREADS=$(THREADS)
+	signoff run signoff/bateleur_dsa.toml -j $(THREADS)
+	$(MAKE) xcheck capture-check scan-shift
