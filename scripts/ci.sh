@@ -32,12 +32,15 @@ step reference-model make ref-test
 step function-slice signoff run signoff/dsa_slice.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff-slice"
 step function-top signoff run signoff/bateleur_dsa.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff-top"
 
-# SLICE THROUGH GLOBAL PLACEMENT
+# SLICE THROUGH PLACEMENT
+# The chains are stitched after the first global placement, so the equivalence
+# proof and the early sign-off take the stitched, placed slice.
 step synth-slice make synth-slice THREADS="$threads"
 step place-slice make place-slice THREADS="$threads"
 step floorplan-check-fails make check-floorplan-test
-step equiv-slice make equiv-slice-placed PLACED_NETLIST=build/pnr/dsa_slice/global_place.v
-step early-slice signoff run signoff/dsa_slice.toml --early build/pnr/dsa_slice/global_place.def -j "$threads" --out "$out/early-slice"
+step stitch-slice make pnr-slice THREADS="$threads"
+step equiv-slice make equiv-slice-placed PLACED_NETLIST=build/pnr/dsa_slice/placed.v
+step early-slice signoff run signoff/dsa_slice.toml --early build/pnr/dsa_slice/placed.def -j "$threads" --out "$out/early-slice"
 
 # TOP FROM ITS NETLIST
 step synth-top make synth-top THREADS="$threads"
