@@ -24,15 +24,15 @@ gets one ``DLLx1`` lockup latch.
    :header-rows: 1
 
    * - quantity
-     - second synthesis
-   * - cells, after scan (3,832 flops as ``SDFH``, 4 lockup latches)
-     - 3,660 um2
+     - last routed slice
+   * - cells, after scan (4,192 flops as ``SDFH``, 5 lockup latches)
+     - 3,860 um2
    * - SRAMs, 2 x 16.72 x 21.6 um
      - 722 um2
    * - core at 54%
-     - 70.90 x 114.48 um (424 rows of 1,313 sites)
+     - 71.44 x 118.80 um (440 rows of 1,323 sites)
    * - die
-     - 75.22 x 118.80 um, height over width 1.579
+     - 75.76 x 123.12 um, height over width 1.625
 
 The core is inset 2.16 um from the die on every side. Rows come in steps of
 eight (2.16 um), so that an SRAM flush with the north core edge keeps its M4
@@ -72,7 +72,7 @@ out while later repairs may place buffers in it.
 Pins
 ~~~~
 
-The slice's 225 signal pins are on M5 along the south edge (the short edge),
+The slice's 227 signal pins are on M5 along the south edge (the short edge),
 spread evenly between 3 um corner margins and snapped to the M5 tracks. They
 run west to east in the order in which the top's staging registers and
 crossbar serve them:
@@ -103,7 +103,7 @@ crossbar serve them:
      - 18
    * - test
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 12
+     - 14
 
 Bus bits run from bit 0 in the west. The upper row holds the slice ``N``
 and the lower row ``FS``, which flips only north and south, so the
@@ -140,7 +140,8 @@ The slice's share of the drop is 0.4% (below). With the timer's default
 activity, the placed slice draws about 18 mW and its drop is estimated at
 1.2% to 1.3%, peaking over a dense cluster of adders; an M5 pitch of 1.08 um
 halves that. We keep 2.16 um until the workload's activity is known (run records
-"Slice, first placement" and "Slice grid pitch").
+"Slice, first placement" and "Slice grid pitch"). The routed slice of a later
+netlist reads 0.66% on VDD and 0.74% on VSS at 26.9 mW, by the same method.
 
 Top
 ---
@@ -161,17 +162,17 @@ width. The trunk takes what four slices and two channels leave:
    :header-rows: 1
 
    * - quantity
-     - second synthesis
+     - last routed top
    * - slice
-     - 75.22 x 118.80 um
+     - 75.76 x 123.12 um
    * - arm
      - 69.12 um
    * - die
-     - 622.08 x 311.04 um
+     - 639.36 x 319.68 um
    * - trunk
-     - 299.59 um
+     - 314.71 um
    * - channels
-     - 8.59 um (8.64 um before the snap of the slice origins)
+     - 8.48 um (8.64 um before the snap of the slice origins)
 
 Slices are placed by query on the master ``dsa_slice`` and ordered by the
 index in their instance names: slices 0 to 3 west to east in the upper row,
@@ -191,7 +192,7 @@ capacity, all with free tracks, so we keep 69.12 um.
 Pins
 ~~~~
 
-All 1,420 top ports are on M5 along the south edge at the foot of the
+All 1,436 top ports are on M5 along the south edge at the foot of the
 trunk, between 10 um margins from the trunk's sides:
 
 .. list-table::
@@ -217,7 +218,7 @@ trunk, between 10 um margins from the trunk's sides:
      - 2
    * - 16
      - scan: ``scan_clk``, ``scan_en``, ``test_mode``, ``capture_domain``, ``scan_in``, ``scan_out``
-     - 69
+     - 85
 
 Unit placement
 ~~~~~~~~~~~~~~
@@ -309,13 +310,14 @@ open.
 
 After the first global placement, chains are ordered by place:
 
-* Slice: four chains. The flops are cut into four vertical stripes of equal
-  count, west to east. Each chain runs up the west half of its stripe and
-  down the east half in 2.16 um bands, so both ends lie near the south edge.
-  A ``DLLx1`` on the last flop's clock ends each chain before ``scan_out``.
-* Top: 32 chains, chain ``k`` ending in chain ``k mod 4`` of slice
-  ``k div 4``. The top's flops are swept over the trunk clock by clock
-  (``clk``, then ``ring_clk``, then ``tck``) and cut into 32 segments of
+* Slice: five chains (``SCAN_CHAINS``). The flops are cut into as many
+  vertical stripes of equal count, west to east. Each chain runs up the west
+  half of its stripe and down the east half in 2.16 um bands, so both ends
+  lie near the south edge. A ``DLLx1`` on the last flop's clock ends each
+  chain before ``scan_out``.
+* Top: 40 chains, chain ``k`` ending in chain ``k mod 5`` of slice
+  ``k div 5``. The top's flops are swept over the trunk clock by clock
+  (``clk``, then ``ring_clk``, then ``tck``) and cut into 40 segments of
   equal count. A ``DLLx1`` follows every change of clock and closes each
   segment before it enters its slice, so a lockup latch stands wherever a
   chain enters or leaves a slice or changes clock domain.
@@ -334,17 +336,17 @@ lockup latches do not.
      - chains
      - flops a chain
    * - slice
-     - 3,832
-     - 4
-     - 958
+     - 4,192
+     - 5
+     - 838 to 839
    * - top
-     - 14,391 of its own (24 controller flops left off)
-     - 32
-     - 449 to 450, then a slice chain: 1,407 to 1,408
+     - 14,838 of its own (24 controller flops left off)
+     - 40
+     - 370 to 371, then a slice chain: 1,208 to 1,210
 
-The top chains are 0.1% apart and 92 flops under the limit of 1,500. With
-four chains a slice, 368 more flops in the slice (92 a chain) or about 2,900
-more in the top would break it; the first slice synthesis left only 21.
+The top chains are 0.2% apart and 290 flops under the limit of 1,500. With
+four chains a slice they had been 15 flops under it, and the 17-entry
+coalescer would have broken it.
 
 Flow
 ----
@@ -383,9 +385,33 @@ rules in ``tools/pnr.mk``, the results in ``build/pnr/<level>/``.
    * - first global route
      - ``flow/global_route.tcl``
      - ``8_global_route.odb``
-   * - reports and views
+   * - placed reports
      - ``flow/report.tcl``
-     - ``placed.def``, ``placed.v``, LEF, timing model
+     - ``placed.def``, ``placed.v``
+   * - clock tree
+     - ``flow/clock_tree.tcl``
+     - ``9_clock_tree.odb``
+   * - repair after the tree
+     - ``flow/repair_timing.tcl``
+     - ``10_repair_timing.odb``
+   * - global route, repair, antennas
+     - ``flow/route_global.tcl``
+     - ``11_route_global.odb``
+   * - decaps and fillers
+     - ``flow/fill.tcl``
+     - ``12_fill.odb``
+   * - detailed route
+     - ``flow/route_detail.tcl``
+     - ``13_route_detail.odb``
+   * - final reports and hand-off layout
+     - ``flow/final.tcl``
+     - ``final.def``, ``final.v``, ``final.spef``, ``<level>.lef``
+   * - timing view of each corner
+     - ``flow/views.tcl``
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+   * - GDS merge (KLayout)
+     - ``flow/gds.py``
+     - ``final.gds``
 
 The power grid follows macro and pin placement because the grid generator
 cuts its straps around the placed macros and builds their macro grids from
@@ -398,12 +424,150 @@ endpoint, unclocked register or loop (``check_setup``), on an illegal
 placement of macros, taps or cells (``check_placement`` after legalizing),
 and on an open supply (``check_power_grid`` on both rails, and every supply
 pin on a supply net of its kind). ``make pnr-slice`` and ``make pnr-top``
-go on to the placed databases, reports and views; ``make pnr-pictures``
-draws them.
+go on to the placed databases and reports; ``make pnr-pictures`` draws
+them. ``make route-slice`` and ``make route-top`` go on to the final DEF,
+GDS and views, and hold the routed level to the floorplan check again;
+``make route-pictures`` draws the routed levels.
 
-Timing is reported at SS with ideal clocks and the constraints of
-``constraints/<level>/func.sdc``, which carry the 28 ps setup uncertainty
-and the 5% derates.
+Up to placement, timing is reported at SS with ideal clocks and the
+constraints of ``constraints/<level>/func.sdc``, which carry the 28 ps
+setup uncertainty and the 5% derates. From the clock tree on, every stage
+loads SS and FF together and times propagated clocks.
+
+The top is built around the routed slice's abstract and timing views, so
+``make route-top`` first takes the slice to its views.
+
+Clock tree and routing
+----------------------
+
+Clock tree
+~~~~~~~~~~
+
+The tree uses LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, with a
+``BUFx12`` root) and is held to 30 ps of skew, the distance from the mean
+that sign-off allows port registers at ASAP7. The platform estimates clock
+wires at 51 ohm/um, and the tree is routed on M4 to M6 in the slice and M4
+to M7 at the top, so clock wires are estimated on M5 (19 ohm/um).
+
+The tree builder would put the SRAMs on a tree of their own, clocked well
+ahead of the registers. Their clock pins therefore leave the net while the
+tree is built. Each then hangs on the register leaf whose buffer lies
+nearest, through a ``BUFx8`` of its own in front of the pin. The leaf must
+reach the clock port through buffers alone, so an SRAM never sits behind a
+register bank's clock gate. The buffer keeps the SRAM pin's 25 fF and the
+40 to 46 um of wire off the leaf, whose registers would otherwise see 84 ps
+of clock slew (run record "Slice, clock tree to GDS").
+
+At the top, the slices' clock pins are sinks whose latency comes from
+their timing views, so the top's own registers are balanced against the
+slices' registers, not against their pins. The tree crosses the whole die,
+so its buffers may stand 100 um apart, which takes levels out of it. Every
+picosecond of insertion delay costs hold margin at the ports, because the
+5% derates part a port's reference register from its capture register.
+
+The placer keeps every cell out of the north region that does not belong to
+its group, and the tree builder and the repairs put their new cells in no
+group. A new cell therefore joins a region's group when most of the cells
+on its nets belong to it, and moves to the middle of the cells that it
+drives before it is legalized (``flow/region_join.tcl``). Without this, the
+leaf buffers of the descriptor registers stood on the region's edge and
+gave 429 clock pins more than 60 ps of slew (run record "Top, clock tree to
+GDS").
+
+Timing repair
+~~~~~~~~~~~~~
+
+After the tree the constraints are read again with the tree marked as
+built, so the port budgets count from the registers' mean clock arrival.
+Setup is repaired at SS and hold at FF, with both corners loaded, and
+again on the global route's wires. The kit's delay cells (``HB1xp67`` to
+``HB4xp67``), barred from synthesis, are freed for hold repair alone,
+because they give a hold path its delay in about half the area of plain
+buffers.
+
+The slice keeps 10 ps of hold in hand, because hold inside a block reads a
+few picoseconds worse in flat timing than in the block alone. The top keeps
+5 ps.
+
+Routing and fill
+~~~~~~~~~~~~~~~~
+
+The global route is not allowed congestion, so an edge left over its
+tracks stops the stage. The router does accept edges over their adjusted
+capacity (25% of each layer held back) where tracks are free, and the top
+leaves some at the foot of the upper slices' pins. Detailed routing starts
+only when the worst setup slack at global route is above a limit of the
+level, -47 ps (5% of the period) in the slice and -250 ps at the top, which
+sits under the misses that routing cannot mend. Antennas are checked after
+global route and repaired if any are found. The kit has no antenna rules,
+so none are.
+
+Decaps and fillers fill every gap in the rows, widest first and in each
+threshold voltage, so the free area of the trunk and the arm holds
+decoupling cells. They go in before detailed routing, because the decaps'
+M1 shapes could break spacing to wires drawn before them. The kit's flow
+has no metal fill rules, so no metal fill is inserted.
+
+Views and GDS
+~~~~~~~~~~~~~
+
+The final stage writes the DEF, netlist and LEF abstract before extraction,
+which drops the router's patches. Extraction uses the kit's one set of
+rules, read once for each corner. Each corner's timing view is written in
+a session of its own, because with several corners loaded every view gets
+the slow corner's clock-to-output. The views read the constraints' copy
+without input drivers (``build/synth/<level>/func_views.sdc``), which the
+model would otherwise count into every arc.
+
+KLayout streams the GDS from the final DEF. Every macro is first drawn
+from its LEF, then the kit's layouts replace the standard cells and, at the
+top, the slice's own GDS replaces its abstract. The SRAMs ship no layout
+and stay as their LEF pins. The merge fails on any cell left empty.
+
+Results
+~~~~~~~
+
+The last routed runs (run records "Slice, clock tree to GDS" and "Top,
+clock tree to GDS"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice (slice-6)
+     - top (top-8)
+   * - setup WNS, TNS at SS
+     - +25.2 ps, 0
+     - -181.4 ps, -0.69 ns
+   * - hold WNS at FF
+     - +6.5 ps
+     - +8.0 ps
+   * - clock latency at SS (tree builder)
+     - 198 to 218 ps
+     - 422 to 699 ps
+   * - largest clock-pin slew at SS
+     - 53.0 ps
+     - 55.6 ps
+   * - hold buffers
+     - 1.50% of cell area
+     - 6.27% of cell area
+   * - SLVT cells
+     - 4.0%
+     - 5.2%
+   * - cell area, cells
+     - 4,132 um2, 28,854
+     - 11,706 um2, 80,086
+   * - router markers, antenna nets
+     - 0, 0
+     - 0, 0
+   * - static drop, VDD and VSS
+     - 0.70%, 0.61%
+     - 1.07%, 2.63%
+
+The static drop estimates use the timer's default activity, since the
+workload's activity is not yet read, and count 3 mW for each SRAM. At the
+top, the bumps are the sources and each slice draws what its own estimate
+gives. Neither level has been through the sign-off command yet.
 
 Floorplan check
 ---------------
@@ -454,14 +618,17 @@ north edge, and passes only if the check refuses it.
 Open points
 -----------
 
-* The slice misses its placed timing target (-231.0 ps against -47 ps),
-  mainly on gate paths from port to port; the worst paths are listed in the
-  run records "Slice, first placement" and "Second slice synthesis".
-* The slice's estimated drop is over its share; the workload's activity
-  decides the M5 pitch.
-* The top's functional constraints time the chain ends like data ports,
-  and the port gating cone of the distributor runs through 26 to 34 levels
-  (run records "Top, first placement" and "Second slice synthesis").
-* The top chains are 92 flops under their limit.
-* The slice abstract and timing model are written from the placed slice, so
-  the top's figures change once the slice is routed.
+* The top misses setup at SS by 181.4 ps on four chain inputs
+  (``scan_in[36]`` to ``scan_in[39]``) into registers of the ring clock,
+  which the functional constraints time on ``clk``.
+* The top's tree reaches its registers up to 700 ps after the clock port,
+  and the 5% derates turn that into hold padding at every port. The kit's
+  delay cells keep the hold buffers at 6.3% of the top's cell area, under 8%.
+* The drop estimates (slice 0.70%, top 2.63% on VSS) are over the levels'
+  shares, at the timer's default activity; the workload's activity decides
+  the M5 pitch and the top's bumps.
+* The clock slew limit stands at the typical corner, which the flow does not
+  load; the figures here are at SS.
+* Neither level has been through the sign-off command, so DRC, LVS and the
+  mode and corner timing of sign-off are not known. The SRAMs stand in the
+  GDS as their LEF pins, since the kit ships no layout of them.

@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/region_join.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The platform prices clock wires at the signal layers' mean; the tree is
-# routed on the upper layers, so it is estimated on M5.
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on the upper layers (M5 has 19 ohm/um), so they are estimated on M5.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 # SRAM CLOCK PINS OFF THE TREE
@@ -59,58 +60,61 @@ proc ungated {net port} {
   return 0
 }
 
-set leaves {}
-foreach inst [expr {[llength $sram_pins] ? [$block getInsts] : {}}] {
-  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
+if {[llength $sram_pins] > 0} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && [ungated $net $::env(CLOCK_PORT)]} {
+      lappend leaves $inst
     }
   }
-  if {$registers > 0 && [ungated $net $::env(CLOCK_PORT)]} {
-    lappend leaves $inst
-  }
-}
 
-set index 0
-foreach pin $sram_pins {
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best NULL
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  set index 0
+  foreach pin $sram_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best NULL
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
+    if {$best eq "NULL"} {
+      error "clock tree: no register leaf for [[$pin getInst] getName]"
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    $pin connect $leaf_net
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUF) \
+      -load_pins [get_pins [[$pin getInst] getName]/$::env(SRAM_CLOCK_PIN)] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+    [$pin getNet] setSigType CLOCK
+    puts [format "clock tree: %s/%s on %s through sram_clock_buffer_%d, %.1f um from the leaf buffer" \
+      [[$pin getInst] getName] $::env(SRAM_CLOCK_PIN) [$leaf_net getName] $index [expr {double($best_distance) / $dbu}]]
+    incr index
   }
-  if {$best eq "NULL"} {
-    error "clock tree: no register leaf for [[$pin getInst] getName]"
-  }
-  set leaf_net [[$best findITerm Y] getNet]
-  $pin connect $leaf_net
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUF) \
-    -load_pins [get_pins [[$pin getInst] getName]/$::env(SRAM_CLOCK_PIN)] \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
-  [$pin getNet] setSigType CLOCK
-  puts [format "clock tree: %s/%s on %s through sram_clock_buffer_%d, %.1f um from the leaf buffer" \
-    [[$pin getInst] getName] $::env(SRAM_CLOCK_PIN) [$leaf_net getName] $index [expr {double($best_distance) / $dbu}]]
-  incr index
 }
 
 # LEGAL PLACES
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -48,8 +48,8 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical *
 puts $summary [format "clock_pin_slew_ps %.1f" $clock_slew]
 
 # AREA AND CELL SHARES
-# Fillers and taps count for no threshold voltage; hold buffers are the
-# repairs' own, named by the repair.
+# Fillers, decaps and taps are left out. Hold buffers are found by the names
+# that the repair gives them.
 set counts [dict create L 0 R 0 SL 0]
 set cells 0
 set cell_area 0.0
@@ -101,8 +101,9 @@ if {[info exists ::env(SRAM_MASTER)]} {
 }
 
 # The top is fed at its bumps, and each slice draws what its own final
-# report gives. The platform gives M8 and M9 no resistance, so they take the
-# extraction rules' values, without which the analysis stops.
+# report gives. The platform gives M8 and M9 no resistance, without which
+# the analysis stops, so they take the extraction rules' values. M7's
+# capacitance stands in, since no signal is routed there.
 if {[info exists ::env(SLICE_MASTER)]} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/region_join.tcl
 
 set reports $::env(REPORTS_DIR)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -23,6 +24,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # LEGAL PLACES
+join_regions
 detailed_placement
 check_placement -verbose
 global_connect

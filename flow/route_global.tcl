@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/region_join.tcl
 
 set reports $::env(REPORTS_DIR)
 
 # GLOBAL ROUTE
-# Unlike the first global route after placement, this one must end without
-# overflow, or the stage stops.
+# Unlike the first global route after placement, this one is not allowed
+# congestion, so an edge left over its tracks stops the stage.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
@@ -23,6 +24,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing

@@ -20,7 +20,25 @@ slice-4,dsa_slice,fourth synthesis,repair after the tree,-39.4,-156,10.0,,not ru
 slice-4,dsa_slice,fourth synthesis,global route,-35.9,-142,10.3,none,not run,,9066,slice_route.rst
 slice-4,dsa_slice,fourth synthesis,routed,-38.2,-152,10.6,none,0 router markers,3993,9066,slice_route.rst
 slice-4b,dsa_slice,fourth synthesis,routed,-37.6,-150,10.8,none,0 router markers,4012,9066,slice_route.rst
-slice-5,dsa_slice,fifth synthesis,detailed placement,84.7,0,,,not run,,9118,slice_route.rst
-slice-5,dsa_slice,fifth synthesis,repair after the tree,0.0,0,10.0,,not run,,9118,slice_route.rst
-slice-5,dsa_slice,fifth synthesis,global route,0.0,0,10.2,none,not run,,9118,slice_route.rst
+slice-5,dsa_slice,fifth synthesis,global placement,84.7,0,,,not run,,9118,slice_route.rst
+slice-5,dsa_slice,fifth synthesis,repair after the tree,5.1,0,10.0,,not run,,9118,slice_route.rst
+slice-5,dsa_slice,fifth synthesis,global route,15.7,0,10.2,none,not run,,9118,slice_route.rst
 slice-5,dsa_slice,fifth synthesis,routed,18.2,0,6.3,none,0 router markers,4027,9118,slice_route.rst
+top-4,bateleur_dsa,first synthesis with slice-3 views,repair after the tree,-497.3,,5.1,,not run,,193492,top_route.rst
+top-4,bateleur_dsa,first synthesis with slice-3 views,global route,-405.5,-12587,5.3,528 gcell edges by 594 tracks (free tracks),not run,,193492,top_route.rst
+top-4,bateleur_dsa,first synthesis with slice-3 views,routed,-380.9,-11033,6.4,,0 router markers,12114,193492,top_route.rst
+top-5,bateleur_dsa,second synthesis with slice-4 views,repair after the tree,-461.9,-11726,5.4,,not run,,198904,top_route.rst
+top-5,bateleur_dsa,second synthesis with slice-4 views,global route,-228.3,-685,-11.4,1020 gcell edges by 1157 tracks (free tracks),not run,,198904,top_route.rst
+top-5,bateleur_dsa,second synthesis with slice-4 views,routed,-177.3,-535,7.7,,0 router markers,12053,198904,top_route.rst
+top-6,bateleur_dsa,third synthesis with slice-5 views,repair after the tree,-218.3,-1035,6.6,,not run,,198904,top_route.rst
+top-6,bateleur_dsa,third synthesis with slice-5 views,global route,-142.3,-423,8.5,748 gcell edges by 841 tracks (free tracks),not run,,198904,top_route.rst
+top-6,bateleur_dsa,third synthesis with slice-5 views,routed,-95.4,-283,8.5,,0 router markers,11446,198904,top_route.rst
+top-7,bateleur_dsa,fourth synthesis with slice-5 views,repair after the tree,-238.5,-730,6.8,,not run,,198904,top_route.rst
+top-7,bateleur_dsa,fourth synthesis with slice-5 views,global route,-176.9,-520,5.7,68 gcell edges by 73 tracks (free tracks),not run,,198904,top_route.rst
+top-7,bateleur_dsa,fourth synthesis with slice-5 views,routed,-117.7,-343,5.8,,0 router markers,11495,198904,top_route.rst
+slice-6,dsa_slice,current RTL (17 entries) synthesized for the layout,repair after the tree,4.2,0,10.0,,not run,,9328,slice_route.rst
+slice-6,dsa_slice,current RTL (17 entries) synthesized for the layout,global route,14.8,0,10.1,none,not run,,9328,slice_route.rst
+slice-6,dsa_slice,current RTL (17 entries) synthesized for the layout,routed,25.2,0,6.5,none,0 router markers,4132,9328,slice_route.rst
+top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,repair after the tree,-292.3,-2775,6.6,,not run,,204391,top_route.rst
+top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,global route,-233.8,-924,8.3,15 gcell edges by 15 tracks (free tracks),not run,,204391,top_route.rst
+top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,routed,-181.4,-688,8.0,,0 router markers,11706,204391,top_route.rst

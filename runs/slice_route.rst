@@ -3,8 +3,8 @@ Slice, clock tree to GDS
 
 The stages after placement (clock tree, timing repair, global route with
 antenna repair, decaps and fillers, detailed route, final reports, views and
-GDS) first ran on the slice in this session. Three slice netlists passed
-through them as the RTL changed, and each run settled one question.
+GDS) first ran on the slice here. Four slice netlists passed through them
+as the RTL changed, and each run settled one question.
 
 Timing is at SS for setup and at FF for hold, with propagated clocks, the
 5% derates and 28 ps and 8 ps of uncertainty. Final figures are on
@@ -15,11 +15,11 @@ First route (slice-3)
 
 The first netlist through the new stages had 24,157 cells. It reached GDS,
 with no router marker and no overflow, but it missed setup by 215 ps on the
-same port-to-port path as at placement (``rst_n`` to ``quad_ready``).
+same port-to-port path as at placement (``rst_n`` to ``quad_ready``). The
+tree reached the registers 198 to 216 ps after the clock port.
 
 .. code-block:: text
 
-   CTS-0901  Latency 198.1 - 215.8 ps, skew 17.7 ps, largest slew at a register 33.5 ps
    clock tree: g_plane[1].u_sram.u_ram/clk on clknet_leaf_52_clk, 15.2 um from its nearest register
    slow setup_wns_ps -214.8
    fast hold_wns_ps 0.5
@@ -30,7 +30,7 @@ register leaf, so that they are not clocked ahead of the registers on a tree
 of their own. This run hung each SRAM directly on the leaf nearest to it.
 That leaf then drove a long wire and the SRAM pin's 25 fF, and its registers
 and the SRAM saw 82 to 84 ps of clock slew, against the 60 ps that sign-off
-allows at ASAP7 (and it is 33 ps elsewhere).
+allows at ASAP7. The other leaves gave 33 ps.
 
 Two faults of the flow itself came to light:
 
@@ -41,10 +41,10 @@ Two faults of the flow itself came to light:
   LEF macro with a FOREIGN statement as an empty ghost cell. The reader now
   draws every macro from its LEF first, and the kit's layouts replace the
   standard cells afterwards.
-* The constraint check stopped the repair stage on a warning that is no
-  fault of the constraints: the kit's fast RVT library lacks a few XOR arcs
-  that the slow one has. Such remarks are now named by code in the make
-  rules and pass, while every other warning still stops the run.
+* The constraint check stopped the repair stage on a warning about the
+  libraries, since the kit's fast RVT library lacks a few XOR arcs that the
+  slow one has. Such remarks are now named by code in the make rules and
+  pass, while every other warning still stops the run.
 
 SRAM clock buffer (slice-4)
 ---------------------------
@@ -88,7 +88,7 @@ timed as data ports) and on ``u_ingress.quad_reg`` to
 Delay cells for hold (slice-5)
 ------------------------------
 
-The latest netlist (25,187 cells, 4,084 flops) came with constraints that
+The next netlist (25,187 cells, 4,084 flops) came with constraints that
 no longer time the chain ends in functional mode. At the top, hold repair
 with plain buffers broke the 8% limit on hold buffer area (record "Top,
 clock tree to GDS"), so both levels now free the kit's delay cells
@@ -97,9 +97,8 @@ repair still may not use them.
 
 .. code-block:: text
 
-   CTS-0901  Latency 214.2 - 230.9 ps, skew 16.7 ps, largest slew at a register 44.9 ps
    clock tree: g_plane[0].u_sram.u_ram/clk on clknet_leaf_25_clk through sram_clock_buffer_0, 42.8 um from the leaf buffer
-   DRT-0199  Number of violations = 0.
+   router_markers 0
    slow setup_wns_ps 18.2
    fast hold_wns_ps 6.3
    hold_buffer_area_pct 1.40
@@ -113,7 +112,7 @@ repair still may not use them.
      - setup TNS (SS)
      - hold WNS
      - overflow, markers
-   * - placement (ideal clocks)
+   * - global placement (ideal clocks)
      - +84.7 ps
      - 0
      -
@@ -124,12 +123,12 @@ repair still may not use them.
      - -250.5 ps
      -
    * - repair after the tree
-     - met
+     - +5.1 ps (+46.7 ps before)
      - 0
      - +10.0 ps
      -
    * - global route, after repair
-     - met (-5.7 ps before)
+     - +15.7 ps (-5.7 ps before)
      - 0
      - +10.2 ps
      - no overflow
@@ -139,16 +138,67 @@ repair still may not use them.
      - +6.3 ps (FF)
      - 0 router markers, 0 antenna nets
 
-The jump at the clock tree is the port budgets: until the constraints are
-read again with the tree built, the ports still count from an ideal clock
-while the registers sit 215 to 230 ps later. The SRAMs are clocked one
-buffer after the registers (278 ps against 230 ps at SS).
+The jump at the clock tree comes from the port budgets. Until the
+constraints are read again with the tree built, the ports still count from
+an ideal clock while the registers sit 215 to 230 ps later. Hold repair
+after the tree then spends 42 ps of setup slack, which the repair at global
+route wins back. The tree reached the registers 214 to 231 ps after the
+clock port, and the SRAMs one buffer later (278 ps at SS).
 
 The final hold WNS at FF (6.3 ps) is under the 10 ps margin that the repair
 aims at. It lies on ``scan_in[0]`` into ``u_ingress.skid_quad[22]``, a port
 path, and the next are 10.2 ps and more. The static drop estimate is 0.66%
 on VDD and 0.74% on VSS at 26.9 mW, with the timer's default activity, so it
 is an estimate and over the slice's share of 0.4%.
+
+Five chains (slice-6)
+---------------------
+
+The coalescer then grew to 17 entries and the slice to five scan chains,
+but the team's netlists still had four chain ends. This run synthesized the
+current RTL into the layout's own build folder (``build/pnr/synth``, with
+``SYNTH_DIR``), 26,016 cells and 4,192 flops, and took it through every
+stage.
+
+.. code-block:: text
+
+   core_um 71.442 118.800
+   die_um 75.762 123.120
+   scan order: 5 chains of 838 to 839 flops
+   router_markers 0
+   slow setup_wns_ps 25.2
+   fast hold_wns_ps 6.5
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (SS)
+     - hold WNS
+     - overflow, markers
+   * - clock tree, constraints not yet read again
+     - -160.4 ps
+     - -226.4 ps
+     -
+   * - repair after the tree
+     - +4.2 ps (-1.9 ps before)
+     - +10.0 ps
+     -
+   * - global route, after repair
+     - +14.8 ps (-13.4 ps before)
+     - +10.1 ps
+     - no overflow
+   * - detailed route, extracted
+     - +25.2 ps
+     - +6.5 ps (FF)
+     - 0 router markers, 0 antenna nets
+
+The tree reached the registers 198 to 218 ps after the clock port. The hold
+WNS at FF lies on the port path from ``fill_data[20]`` into
+``fill_taken_data[20]``. Hold buffers take 1.50% of the cell area, SLVT
+cells are 4.0% of the cells, and the largest clock-pin slew is 53.0 ps at
+SS. The floorplan check passed all 14 items on the routed DEF, chains
+included. The drop estimate is 0.70% on VDD and 0.61% on VSS at 27.8 mW.
 
 Not checked
 -----------

@@ -40,7 +40,7 @@ set ::env(BUMP_SIZE) 16
 set ::env(SUPPLY_VOLTAGE) 0.63
 
 # SCAN
-set ::env(SCAN_CHAINS) 32
+set ::env(SCAN_CHAINS) 40
 set ::env(SLICE_CHAINS) 5
 set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_CLOCK_PORT) scan_clk
@@ -71,12 +71,12 @@ set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # ROUTING
-# The limit for detailed routing lies under the top's known misses: the chain
-# ends, which the functional constraints time as data ports, and the
-# distributor's port gating cone.
+# The limit for detailed routing lies under the top's known miss, the chain
+# inputs into ring clock registers, which the functional constraints time
+# on the core clock.
 set ::env(CLOCK_ROUTING_LAYERS) M4-M7
 set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
-set ::env(ROUTE_MIN_SETUP_SLACK) -450
+set ::env(ROUTE_MIN_SETUP_SLACK) -250
 
 # FILL
 # Each threshold voltage needs decaps and fillers of its own, which continue

@@ -55,11 +55,11 @@ set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 
 # ROUTING
-# The limit for detailed routing lies just under the worst port-to-port path
-# of the current netlist (rst_n to quad_ready), which routing cannot mend.
+# Detailed routing starts only within 5% of the period of setup at global
+# route, the slice's timing target at placement.
 set ::env(CLOCK_ROUTING_LAYERS) M4-M6
 set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
-set ::env(ROUTE_MIN_SETUP_SLACK) -250
+set ::env(ROUTE_MIN_SETUP_SLACK) -47
 
 # FILL
 # Each threshold voltage needs decaps and fillers of its own, which continue
