@@ -45,6 +45,11 @@ ROUTER_SDC_REMARKS := STA-1122 STA-3792
 # Stages behind the clock tree time both corners with propagated clocks.
 TREE_SETTINGS := CORNERS="slow fast" CLOCK_TREE_BUILT=1
 
+# The timing views read the constraints' copy without input drivers, which
+# synthesis writes.
+$(SYNTH_DIR)/%/func_views.sdc: constraints/%/func.sdc constraints/%/ports.sdc
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-sdc
+
 # GDS MERGE
 # KLayout streams the DEF with the kit's cell layouts and, at the top, the
 # slices' own GDS. $(1) level folder, $(2) LEFs of its macros, $(3) block GDS
@@ -85,13 +90,13 @@ $(SLICE_DIR)/placed.def: $(SLICE_DIR)/7_place.odb flow/report.tcl
 $(SLICE_DIR)/8_global_route.odb: $(SLICE_DIR)/7_place.odb flow/global_route.tcl
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/global_route.tcl,$<,$@,8_global_route)
 
-$(SLICE_DIR)/9_clock_tree.odb: $(SLICE_DIR)/7_place.odb flow/clock_tree.tcl flow/dsa_slice/config.tcl
+$(SLICE_DIR)/9_clock_tree.odb: $(SLICE_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/dsa_slice/config.tcl
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/clock_tree.tcl,$<,$@,9_clock_tree,CORNERS="slow fast")
 
-$(SLICE_DIR)/10_repair_timing.odb: $(SLICE_DIR)/9_clock_tree.odb flow/repair_timing.tcl
+$(SLICE_DIR)/10_repair_timing.odb: $(SLICE_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/repair_timing.tcl,$<,$@,10_repair_timing,$(TREE_SETTINGS))
 
-$(SLICE_DIR)/11_route_global.odb: $(SLICE_DIR)/10_repair_timing.odb flow/route_global.tcl
+$(SLICE_DIR)/11_route_global.odb: $(SLICE_DIR)/10_repair_timing.odb flow/route_global.tcl flow/region_join.tcl
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/route_global.tcl,$<,$@,11_route_global,$(TREE_SETTINGS))
 
 $(SLICE_DIR)/12_fill.odb: $(SLICE_DIR)/11_route_global.odb flow/fill.tcl
@@ -161,13 +166,13 @@ $(TOP_DIR)/placed.def: $(TOP_DIR)/7_place.odb flow/report.tcl
 $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_place.odb flow/global_route.tcl
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/global_route.tcl,$<,$@,8_global_route)
 
-$(TOP_DIR)/9_clock_tree.odb: $(TOP_DIR)/7_place.odb flow/clock_tree.tcl flow/bateleur_dsa/config.tcl
+$(TOP_DIR)/9_clock_tree.odb: $(TOP_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/bateleur_dsa/config.tcl
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/clock_tree.tcl,$<,$@,9_clock_tree,CORNERS="slow fast")
 
-$(TOP_DIR)/10_repair_timing.odb: $(TOP_DIR)/9_clock_tree.odb flow/repair_timing.tcl
+$(TOP_DIR)/10_repair_timing.odb: $(TOP_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/repair_timing.tcl,$<,$@,10_repair_timing,$(TREE_SETTINGS))
 
-$(TOP_DIR)/11_route_global.odb: $(TOP_DIR)/10_repair_timing.odb flow/route_global.tcl
+$(TOP_DIR)/11_route_global.odb: $(TOP_DIR)/10_repair_timing.odb flow/route_global.tcl flow/region_join.tcl
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/route_global.tcl,$<,$@,11_route_global,$(TREE_SETTINGS))
 
 $(TOP_DIR)/12_fill.odb: $(TOP_DIR)/11_route_global.odb flow/fill.tcl
