@@ -55,6 +55,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan clock. Outside shift the tester does not strobe them, and the lockup
 # latch at each chain's end launches on the falling edge.
 set_false_path -to [get_ports scan_out*]
+# Scan inputs reach only the first scan flop of each chain, whose scan input
+# captures only in shift. Outside shift the tester holds them, and the chain's
+# first flop may sit in the ring or TAP domain, so the core-referenced delay
+# would time a crossing that never carries data.
+set_false_path -from [get_ports scan_in*]
 
 # ASYNCHRONOUS RESETS
 # Each reset is asserted asynchronously at the pin and released through its
