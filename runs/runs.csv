@@ -42,3 +42,4 @@ slice-6,dsa_slice,current RTL (17 entries) synthesized for the layout,routed,25.
 top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,repair after the tree,-292.3,-2775,6.6,,not run,,204391,top_route.rst
 top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,global route,-233.8,-924,8.3,15 gcell edges by 15 tracks (free tracks),not run,,204391,top_route.rst
 top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,routed,-181.4,-688,8.0,,0 router markers,11706,204391,top_route.rst
+slice-signoff-1,dsa_slice,COALESCE_ENTRIES 17 and five chains (commit 78ac4d5),whole sign-off,39.0,0,-33.3,none,18 (M4.S.2),4132,9328,slice_signoff_1.rst
