@@ -55,11 +55,10 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # scan clock. Outside shift the tester does not strobe them, and the lockup
 # latch at each chain's end launches on the falling edge.
 set_false_path -to [get_ports scan_out*]
-# Scan inputs reach only the first scan flop of each chain, whose scan input
-# captures only in shift. Outside shift the tester holds them, and the chain's
-# first flop may sit in the ring or TAP domain, so the core-referenced delay
-# would time a crossing that never carries data.
-set_false_path -from [get_ports scan_in*]
+# A chain whose first flop sits in the ring or TAP domain takes its scan input
+# only in shift. Outside shift the tester holds the scan inputs, so the
+# core-referenced delay would time a crossing that never carries data.
+set_false_path -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
 
 # ASYNCHRONOUS RESETS
 # Each reset is asserted asynchronously at the pin and released through its
