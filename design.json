@@ -94,7 +94,8 @@
       "+test=bist",
       "+test=meta_stress",
       "+test=credits",
-      "+test=models"
+      "+test=models",
+      "+test=mbist_fault +sram_fault=u_slice_5.g_plane[1] +sram_fault_address=77"
     ]
   },
   "spec": "doc/interface.rst",

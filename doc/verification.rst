@@ -109,9 +109,18 @@ request that leaves the block is checked as follows.
 * Every ring packet comes out one ``ring_clk`` cycle later: a read of this
   block as a response, a write as command 0, other packets with the hop count
   less one, and read responses unchanged. A packet sent during ring reset, or
-  in the two cycles after it, must not come out.
+  in the two cycles after it, must not come out, and one sent in the third
+  cycle must.
 * Every TAP instruction scan captures ``0001``. IDCODE reads ``0x0DA5A001``
-  and BYPASS delays by one bit.
+  and BYPASS delays by one bit. Every MBIST_STATUS scan is 148 bits long and
+  must give back the first 16 bits of TDI after exactly 132.
+* When every port streams quads of its own tiles into one slice, no port may
+  have fewer than half of its quads taken by the time the first port has had
+  all of its own taken. The plan gives each slice a round-robin arbiter over
+  the ports, and this bound holds for it with room to spare.
+* A BIST start that is refused closes the quad ports for 64 to 80 cycles.
+  The block must wait 64 cycles for a drain before it refuses, and then
+  reopens the ports.
 
 Where two ports send the same quad, the slice may take them in either order.
 We then accept either clear bit, and either order against the other direction,
@@ -152,7 +161,10 @@ Runs
      - uniformly random tile visits over the region with its metadata loaded,
        then random quads over all surfaces, mips, arrays and planes (quads with
        no plane and random reserved bits included), with idle cycles at the
-       ports and fills 0 to 30 cycles late
+       ports and fills 0 to 30 cycles late, then 800 quads on every mip and
+       four array slices of surface 7, which this run sets to 1,023 block rows
+       of 29 blocks and an array pitch of 60,000, so that block indices reach
+       bit 17 without wrapping
      - none
      - ``random_quads_per_slice_cycle`` for the first part, 2,500 cycles
        after 500, no goal
@@ -164,17 +176,20 @@ Runs
    * - ``reset_ring``
      - packets for another node, an unused address, a ring reset in
        mid-traffic with a write sent during it and a read in the first cycle
-       after, a ring reset while a commit drains the block, then a core reset
+       after, a ring reset followed by a packet in each of the five ring cycles
+       after its release, a ring reset while a commit drains the block, then a
+       core reset
      - quads keep flowing through the ring reset, registers keep their
        contents, STATUS shows neither committed nor pending, the core keeps one
        set or the other and the bench reports which, and after the core reset
        the ports stay closed until a new commit
      -
    * - ``reset_tap``
-     - IDCODE and BYPASS, a TAP reset with TCK stopped in the middle of a data
-       scan while quads flow, IDCODE at once after, then a TAP reset during a
-       BIST
-     - quads keep flowing, and the BIST result is still readable and passes
+     - IDCODE and BYPASS, IDCODE in a scan of 48 bits, a TAP reset with TCK
+       stopped in the middle of a data scan while quads flow, IDCODE at once
+       after, then a TAP reset during a BIST
+     - the long IDCODE scan gives back TDI after exactly 32 bits, quads keep
+       flowing, and the BIST result is still readable and passes
      -
    * - ``commit``
      - a commit while one write-only miss of each slice waits 600 cycles for
@@ -186,17 +201,19 @@ Runs
        commit ends only after the fills, with the written bits in memory
      -
    * - ``bist``
-     - MBIST_START on a clean block holding clean pairs, with a quad waiting,
-       then writes to those pairs and misses on their SRAM words, COMMIT
+     - MBIST_START on a clean block holding clean pairs, whose SRAMs last read
+       a valid word (a tile of each slice evicted from the tile buffer and read
+       back), with a quad waiting, then writes to those pairs and misses on their SRAM words, COMMIT
        written during a BIST, three starts against single reads 20 to 34
-       cycles apart, a start in mid-traffic, and a start cut short by a core
-       reset
+       cycles apart, a start on an idle block that holds dirty metadata, a
+       start in mid-traffic, and a start cut short by a core reset
      - the ports stay closed for at least the 1,280 cycles of March C- over 128
        words, MBIST_STATUS shows done and pass, no written bit is lost over
        the clear pass, the commit ends after the BIST with a passing result
        and every later burst uses the new set, each start against single
        reads is refused or passes and loses no quad (the run prints how many
-       were accepted), the mid-traffic start is refused while quads keep
+       were accepted), the start with dirty metadata held is refused after 64
+       to 80 cycles, the mid-traffic start is refused while quads keep
        flowing, and after the reset the BIST is no longer running and the
        ports reopen
      -
@@ -209,8 +226,10 @@ Runs
        cycle and four in the next, a write then a read of one quad (and a
        read then a write) while its pair is fetched, writes and reads of a
        pair and of its victim sent 38 to 61 cycles after the miss that
-       installs them, eviction of words made dirty only by written bits, and
-       320 pairs of one slice written and read back
+       installs them, eviction of words made dirty only by written bits, 320
+       pairs of one slice written and read back, all eight ports streaming
+       into each slice in turn, and in each slice a tile read back from its
+       SRAM with two writes right behind the read
      - STATUS counts every stale fill: one of the other generation that
        arrives before the real fill with wrong data, one for an entry with no
        read, and all eight of the two busy cycles. Evicting the eight
@@ -218,6 +237,14 @@ Runs
        write-backs of each eviction case
      - ``interleave_quads_per_cycle``: 512 quads into slice 0 over the
        cycles from the first handshake to the last request, no goal
+   * - ``mbist_fault``
+     - the SRAM model with bit 0 of one word stuck at 0, chosen with
+       ``+sram_fault=u_slice_S.g_plane[P]`` and ``+sram_fault_address=A``,
+       a BIST, a few reads, and a second BIST
+     - both BISTs show done, any fail, the fail bit of SRAM ``2S + P`` alone,
+       and ``A`` as its first failing address. Without the two plusargs the
+       run fails
+     -
    * - ``credits``
      - credits held back under write traffic, then one credit returned on
        channel 2 while the block holds all eight, in a cycle in which it sends
@@ -302,6 +329,87 @@ commit during BIST are not yet shown to work. The planted credit fault may be
 masked by the crossbar's other counters, and the commit may be held by BIST
 control elsewhere. Both need a sharper case.
 
+Sign-off mutants
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check on the top left 13 survivors. We answered them with the
+checks above, and ran each survivor with the run that should catch it, on a
+bench built as sign-off builds its mutant bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - result
+   * - mip row sum loses its carry into block index bit 17 (slice 2)
+     - ``random``
+     - caught: a metadata read that no accepted quad uses
+   * - row index adder propagates through bit 7 (slice 0)
+     - ``random``
+     - caught: a burst bit that no accepted quad explains
+   * - slice 2's port arbiter never grants port 1 after port 0
+     - ``meta_stress``
+     - caught: port 1 had 10 quads taken while another had 24
+   * - ring reset synchronizer one stage short
+     - ``reset_ring``
+     - caught: the packet of the second cycle after the release came out
+   * - IDCODE length select stuck, so MBIST_STATUS is 32 bits long
+     - every run that reads MBIST_STATUS
+     - caught: TDI not given back after 132 bits
+   * - March C- reads in its first element (slice 4)
+     - ``bist``
+     - caught: the first BIST fails, because the SRAMs last read a valid word
+   * - the BIST start gives up after 48 cycles instead of 64
+     - ``bist``
+     - caught: the refused start closed the ports for 48 cycles
+   * - MBIST_STATUS any-fail bit never set
+     - ``mbist_fault``
+     - caught: any fail clear with SRAM 11 faulty
+   * - a tile loaded from the SRAM keeps its clean state when a write in S3
+       touches it (slice 3)
+     - ``meta_stress``
+     - not caught. The case of a read with two writes right behind it does not
+       put a write in S3 in the cycle of the load
+   * - merge into an older entry while entry 14 holds a younger one of the
+       same address (slice 2)
+     - none
+     - open. It needs 15 coalescer entries in use with two of one address,
+       which no run reaches
+   * - a stencil part placed with its metadata pending does not hold its
+       entry for that cycle (slice 3)
+     - none
+     - open. The entry would have to be chosen for issue in the cycle of the
+       placement
+   * - S1 does not move into an empty S2 while S3 refuses (slice 4)
+     - none
+     - open. It delays a quad by a cycle only while S3 stalls, and the
+       interface bounds latency only without contention
+   * - a clock gate's test enable held low
+     - none
+     - open. It acts only with ``test_mode`` and ``scan_en`` high, which the
+       bench never sets. The scan shift simulation of the netlists covers the
+       test enables
+
+With no mutant the runs pass. ``mbist_fault`` catches its mutant only when it
+is run, and it is not yet in the sign-off run list.
+
+Sign-off's mutant check, rerun with the new runs, gave these figures. The
+eleven runs of the list took 36.8 s together in that check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all mutants (bar 85%)
+     - control logic (bar 70%)
+   * - ``bateleur_dsa``
+     - 28 of 30, 93%
+     - 16 of 20, 80%
+   * - ``dsa_slice``
+     - 97%
+     - 90%
+
 What the runs do not check
 --------------------------
 
@@ -310,9 +418,9 @@ What the runs do not check
   interface does not define at the ports.
 * Later reads of another tile may pass a read that waits for its fill. This is
   allowed and not required, so it is not checked.
-* The first failing addresses in MBIST_STATUS are not checked, and no SRAM
-  fault is injected. Fault reporting is left to the gate-level BIST
-  simulation.
+* Only the ``mbist_fault`` run plants an SRAM fault, in one word of one SRAM.
+  The sign-off run list does not hold this run yet. It is run as
+  ``+test=mbist_fault +sram_fault=u_slice_5.g_plane[1] +sram_fault_address=77``.
 * A BIST start is not forced into the cycle of a quad handshake, because the
   TAP's update is asynchronous to the core. The three starts against single
   reads only make that cycle likely.

@@ -107,6 +107,7 @@ module bateleur_dsa_tb;
   int          idle_percent;
   longint      cycle;
   longint      accepted_total;
+  longint      port_accepted [8];
   longint      last_progress;
   int          reset_edges;
   longint      release_cycle;
@@ -153,8 +154,10 @@ module bateleur_dsa_tb;
     ring_known        = 0;
     test_name         = "workload";
     seed              = 1;
-    foreach (port_flags[port])
-      port_flags[port] = 0;
+    foreach (port_flags[port]) begin
+      port_flags[port]    = 0;
+      port_accepted[port] = 0;
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -222,6 +225,7 @@ module bateleur_dsa_tb;
         if (taken[port]) begin
           board.quad_accepted(port, quad_data[80 * port +: 80], cycle, port_flags[port]);
           accepted_total++;
+          port_accepted[port]++;
           last_progress = cycle;
         end
 
@@ -503,6 +507,10 @@ module bateleur_dsa_tb;
     idle_percent       = 10;
     source.random_traffic(board.current, 150);
     wait_idle(60000);
+
+    // High block indices
+    source.deep_traffic(board.current, 100);
+    wait_idle(60000);
     idle_percent = 0;
     fabric.fill_jitter = 0;
     final_flush();
@@ -565,6 +573,9 @@ module bateleur_dsa_tb;
     if (status[0] !== 1'b0 || status[1] !== 1'b0)
       bench_error($sformatf("STATUS %h after a ring reset, expected neither committed nor pending", status));
 
+    // Packets in the first cycles after a ring reset
+    u_ring.reset_edge(5);
+
     // Ring reset during a commit
     write_set(new_set);
     source.raster_top_up(400);
@@ -600,6 +611,7 @@ module bateleur_dsa_tb;
     u_tap.run(u_tap.OP_IDCODE);
     u_tap.run(u_tap.OP_BYPASS);
     u_tap.run(u_tap.OP_PAUSED);
+    u_tap.run(u_tap.OP_IDCODE_LONG);
 
     // TAP reset in mid-scan
     keep_busy = 1;
@@ -648,6 +660,24 @@ module bateleur_dsa_tb;
     $display("bist: quad ports closed for %0d cycles", closed);
   endtask
 
+  // Ports close at the start, and reopen 64 cycles later when the block holds dirty metadata
+  task automatic refused_window();
+    int closed;
+    int count;
+    closed = 0;
+    for (count = 0; count < 5000 && quad_ready !== 8'h00; count++)
+      @(posedge clk);
+    while (quad_ready === 8'h00 && closed < 20000) begin
+      @(posedge clk);
+      closed++;
+    end
+    $display("bist: quad ports closed for %0d cycles by a start that was refused", closed);
+    if (count == 5000)
+      bench_error("quad ports never closed after MBIST_START");
+    else if (closed < 64 || closed > 80)
+      bench_error($sformatf("a refused start closed the quad ports for %0d cycles, expected 64 to 80", closed));
+  endtask
+
   task automatic test_bist();
     logic [131:0] status;
     config_t      first;
@@ -662,6 +692,16 @@ module bateleur_dsa_tb;
       source.same_word_tiles(first, 5, slice, 2, tiles, 3);
       with_quad(tiles[0], 4, 3, 0, slice);
     end
+    wait_idle(4000);
+
+    // An evicted tile read back, so that each SRAM last read a valid word
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int tile = 0; tile < 12; tile++)
+        source.push(slice, make_quad(32 * tile, 4 * slice, 5, 3, 0));
+    end
+    wait_idle(8000);
+    for (int slice = 0; slice < 8; slice++)
+      source.push(slice, make_quad(1, 4 * slice + 1, 5, 3, 0));
     wait_idle(4000);
 
     // BIST on a clean block
@@ -727,6 +767,18 @@ module bateleur_dsa_tb;
     end
     $display("bist: %0d of 3 starts against single quads accepted", accepted_starts);
 
+    // Start refused on an idle block holding dirty metadata
+    for (int port = 0; port < 8; port++)
+      source.push(port, make_quad(4 * port + 2, 4 * port + 1, 0, 3, 1));
+    wait_idle(4000);
+    fork
+      u_tap.run(u_tap.OP_MBIST_START);
+      refused_window();
+    join
+    u_tap.mbist_status(status);
+    if (status[2] !== 1'b1 || status[1] !== 1'b0)
+      bench_error($sformatf("MBIST_STATUS %h: a start with dirty metadata held was not refused", status));
+
     // Start in mid-traffic
     source.raster_top_up(400);
     wait_accepted(accepted_total + 1200);
@@ -753,6 +805,49 @@ module bateleur_dsa_tb;
       bench_error($sformatf("MBIST_STATUS %h: still running after a core reset", status));
     source.raster_top_up(300);
     final_flush();
+  endtask
+
+  // The simulation model plants the fault: +sram_fault=u_slice_S.g_plane[P] +sram_fault_address=A
+  task automatic test_mbist_fault();
+    logic [131:0] status;
+    string        name;
+    int           address;
+    int           slice;
+    int           plane;
+    int           index;
+    logic [15:0]  expected;
+    if (!$value$plusargs("sram_fault=%s", name) || !$value$plusargs("sram_fault_address=%d", address)
+        || $sscanf(name, "u_slice_%d.g_plane[%d]", slice, plane) != 2) begin
+      bench_error("mbist_fault needs +sram_fault=u_slice_S.g_plane[P] and +sram_fault_address=A");
+      return;
+    end
+    index    = 2 * slice + plane;
+    expected = 16'd1 << index;
+
+    // Two runs, the second after traffic
+    for (int round = 0; round < 2; round++) begin
+      fork
+        u_tap.run(u_tap.OP_MBIST_START);
+        closed_for(1280);
+      join
+      wait_ready(20000);
+      u_tap.mbist_status(status);
+      $display("mbist_fault: MBIST_STATUS %h", status);
+      if (status[0] !== 1'b1 || status[1] !== 1'b0 || status[2] !== 1'b0)
+        bench_error($sformatf("MBIST_STATUS %h: expected done, not running, not refused", status));
+      if (status[3] !== 1'b1)
+        bench_error($sformatf("MBIST_STATUS %h: any fail is clear with SRAM %0d faulty", status, index));
+      if (status[19:4] !== expected)
+        bench_error($sformatf("MBIST_STATUS fails %h, expected %h for SRAM %0d", status[19:4], expected, index));
+      if (status[20 + 7 * index +: 7] !== 7'(address))
+        bench_error($sformatf("MBIST_STATUS first failing address of SRAM %0d is %0d, expected %0d", index,
+                              status[20 + 7 * index +: 7], address));
+      if (round == 0) begin
+        for (int port = 0; port < 8; port++)
+          source.push(port, make_quad(4 * port + 3, 4 * port, 2, 3, 0));
+        wait_idle(8000);
+      end
+    end
   endtask
 
   task automatic test_commit();
@@ -886,6 +981,10 @@ module bateleur_dsa_tb;
     wait_ready(4000);
     board.clear_metadata();
 
+    // Eight ports on one slice
+    for (int slice = 0; slice < 8; slice++)
+      port_turns(slice, 24);
+
     // Two ports on one slice, until the last request has left
     source.interleave();
     start_count = accepted_total;
@@ -993,7 +1092,59 @@ module bateleur_dsa_tb;
     source.slice_pairs(6, 320, 0);
     wait_idle(40000);
     $display("320 pairs of one slice: %0d metadata write-backs", board.meta_writes - writes_before);
+
+    // A tile read back from the SRAM with writes right behind the read
+    for (int slice = 0; slice < 8; slice++) begin
+      int index;
+      source.same_word_tiles(cfg, 6, slice, 1, tiles, 9);
+      index = int'(block_index(cfg.surface[6], tiles[0]) >> 2) % 128;
+      with_quad(tiles[0], 0, 3, 0, slice);
+      wait_idle(4000);
+      for (int tile = 0; tile < 13; tile++)
+        if (int'(block_index(cfg.surface[5], make_quad(32 * tile, 4 * slice, 5, 3, 0)) >> 2) % 128 != index)
+          source.push(slice, make_quad(32 * tile + 2, 4 * slice, 5, 3, 0));
+      wait_idle(4000);
+      with_quad(tiles[0], 1, 3, 0, slice);
+      with_quad(tiles[0], 5, 3, 1, slice);
+      with_quad(tiles[0], 6, 3, 1, slice);
+      wait_idle(4000);
+    end
     final_flush();
+  endtask
+
+  // Every port streams to one slice. Under round robin no port falls far behind another.
+  task automatic port_turns(int slice, int count);
+    longint start [8];
+    longint least;
+    int     lagging;
+    for (int port = 0; port < 8; port++)
+      for (int tile = 0; tile < 2; tile++)
+        source.push(port, make_quad(4 * (8 * ((slice + 4 * tile) % 8) + (slice ^ port)), 4 * port, 0, 1, 0));
+    wait_idle(4000);
+    foreach (start[port])
+      start[port] = port_accepted[port];
+
+    // Tiles alternate, so that every quad is a run of its own
+    for (int port = 0; port < 8; port++)
+      for (int index = 0; index < count; index++)
+        source.push(port, make_quad(4 * (8 * ((slice + 4 * (index % 2)) % 8) + (slice ^ port)) + index / 2 % 4,
+                                    4 * port + index / 8 % 4, 0, 1, 1));
+    lagging = -1;
+    while (lagging < 0) begin
+      @(posedge clk);
+      for (int port = 0; port < 8; port++)
+        if (port_accepted[port] - start[port] == count)
+          lagging = port;
+    end
+    least = count;
+    for (int port = 0; port < 8; port++)
+      if (port_accepted[port] - start[port] < least) begin
+        least   = port_accepted[port] - start[port];
+        lagging = port;
+      end
+    if (least < count / 2)
+      bench_error($sformatf("slice %0d: one port had %0d quads taken while port %0d had %0d", slice, count, lagging, least));
+    wait_idle(4000);
   endtask
 
   // Model counterexamples
@@ -1144,7 +1295,7 @@ module bateleur_dsa_tb;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
       "workload", "latency", "random", "reset_core", "reset_ring", "reset_tap", "commit", "bist",
-      "meta_stress", "credits", "models":
+      "meta_stress", "credits", "models", "mbist_fault":
         power_up(test_name == "random" ? source.random_config() : source.base_config(0));
       default:
         bench_error($sformatf("unknown test %s", test_name));
@@ -1161,6 +1312,7 @@ module bateleur_dsa_tb;
       "meta_stress": test_meta_stress();
       "credits":     test_credits();
       "models":      test_models();
+      "mbist_fault": test_mbist_fault();
       default: ;
     endcase
     final_status();

@@ -110,6 +110,7 @@ module dsa_ring_driver (
   localparam int OP_RESET   = 4;
   localparam int OP_RELEASE = 5;
   localparam int OP_COMMIT  = 6;
+  localparam int OP_EDGE    = 7;
 
   typedef struct {
     int          op;
@@ -169,6 +170,15 @@ module dsa_ring_driver (
     logic [31:0] data;
     bit          answered;
     request = '{op: OP_RESET, word: '0, mask: '0, cycles: cycles, send_during: send_during};
+    access(request, data, answered);
+  endtask
+
+  // Packets in every cycle after the release, the first two lost
+  task automatic reset_edge(input int cycles);
+    request_t    request;
+    logic [31:0] data;
+    bit          answered;
+    request = '{op: OP_EDGE, word: '0, mask: '0, cycles: cycles, send_during: 0};
     access(request, data, answered);
   endtask
 
@@ -248,6 +258,24 @@ module dsa_ring_driver (
           repeat (request.cycles) @(posedge ring_clk);
           #0.7;
           ring_rst_n = 1'b1;
+        end
+        OP_EDGE: begin
+          @(negedge ring_clk);
+          #1.3;
+          ring_rst_n  = 1'b0;
+          reset_edges = 0;
+          repeat (request.cycles) @(posedge ring_clk);
+          #0.7;
+          ring_rst_n = 1'b1;
+          for (int index = 0; index < 5; index++) begin
+            @(negedge ring_clk);
+            ring_in_valid = 1'b1;
+            ring_in_data  = {2'd2, 2'd1, REG_STATUS, 32'(index + 1)};
+          end
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+          ring_in_data  = '0;
+          repeat (2) @(negedge ring_clk);
         end
         OP_RELEASE: begin
           repeat (request.cycles) @(posedge ring_clk);

@@ -40,6 +40,7 @@ module dsa_tap_driver (
   localparam int OP_MBIST_STATUS  = 6;
   localparam int OP_STATUS_PART   = 7;   // leaves the TAP in Shift-DR
   localparam int OP_PAUSED        = 8;   // IDCODE and an undefined code, both scans paused halfway
+  localparam int OP_IDCODE_LONG   = 9;   // 48 bits through IDCODE
 
   int           requests [$];
   int           issued    = 0;
@@ -93,8 +94,8 @@ module dsa_tap_driver (
       bench_error($sformatf("TAP instruction register captured %b, not 0001", captured));
   endtask
 
-  task automatic shift_dr(input int length, input logic [131:0] data_in, input bit finish,
-                          output logic [131:0] data_out);
+  task automatic shift_dr(input int length, input logic [159:0] data_in, input bit finish,
+                          output logic [159:0] data_out);
     logic out;
     data_out = '0;
     steps(8'b0000_0001, 3);
@@ -111,9 +112,11 @@ module dsa_tap_driver (
     forever begin
       int           op;
       logic [131:0] value;
+      logic [159:0] wide;
       wait (requests.size() > 0);
       op    = requests.pop_front();
       value = '0;
+      wide  = '0;
       case (op)
         OP_RESET_TMS:
           steps(8'b0001_1111, 6);
@@ -136,24 +139,31 @@ module dsa_tap_driver (
           steps(8'b0001_1111, 6);
         end
         OP_IDCODE: begin
-          shift_dr(32, '0, 1, value);
+          shift_dr(32, '0, 1, wide);
+          value = wide[131:0];
           if (value[31:0] !== IDCODE_VALUE)
             bench_error($sformatf("IDCODE reads %h, not %h", value[31:0], IDCODE_VALUE));
         end
         OP_BYPASS: begin
           shift_ir(IR_BYPASS);
-          shift_dr(9, 132'h0B5, 1, value);
+          shift_dr(9, 160'h0B5, 1, wide);
+          value = wide[131:0];
           if (value[8:0] !== 9'h16A)
             bench_error($sformatf("BYPASS shifted out %h, expected %h", value[8:0], 9'h16A));
           shift_ir(IR_IDCODE);
         end
         OP_MBIST_START: begin
           shift_ir(IR_MBIST_START);
-          shift_dr(1, 132'h1, 1, value);
+          shift_dr(1, 160'h1, 1, wide);
+          value = wide[131:0];
         end
+        // TDI comes back after exactly 132 bits
         OP_MBIST_STATUS: begin
           shift_ir(IR_MBIST_STATUS);
-          shift_dr(132, '0, 1, value);
+          shift_dr(148, 160'h5A3C, 1, wide);
+          value = wide[131:0];
+          if (wide[147:132] !== 16'h5A3C)
+            bench_error($sformatf("MBIST_STATUS gave back TDI bits %h after 132 cycles, not 5a3c", wide[147:132]));
         end
         OP_PAUSED: begin
           logic       out;
@@ -172,7 +182,8 @@ module dsa_tap_driver (
           steps(8'b0000_0001, 2);
           if (captured !== 4'b0001)
             bench_error($sformatf("TAP instruction register captured %b through Pause-IR, not 0001", captured));
-          shift_dr(5, 132'h13, 1, value);
+          shift_dr(5, 160'h13, 1, wide);
+          value = wide[131:0];
           if (value[4:0] !== 5'h06)
             bench_error($sformatf("undefined instruction 0101 shifted out %h, not as BYPASS", value[4:0]));
 
@@ -189,9 +200,19 @@ module dsa_tap_driver (
           if (value[31:0] !== IDCODE_VALUE)
             bench_error($sformatf("IDCODE reads %h through Pause-DR, not %h", value[31:0], IDCODE_VALUE));
         end
+        OP_IDCODE_LONG: begin
+          shift_ir(IR_IDCODE);
+          shift_dr(48, 160'hB38D, 1, wide);
+          value = 132'(wide);
+          if (wide[31:0] !== IDCODE_VALUE)
+            bench_error($sformatf("IDCODE reads %h in a 48-bit scan, not %h", wide[31:0], IDCODE_VALUE));
+          if (wide[47:32] !== 16'hB38D)
+            bench_error($sformatf("IDCODE gave back TDI bits %h after 32 cycles, not b38d", wide[47:32]));
+        end
         OP_STATUS_PART: begin
           shift_ir(IR_MBIST_STATUS);
-          shift_dr(60, '0, 0, value);
+          shift_dr(60, '0, 0, wide);
+          value = wide[131:0];
         end
         default: ;
       endcase

@@ -1175,7 +1175,31 @@ package dsa_tb_pkg;
         cfg.surface[index].array_pitch   = 18'(pitch * int'(rows_before(10'(height), 4'd4)));
       end
       cfg.bank_window = 2'(random.below(4));
+
+      // Surface 7 reaches high block indices: 16 mips of 1023 block rows fill 2051 rows of 29 blocks,
+      // and four array slices of 60000 blocks stay under 2^18.
+      cfg.surface[7].depth_base        = 32'h0400_0000;
+      cfg.surface[7].stencil_base      = 32'h0480_0000;
+      cfg.surface[7].pitch_blocks      = 10'd29;
+      cfg.surface[7].height_blocks     = 10'd1023;
+      cfg.surface[7].array_pitch       = 18'd60000;
       return cfg;
+    endfunction
+
+    // Any mip and array slice of surface 7, anywhere in its extent
+    function void deep_traffic(config_t cfg, int per_port);
+      surface_t surface;
+      surface = cfg.surface[7];
+      for (int port = 0; port < 8; port++)
+        for (int index = 0; index < per_port; index++) begin
+          int mip;
+          int height;
+          mip    = random.below(16);
+          height = (int'(surface.height_blocks) + (1 << mip) - 1) >> mip;
+          push(port, make_quad(random.below(int'(surface.pitch_blocks)) * 8 + random.below(8),
+                               random.below(height) * 8 + random.below(8), 7, random.range(1, 3),
+                               random.below(2) == 1, mip, random.below(4)));
+        end
     endfunction
 
     // Ring writes between sets

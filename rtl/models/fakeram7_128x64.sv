@@ -10,13 +10,39 @@ module fakeram7_128x64 (
 
   logic [63:0] memory [128];
 
+  // PLANTED FAULT
+  // With +sram_fault=NAME and +sram_fault_address=N, bit 0 of word N is stuck at 0 in
+  // every instance whose path contains NAME. A BIST run uses it to see a failing SRAM.
+  string fault_name;
+  int    fault_address;
+  bit    fault_on;
+
+  function automatic bit path_holds(string path, string name);
+    if (name.len() == 0)
+      return 1'b0;
+    for (int start = 0; start + name.len() <= path.len(); start++)
+      if (path.substr(start, start + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    fault_name    = "";
+    fault_address = 0;
+    fault_on      = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_name) && $value$plusargs("sram_fault_address=%d", fault_address))
+      fault_on = path_holds($sformatf("%m"), fault_name);
+    if (fault_on)
+      $display("fakeram7_128x64 %m: bit 0 of word %0d stuck at 0", fault_address);
+  end
+
   // Read data is registered and holds until the next read
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
     if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] & ~{63'd0, fault_on && (int'(addr_in) == fault_address)};
     end
   end
 
