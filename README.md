@@ -11,37 +11,48 @@ hardened `dsa_slice` partitions under the `bateleur_dsa` top.
 
 ![slice placement](runs/dsa_slice.png)
 
-The design is **not signed off**. Both levels are built at full size; the
-slice is routed to GDS, and the top is placed and routed with the slices as
-macros. Open items are listed below and in `signoff/pending`.
+The design is **not signed off**. Both levels are built at full size and
+routed to GDS, the top with the eight slices as macros. The slice has been
+through the sign-off command whole once. Open items are listed below and in
+`signoff/pending`.
 
 ## Targets
 
 Figures name the run that made them. `runs/runs.csv` has every layout run and
-`runs/*.rst` the records of the runs that decided something.
+`runs/*.rst` the records of the runs that decided something. Bench figures
+come from the testbench runs named, on the RTL of commit 4873a73.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 943 ps | slice routed +18.3 ps WNS (17 entries) | layout of the slice, `make route-slice`, commit 78ac4d5 with 4 chains |
-| hold at FF | met | slice routed +10.5 ps | same |
+| core clock, setup at SS | 943 ps | slice +39.0 ps (whole sign-off), top -181.4 ps routed | slice-signoff-1; top-8 |
+| hold at FF | met | slice +6.5 ps routed; top +8.0 ps routed | slice-6; top-8 |
+| shift-mode hold | met | slice -33 ps on one path | slice-signoff-1 (pending) |
 | sustained workload | at least 0.9 quads per slice cycle | 0.929 | bench `+test=workload`, seed 1 |
 | quad accepted to burst issued | at most 14 cycles | 13 (first burst), 14 (second burst of a two-plane quad) | bench `+test=latency` |
-| SLVT share | at most 28% of cells | slice 3.1% routed, top 4.9% synthesized | slice layout; top synthesis |
-| hold buffers | under 8% of cell area | slice 1.8% | slice layout |
-| slice size | about 26,000 cells | 26,173 synthesized (29,256 routed) | synthesis at `COALESCE_ENTRIES` = 17 |
-| top size | about 16,000 cells | 46,083 synthesized | top synthesis; see *Bateleur-DSA plan*, section *Sizing* |
-| whole block | about 224,000 cells | 255,467 synthesized | 8 x slice + top |
-| scan chains | at most 1,500 flops, within 2% | slice 5 chains; top chains 1,208 to 1,210 by estimate | plan, section *Scan* |
-| slice outline and utilization | 1:1.6 at 54% | 75.2 x 118.8 um, 58% after placement | floorplan check |
-| static IR drop | 3% in all, 0.4% slice, 2.0% top | slice estimate 1.2% (not met) | slice layout report |
+| SLVT share | at most 28% of cells | slice 4.0%, top 5.2% | slice-6; top-8 |
+| hold buffers | under 8% of cell area | slice 1.5%, top 6.3% | slice-6; top-8 |
+| slice size | about 26,000 cells | 26,016 synthesized, 28,854 placed | slice-signoff-1 |
+| top size | about 16,000 cells | 46,083 synthesized | top synthesis; *Bateleur-DSA plan*, section *Sizing* |
+| whole block | about 224,000 cells | 254,211 synthesized | 8 x slice + top |
+| scan chains | at most 1,500 flops, within 2% | top 40 chains of 1,208 to 1,210 | top-8, floorplan check |
+| slice outline and utilization | 1:1.6 at 54% | 1.62 high over wide, 57.6% with the tree and repair | slice-signoff-1 |
+| static IR drop | 0.4% slice, 2.0% top at the workload's power | slice 0.32% (sign-off); top 1.07% VDD, 2.63% VSS by the flow's estimate | slice-signoff-1; top-8 |
+| mutants | 85% of 30, 70% of 20 in control | slice 97% and 90%, top 93% and 80% | `signoff run --only mutants` at each level |
+| coverage | 90% of lines and branches | passed at the slice | slice-signoff-1 |
 
 ## Open items
 
+- The top misses setup by 181 ps on paths from four scan inputs into the ring
+  domain, which its constraints timed as a crossing; the constraints now leave
+  them out outside shift, and the top has not been routed again since.
+- The slice's whole sign-off fails DRC (18 M4 spacing faults beside an SRAM's
+  pins), shift-mode hold on one path and port buffering; each stands in
+  `signoff/pending` with its figure.
 - The top's own size is about three times its estimate, set by the run
   windows and the fill slots that the throughput and the fill port need.
-- The slice's IR-drop estimate is over its 0.4% share.
-- The whole sign-off run has not passed at either level; `signoff/pending`
-  lists each miss with its figure.
+- The top's drop estimate on VSS is over its 2.0% share.
+- The top has not been through the sign-off command whole.
+- RTL freeze is not declared yet.
 
 ## Layout of the repository
 
