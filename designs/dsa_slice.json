@@ -9,6 +9,7 @@
     "rtl/slice/addr_meta.sv",
     "rtl/slice/addr_stencil.sv",
     "rtl/slice/coalescer.sv",
+    "rtl/slice/field_pipe.sv",
     "rtl/slice/dsa_slice.sv",
     "rtl/slice/meta_cache.sv",
     "rtl/slice/meta_sram.sv",

@@ -43,4 +43,13 @@ package dsa_pkg;
   // CONFIGURATION RING
   localparam int RING_BITS     = 48;
 
+  // BANK HASH
+  // The five low bits take the XOR of the next ten, so the mapping stays one to one.
+  function automatic logic [21:0] bank_hash(input logic [21:0] plain, input logic enable);
+    bank_hash = plain;
+    if (enable) begin
+      bank_hash[4:0] = plain[4:0] ^ plain[9:5] ^ plain[14:10];
+    end
+  endfunction
+
 endpackage

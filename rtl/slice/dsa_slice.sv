@@ -165,36 +165,43 @@ module dsa_slice #(
     .pair          (quad_pair)
   );
 
+  // Plane bits and low coordinates ride beside the block index
+  logic [8:0] fields_s3;
+  logic [2:0] qx_low_s3;
+  logic [2:0] qy_low_s3;
+
+  field_pipe #(
+    .WIDTH (9)
+  ) u_field_pipe (
+    .clk       (clk),
+    .load_s1   (load_s1),
+    .load_s2   (load_s2),
+    .load_s3   (load_s3),
+    .fields    ({planes, write, qy[2:0], qx[2:0]}),
+    .fields_s3 (fields_s3)
+  );
+
+  assign stencil_part  = fields_s3[8];
+  assign depth_part    = fields_s3[7];
+  assign depth_write   = fields_s3[6];
+  assign stencil_write = fields_s3[6];
+  assign qy_low_s3     = fields_s3[5:3];
+  assign qx_low_s3     = fields_s3[2:0];
+
   addr_depth u_addr_depth (
-    .clk         (clk),
-    .part        (planes[0]),
-    .write       (write),
-    .qx_low      (qx[2:0]),
-    .qy_low      (qy[2:0]),
-    .load_s1     (load_s1),
-    .load_s2     (load_s2),
-    .load_s3     (load_s3),
+    .qx_low      (qx_low_s3),
+    .qy_low      (qy_low_s3),
     .block       (block),
     .cfg_hash_en (hash_en),
-    .part_s3     (depth_part),
-    .write_s3    (depth_write),
     .offset      (depth_offset),
     .quad        (depth_quad)
   );
 
   addr_stencil u_addr_stencil (
-    .clk         (clk),
-    .part        (planes[1]),
-    .write       (write),
-    .qx_low      (qx[2:0]),
-    .qy_low      (qy[2:0]),
-    .load_s1     (load_s1),
-    .load_s2     (load_s2),
-    .load_s3     (load_s3),
+    .qx_low      (qx_low_s3),
+    .qy_low      (qy_low_s3),
     .block       (block),
     .cfg_hash_en (hash_en),
-    .part_s3     (stencil_part),
-    .write_s3    (stencil_write),
     .offset      (stencil_offset),
     .quad        (stencil_quad)
   );
