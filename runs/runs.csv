@@ -43,3 +43,8 @@ top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with s
 top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,global route,-233.8,-924,8.3,15 gcell edges by 15 tracks (free tracks),not run,,204391,top_route.rst
 top-8,bateleur_dsa,current RTL (40 chain ends) synthesized for the layout with slice-6 views,routed,-181.4,-688,8.0,,0 router markers,11706,204391,top_route.rst
 slice-signoff-1,dsa_slice,COALESCE_ENTRIES 17 and five chains (commit 78ac4d5),whole sign-off,39.0,0,-33.3,none,18 (M4.S.2),4132,9328,slice_signoff_1.rst
+slice-7a,dsa_slice,current RTL (17 entries) synthesized for the layout,repair after the tree,-45.0,-173,10.0,,not run,,9328,slice_signoff_fixes.rst
+slice-7a,dsa_slice,current RTL (17 entries) synthesized for the layout,global route,-88.9,-2730,12.2,none,not run,,9328,slice_signoff_fixes.rst
+slice-7,dsa_slice,current RTL (17 entries) synthesized for the layout,repair after the tree,0.3,0,10.0,,not run,,9328,slice_signoff_fixes.rst
+slice-7,dsa_slice,current RTL (17 entries) synthesized for the layout,global route,1.2,0,10.6,none,not run,,9328,slice_signoff_fixes.rst
+top-9,bateleur_dsa,current RTL with the narrowed scan-input exception (commit 965160a) and slice-6 views,routed,20.2,0,8.4,,0 router markers,11611,204391,top_route.rst

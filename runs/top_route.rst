@@ -272,3 +272,34 @@ slices and the mode and corner timing of the sign-off command are not
 judged. Shift, capture and BIST modes were not timed in the flow. The clock
 slew limit of 60 ps stands at the typical corner, which the flow does not
 load; the figures here are at SS, which bounds it.
+
+Scan inputs outside shift (top-9)
+---------------------------------
+
+Run top-8 missed setup by 181.4 ps on four paths from ``scan_in[36]`` to
+``scan_in[39]`` into ring-domain registers, the first flops of chains that
+start in the ring domain. The functional constraints gave every scan input a
+delay on the core clock, so each of these became a crossing into the ring
+domain with a 380 ps budget. Those inputs carry data only in shift. An
+exception from the scan inputs to the ring and TAP clocks, outside shift,
+removed them; a first try with an exception from the scan inputs to
+everything left the slices' scan inputs unconstrained before stitching, and
+the global placement stage stopped on check_setup, as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup at SS
+     - hold at FF
+     - hold buffers
+   * - top-8
+     - -181.4 ps
+     - +8.0 ps
+     - 6.27%
+   * - top-9
+     - +20.2 ps
+     - +8.4 ps
+     - 6.08%
+
+Both figures are the flow's own, on extracted parasitics, one corner at a time.
