@@ -24,13 +24,13 @@ come from the testbench runs named, on the RTL of commit 4873a73.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at SS | 943 ps | slice +39.0 ps (whole sign-off), top -181.4 ps routed | slice-signoff-1; top-8 |
-| hold at FF | met | slice +6.5 ps routed; top +8.0 ps routed | slice-6; top-8 |
+| core clock, setup at SS | 943 ps | slice +39.0 ps (whole sign-off), top +20.2 ps routed | slice-signoff-1; top-9 |
+| hold at FF | met | slice +6.5 ps routed; top +8.4 ps routed | slice-6; top-9 |
 | shift-mode hold | met | slice -33 ps on one path | slice-signoff-1 (pending) |
 | sustained workload | at least 0.9 quads per slice cycle | 0.929 | bench `+test=workload`, seed 1 |
 | quad accepted to burst issued | at most 14 cycles | 13 (first burst), 14 (second burst of a two-plane quad) | bench `+test=latency` |
-| SLVT share | at most 28% of cells | slice 4.0%, top 5.2% | slice-6; top-8 |
-| hold buffers | under 8% of cell area | slice 1.5%, top 6.3% | slice-6; top-8 |
+| SLVT share | at most 28% of cells | slice 4.0%, top 3.7% | slice-6; top-9 |
+| hold buffers | under 8% of cell area | slice 1.5%, top 6.1% | slice-6; top-9 |
 | slice size | about 26,000 cells | 26,016 synthesized, 28,854 placed | slice-signoff-1 |
 | top size | about 16,000 cells | 46,083 synthesized | top synthesis; *Bateleur-DSA plan*, section *Sizing* |
 | whole block | about 224,000 cells | 254,211 synthesized | 8 x slice + top |
@@ -42,9 +42,6 @@ come from the testbench runs named, on the RTL of commit 4873a73.
 
 ## Open items
 
-- The top misses setup by 181 ps on paths from four scan inputs into the ring
-  domain, which its constraints timed as a crossing; the constraints now leave
-  them out outside shift, and the top has not been routed again since.
 - The slice's whole sign-off fails DRC (18 M4 spacing faults beside an SRAM's
   pins), shift-mode hold on one path and port buffering; each stands in
   `signoff/pending` with its figure.
