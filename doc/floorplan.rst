@@ -489,6 +489,17 @@ The slice keeps 10 ps of hold in hand, because hold inside a block reads a
 few picoseconds worse in flat timing than in the block alone. The top keeps
 5 ps.
 
+The functional constraints hold ``scan_en`` low, so their hold repair never
+sees its own paths to the scan enables. In the slice, each hold repair is
+followed by one more with ``scan_en`` free on the core clock, zero input delay
+at the registers' mean arrival, after which it is held low again. Loading the
+shift constraints for that repair instead padded functional paths at the 10 ns
+shift period and cost 89 ps of setup (run slice-7a).
+
+After the scan stitch, every signal port of the slice gets a buffer of its own
+beside it (``BUFx2``), and an input that the constraints hold constant gets a
+single inserted buffer, so that no port drives or loads logic directly.
+
 Routing and fill
 ~~~~~~~~~~~~~~~~
 

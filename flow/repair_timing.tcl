@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/region_join.tcl
+source $::env(FLOW_DIR)/shift_hold.tcl
 
 set reports $::env(REPORTS_DIR)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
@@ -22,6 +23,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
+repair_shift_hold
 
 # LEGAL PLACES
 join_regions

@@ -25,8 +25,10 @@ Causes, as far as read:
 * Hold repair runs with the functional constraints, where ``scan_en`` is held
   by case analysis. Its shift-mode path to a scan enable pin is never seen, and
   misses by 33 ps at SS and 23 ps at FF.
-* The M4 spacing faults lie near the west SRAM's pins on M4, where the router
-  reaches the pins; the router itself reported no marker.
+* The M4 spacing faults lie inside the SRAM's own abstract: its VDD and VSS
+  straps on M4 start 24 nm from 34 of its edge pins, where the rule asks for
+  40 nm. The kit's deck finds 68 such markers on the SRAM cell alone. The
+  router added none; sign-off samples part of the die and saw 18.
 * ``record`` needs a run with ``--record`` whose figures are committed, which
   waits for a run that passes.
 

@@ -53,6 +53,7 @@ set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(PLACE_DENSITY) 0.45
+set ::env(BUFFER_PORTS) 0
 
 # CLOCK TREE
 # The slices' clock pins are sinks whose latency their timing views give, so
@@ -69,6 +70,7 @@ set ::env(CTS_BUF_DISTANCE) 100
 set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set ::env(SHIFT_HOLD_REPAIR) 0
 
 # ROUTING
 # The limit for detailed routing lies under the top's known miss, the chain

@@ -38,6 +38,8 @@ set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M6
 set ::env(PLACE_DENSITY) 0.62
+set ::env(BUFFER_PORTS) 1
+set ::env(PORT_BUFFER) BUFx2_ASAP7_75t_R
 
 # CLOCK TREE
 set ::env(CLOCK_PORT) clk
@@ -53,6 +55,7 @@ set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+set ::env(SHIFT_HOLD_REPAIR) 1
 
 # ROUTING
 # Detailed routing starts only within 5% of the period of setup at global
