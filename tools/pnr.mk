@@ -93,10 +93,10 @@ $(SLICE_DIR)/8_global_route.odb: $(SLICE_DIR)/7_place.odb flow/global_route.tcl
 $(SLICE_DIR)/9_clock_tree.odb: $(SLICE_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/dsa_slice/config.tcl
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/clock_tree.tcl,$<,$@,9_clock_tree,CORNERS="slow fast")
 
-$(SLICE_DIR)/10_repair_timing.odb: $(SLICE_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl
+$(SLICE_DIR)/10_repair_timing.odb: $(SLICE_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl flow/shift_hold.tcl
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/repair_timing.tcl,$<,$@,10_repair_timing,$(TREE_SETTINGS))
 
-$(SLICE_DIR)/11_route_global.odb: $(SLICE_DIR)/10_repair_timing.odb flow/route_global.tcl flow/region_join.tcl
+$(SLICE_DIR)/11_route_global.odb: $(SLICE_DIR)/10_repair_timing.odb flow/route_global.tcl flow/region_join.tcl flow/shift_hold.tcl
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/route_global.tcl,$<,$@,11_route_global,$(TREE_SETTINGS))
 
 $(SLICE_DIR)/12_fill.odb: $(SLICE_DIR)/11_route_global.odb flow/fill.tcl
@@ -169,10 +169,10 @@ $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_place.odb flow/global_route.tcl
 $(TOP_DIR)/9_clock_tree.odb: $(TOP_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/bateleur_dsa/config.tcl
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/clock_tree.tcl,$<,$@,9_clock_tree,CORNERS="slow fast")
 
-$(TOP_DIR)/10_repair_timing.odb: $(TOP_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl
+$(TOP_DIR)/10_repair_timing.odb: $(TOP_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl flow/shift_hold.tcl
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/repair_timing.tcl,$<,$@,10_repair_timing,$(TREE_SETTINGS))
 
-$(TOP_DIR)/11_route_global.odb: $(TOP_DIR)/10_repair_timing.odb flow/route_global.tcl flow/region_join.tcl
+$(TOP_DIR)/11_route_global.odb: $(TOP_DIR)/10_repair_timing.odb flow/route_global.tcl flow/region_join.tcl flow/shift_hold.tcl
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/route_global.tcl,$<,$@,11_route_global,$(TREE_SETTINGS))
 
 $(TOP_DIR)/12_fill.odb: $(TOP_DIR)/11_route_global.odb flow/fill.tcl
