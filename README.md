@@ -26,7 +26,7 @@ come from the testbench runs named, on the RTL of commit 4873a73.
 | --- | --- | --- | --- |
 | core clock, setup at SS | 943 ps | slice +39.0 ps (whole sign-off), top +20.2 ps routed | slice-signoff-1; top-9 |
 | hold at FF | met | slice +6.5 ps routed; top +8.4 ps routed | slice-6; top-9 |
-| shift-mode hold | met | slice -33 ps on one path | slice-signoff-1 (pending) |
+| shift-mode hold | met | slice +9.4 ps at FF after a hold repair with `scan_en` free | slice-7 (sign-off's slack check on that layout) |
 | sustained workload | at least 0.9 quads per slice cycle | 0.929 | bench `+test=workload`, seed 1 |
 | quad accepted to burst issued | at most 14 cycles | 13 (first burst), 14 (second burst of a two-plane quad) | bench `+test=latency` |
 | SLVT share | at most 28% of cells | slice 4.0%, top 3.7% | slice-6; top-9 |
@@ -42,9 +42,11 @@ come from the testbench runs named, on the RTL of commit 4873a73.
 
 ## Open items
 
-- The slice's whole sign-off fails DRC (18 M4 spacing faults beside an SRAM's
-  pins), shift-mode hold on one path and port buffering; each stands in
-  `signoff/pending` with its figure.
+- The slice's whole sign-off failed DRC, shift-mode hold, port buffering and
+  record. The flow now buffers every port and repairs shift hold (run
+  slice-7). The M4 spacing markers lie inside the SRAM abstract, whose M4
+  straps start 24 nm from its pins against 40 nm; that row stays in
+  `signoff/pending` with its cause.
 - The top's own size is about three times its estimate, set by the run
   windows and the fill slots that the throughput and the fill port need.
 - The top's drop estimate on VSS is over its 2.0% share.
