@@ -49,3 +49,4 @@ slice-7,dsa_slice,current RTL (17 entries) synthesized for the layout,repair aft
 slice-7,dsa_slice,current RTL (17 entries) synthesized for the layout,global route,1.2,0,10.6,none,not run,,9328,slice_signoff_fixes.rst
 top-9,bateleur_dsa,current RTL with the narrowed scan-input exception (commit 965160a) and slice-6 views,routed,20.2,0,8.4,,0 router markers,11611,204391,top_route.rst
 slice-7,dsa_slice,current RTL (17 entries) synthesized for the layout,routed,16.7,0,9.4,none,0 router markers; sign-off 18 (M4.S.2 at the SRAM pins),4174,9328,slice_signoff_fixes.rst
+top-signoff-1,bateleur_dsa,top-9 with slice-6 (commit 965160a),whole sign-off (partial when recorded),20.2,0,8.4,,not reported,11611,204391,top_signoff_1.rst
