@@ -50,7 +50,10 @@ come from the testbench runs named, on the RTL of commit 4873a73.
 - The top's own size is about three times its estimate, set by the run
   windows and the fill slots that the throughput and the fill port need.
 - The top's drop estimate on VSS is over its 2.0% share.
-- The top has not been through the sign-off command whole.
+- The top's first whole sign-off was stopped after 40 minutes with crossings,
+  rtl and equiv failing on configuration entries for the test modes and the
+  stitched scan inputs (`runs/top_signoff_1.rst`); its other checks had not
+  reported.
 - RTL freeze is not declared yet.
 
 ## Layout of the repository
