@@ -2,6 +2,7 @@
   "top": "dsa_slice",
   "files": [
     "rtl/common/dsa_pkg.sv",
+    "rtl/common/age_order.sv",
     "rtl/common/dsa_clock_gate.sv",
     "rtl/common/dsa_reset_sync.sv",
     "rtl/common/dsa_sync.sv",

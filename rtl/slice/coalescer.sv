@@ -33,18 +33,11 @@ module coalescer #(
 );
 
   localparam int INDEX_BITS = $clog2(ENTRIES);
-  localparam int PAIRS      = ENTRIES * (ENTRIES - 1) / 2;
-
-  // Position of the age bit of entries i < j
-  function automatic int pair_index(input int i, input int j);
-    return i * ENTRIES - i * (i + 1) / 2 + (j - i - 1);
-  endfunction
 
   // ENTRY STATE
   logic [ENTRIES-1:0]    valid;
   logic [ENTRIES-1:0]    pred_valid;     // an older entry of the same address is still held
   logic [INDEX_BITS-1:0] pred [ENTRIES];
-  logic [PAIRS-1:0]      age;            // set when the lower entry is the older one
 
   logic [ENTRIES-1:0]    plane;
   logic [ENTRIES-1:0]    write;
@@ -56,21 +49,7 @@ module coalescer #(
   logic [1:0]            wait_entry [ENTRIES];
   logic [2:0]            tile_bits [ENTRIES];  // {tx[0], qy[1], qx[1]} of the burst
 
-  logic older [ENTRIES][ENTRIES];
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (i < j) begin
-          older[i][j] = age[pair_index(i, j)];
-        end else if (i > j) begin
-          older[i][j] = !age[pair_index(j, i)];
-        end else begin
-          older[i][j] = 1'b0;
-        end
-      end
-    end
-  end
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;   // older[i][j]: entry i is older than entry j
 
   // LATE METADATA RESULTS
   // A part's clear and pending bits arrive in the cycle after it was placed.
@@ -430,25 +409,13 @@ module coalescer #(
   // AGE ORDER
   // New entries are younger than every held one; a depth and a stencil entry
   // made in one cycle are ordered depth first.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      age <= '0;
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        for (int j = 0; j < ENTRIES; j++) begin
-          if (j > i) begin
-            if ((created[0][i] || created[1][i]) && (created[0][j] || created[1][j])) begin
-              age[pair_index(i, j)] <= created[0][i];
-            end else if (created[0][j] || created[1][j]) begin
-              age[pair_index(i, j)] <= 1'b1;
-            end else if (created[0][i] || created[1][i]) begin
-              age[pair_index(i, j)] <= 1'b0;
-            end
-          end
-        end
-      end
-    end
-  end
+  age_order #(.ENTRIES(ENTRIES), .RESET_VALUE(1'b0)) u_age (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .first  (created[0]),
+    .second (created[1]),
+    .older  (older)
+  );
 
   // FREE COUNT
   always_ff @(posedge clk) begin

@@ -96,18 +96,13 @@ module meta_cache #(
     return {bits[31:16], dirty, 1'b1, tag_of(key), bits[15:0], dirty, 1'b1, tag_of(key)};
   endfunction
 
-  function automatic int pair_index(input int i, input int j);
-    return i * TILES - i * (i + 1) / 2 + (j - i - 1);
-  endfunction
-
   // TILE BUFFER
   logic [TILES-1:0]  tb_valid;
   logic [TILES-1:0]  tb_load;       // SRAM tag compare still to come
   logic [TILES-1:0]  tb_dirty;      // newer than the SRAM word
   logic [20:0]       tb_key [TILES];
   logic [31:0]       tb_bits [TILES];
-  logic [TILES*(TILES-1)/2-1:0] tb_age;    // set when the lower tile was used before the higher
-  logic              tb_older [TILES][TILES];
+  logic [TILES-1:0][TILES-1:0] tb_older;  // tb_older[i][j]: tile i was used before tile j
 
   // MISS ENTRIES
   miss_state_t       miss_state [MISSES];
@@ -518,37 +513,14 @@ module meta_cache #(
   end
 
   // LEAST RECENTLY USED ORDER
-  always_comb begin
-    for (int i = 0; i < TILES; i++) begin
-      for (int j = 0; j < TILES; j++) begin
-        if (i < j) begin
-          tb_older[i][j] = tb_age[pair_index(i, j)];
-        end else if (i > j) begin
-          tb_older[i][j] = !tb_age[pair_index(j, i)];
-        end else begin
-          tb_older[i][j] = 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tb_age <= '1;
-    end else if (touch) begin
-      for (int i = 0; i < TILES; i++) begin
-        for (int j = 0; j < TILES; j++) begin
-          if (j > i) begin
-            if (3'(j) == touch_tile) begin
-              tb_age[pair_index(i, j)] <= 1'b1;
-            end else if (3'(i) == touch_tile) begin
-              tb_age[pair_index(i, j)] <= 1'b0;
-            end
-          end
-        end
-      end
-    end
-  end
+  // A touched tile becomes the most recently used.
+  age_order #(.ENTRIES(TILES), .RESET_VALUE(1'b1)) u_lru (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .first  (touch ? TILES'(1) << touch_tile : '0),
+    .second ('0),
+    .older  (tb_older)
+  );
 
   // MISS ENTRY UPDATE
   logic [MISSES-1:0] miss_update;
