@@ -69,11 +69,11 @@ endef
 scan-shift-slice: $(TESTSTRUCT_CELLS)
 	@test -f $(SCAN_SLICE_NETLIST) && test -f $(SCAN_SLICE_MAP) || \
 	  { echo "SCAN slice not run: $(SCAN_SLICE_NETLIST) or $(SCAN_SLICE_MAP) is missing"; exit 1; }
-	$(call scan_shift,dsa_slice,$(SCAN_SLICE_NETLIST),$(SCAN_SLICE_MAP),4,)
+	$(call scan_shift,dsa_slice,$(SCAN_SLICE_NETLIST),$(SCAN_SLICE_MAP),5,)
 
 scan-shift-top: $(TESTSTRUCT_CELLS)
 	@test -f $(SCAN_TOP_NETLIST) && test -f $(SCAN_TOP_MAP) && test -f $(SCAN_SLICE_NETLIST) || \
 	  { echo "SCAN top not run: $(SCAN_TOP_NETLIST), $(SCAN_TOP_MAP) or $(SCAN_SLICE_NETLIST) is missing"; exit 1; }
-	$(call scan_shift,bateleur_dsa,$(SCAN_TOP_NETLIST),$(SCAN_TOP_MAP),32,$(SCAN_SLICE_NETLIST))
+	$(call scan_shift,bateleur_dsa,$(SCAN_TOP_NETLIST),$(SCAN_TOP_MAP),40,$(SCAN_SLICE_NETLIST))
 
 scan-shift: scan-shift-slice scan-shift-top
