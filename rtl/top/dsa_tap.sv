@@ -163,8 +163,12 @@ module dsa_tap
   end
 
   // MBIST START REQUEST
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n) begin
+  // Cleared at trst_n as well, since the core samples it before TCK may have
+  // run and an unknown request could start a BIST.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_req <= 1'b0;
+    end else if (!tap_rst_n) begin
       start_req <= 1'b0;
     end else if (ack_seen) begin
       start_req <= 1'b0;
