@@ -77,3 +77,66 @@ scan-shift-top: $(TESTSTRUCT_CELLS)
 	$(call scan_shift,bateleur_dsa,$(SCAN_TOP_NETLIST),$(SCAN_TOP_MAP),40,$(SCAN_SLICE_NETLIST))
 
 scan-shift: scan-shift-slice scan-shift-top
+
+# MEMORY BIST
+# The TAP starts March C- on the routed netlists twice: on sound SRAMs, and with
+# bit 0 of one word stuck at 0 in one SRAM, which must then be the only one
+# reported, at that address.
+BIST_TOP_NETLIST ?= $(BUILD)/pnr/bateleur_dsa/final.v
+BIST_SLICE_NETLIST ?= $(BUILD)/pnr/dsa_slice/final.v
+BIST_DIR ?= $(TESTSTRUCT_DIR)/bist
+BIST_FAULT_SLICE ?= 5
+BIST_FAULT_PLANE ?= 1
+BIST_FAULT_ADDRESS ?= 77
+BIST_EXPECT_ADDRESS ?= $(BIST_FAULT_ADDRESS)
+BIST_CLEAN_ARGS ?=
+
+BIST_FAULT_ARGS = '+sram_fault=u_slice_$(BIST_FAULT_SLICE).g_plane[$(BIST_FAULT_PLANE)]' +sram_fault_address=$(BIST_FAULT_ADDRESS)
+BIST_FAULT_SRAM = $(shell echo $$((2 * $(BIST_FAULT_SLICE) + $(BIST_FAULT_PLANE))))
+BIST_FAULT_LINE = BIST FAIL: SRAM $(BIST_FAULT_SRAM) (slice $(BIST_FAULT_SLICE), $(if $(filter 0,$(BIST_FAULT_PLANE)),depth,stencil)) at address $(BIST_EXPECT_ADDRESS)
+BIST_WRONG_ADDRESS = $(shell echo $$((($(BIST_FAULT_ADDRESS) + 1) % 128)))
+
+.PHONY: bist-netlist bist-netlist-clean bist-netlist-fault bist-netlist-test
+
+define bist_inputs
+	@test -f $(BIST_TOP_NETLIST) && test -f $(BIST_SLICE_NETLIST) || \
+	  { echo "BIST not run: $(BIST_TOP_NETLIST) or $(BIST_SLICE_NETLIST) is missing"; exit 1; }
+endef
+
+# $(1) run, $(2) plusargs, $(3) the last BIST line expected
+define bist_run
+	@mkdir -p $(BIST_DIR)
+	printf '%s\n' $(TESTSTRUCT_CELLS) rtl/models/fakeram7_128x64.sv $(BIST_SLICE_NETLIST) $(BIST_TOP_NETLIST) \
+	  tb/dsa_tb_pkg.sv tb/dsa_tap_driver.sv tests/bist/bist_tb.sv > $(BIST_DIR)/$(1).f
+	$(POPPY_RUN) -f $(BIST_DIR)/$(1).f --top bist_tb +top_netlist=$(BIST_TOP_NETLIST) \
+	  +slice_netlist=$(BIST_SLICE_NETLIST) $(2) > $(BIST_DIR)/$(1).log 2> $(BIST_DIR)/$(1).err; status=$$?; \
+	  grep -E '^(BIST|MBIST_STATUS)' $(BIST_DIR)/$(1).log; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(BIST_DIR)/$(1).log | grep -qxF '$(3)'; then \
+	    echo "BIST $(1) run does not end in: $(3)"; tail -n 20 $(BIST_DIR)/$(1).err $(BIST_DIR)/$(1).log; exit 1; fi
+endef
+
+bist-netlist-clean: $(TESTSTRUCT_CELLS)
+	$(bist_inputs)
+	$(call bist_run,clean,$(BIST_CLEAN_ARGS),BIST PASS: all 16 SRAMs pass March C-)
+
+bist-netlist-fault: $(TESTSTRUCT_CELLS)
+	$(bist_inputs)
+	$(call bist_run,fault,$(BIST_FAULT_ARGS),$(BIST_FAULT_LINE))
+
+# One run at a time, to keep to the thread count
+.NOTPARALLEL: bist-netlist
+bist-netlist: bist-netlist-clean bist-netlist-fault
+
+# Each bad case must fail on its expectation alone: the run itself has to reach
+# its BIST line, so that a broken run does not count.
+bist-netlist-test: $(TESTSTRUCT_CELLS)
+	$(bist_inputs)
+	if $(MAKE) --no-print-directory bist-netlist-fault BIST_DIR=$(BIST_DIR)/wrong_address \
+	  BIST_EXPECT_ADDRESS=$(BIST_WRONG_ADDRESS); then \
+	  echo "BIST check passed a fault at address $(BIST_FAULT_ADDRESS) as one at $(BIST_WRONG_ADDRESS)"; exit 1; fi
+	grep -qxF '$(BIST_FAULT_LINE)' $(BIST_DIR)/wrong_address/fault.log
+	if $(MAKE) --no-print-directory bist-netlist-clean BIST_DIR=$(BIST_DIR)/planted_clean \
+	  BIST_CLEAN_ARGS="$(BIST_FAULT_ARGS)"; then \
+	  echo "BIST check passed a clean run with a planted fault"; exit 1; fi
+	grep -qxF '$(BIST_FAULT_LINE)' $(BIST_DIR)/planted_clean/clean.log
+	@echo "BIST check test: both bad cases failed"
