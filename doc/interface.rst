@@ -38,7 +38,8 @@ Clocks and resets
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a
 two-flop synchronizer of their own domain; the logic behind them resets
 synchronously, so the clock must run for at least four cycles of a reset.
-``trst_n`` resets the TAP controller and instruction register asynchronously.
+``trst_n`` resets the TAP controller, the instruction register and the BIST
+start request asynchronously.
 The three functional clocks are asynchronous to each other.
 
 Quad request port

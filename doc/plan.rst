@@ -670,7 +670,8 @@ released through a two-flop synchronizer of their own domain. Every other flop
 uses the synchronized reset synchronously, because ASAP7 scan flops have no
 asynchronous reset. The clock must therefore run while a reset is held. ``trst_n``
 resets the TAP controller and instruction register asynchronously, as IEEE
-1149.1 requires. Those flops are DFFASRHQNx1, reached in scan through a mux on
+1149.1 requires, and the BIST start request with them, since the core samples
+it before TCK may have run. Those flops are DFFASRHQNx1, reached in scan through a mux on
 D. The fabric end of each channel is reset with the core. Each miss tag
 carries a generation bit, with which a fill that outlives one core reset is
 dropped. The fabric must drop every fill older than the last core reset
