@@ -71,8 +71,11 @@ def slice_chains(flops, chains):
 # flops are swept over the trunk domain by domain, falling-edge flops right
 # after the rising-edge flops of their clock, and the sweep is cut into
 # segments of equal count. A lockup latch follows each change of clock and
-# closes each segment before it enters its slice.
-def top_chains(flops, chains, slices, slice_chains):
+# closes each segment before it enters its slice. That last latch hangs on the
+# slices' own clock net where it is of their domain, not on the gated branch
+# of the flop before it: those branches run up to 300 ps later than the
+# slices' pins and left the half cycle into the slice short at SS.
+def top_chains(flops, chains, slices, slice_chains, slice_clock=None):
     if chains != len(slices) * slice_chains:
         raise ValueError(f"{chains} chains for {len(slices)} slices of {slice_chains}")
     sizes = {}
@@ -90,7 +93,10 @@ def top_chains(flops, chains, slices, slice_chains):
                 order.append(lockup(f"scan_lockup_{chain}_{len(order)}", order[-1]))
             order.append(flop)
         if order:
-            order.append(lockup(f"scan_lockup_{chain}_{len(order)}", order[-1]))
+            latch = lockup(f"scan_lockup_{chain}_{len(order)}", order[-1])
+            if slice_clock and port_of(latch["domain"]) == slice_clock[0]:
+                latch["clock_net"] = slice_clock[1]
+            order.append(latch)
         slice_name = slices[chain // slice_chains]
         order.append({"name": f"{slice_name}:{chain % slice_chains}", "domain": "slice",
                       "clock_net": "-", "slice": True})
@@ -121,6 +127,8 @@ def main():
     parser.add_argument("--slices", nargs="*", default=[], help="slice instances in index order")
     parser.add_argument("--slice-chains", type=int, default=0)
     parser.add_argument("--slice-map", help="chain map of the slice")
+    parser.add_argument("--slice-clock", nargs=2, metavar=("DOMAIN", "NET"),
+                        help="clock domain and net of the slices' clock pins")
     parser.add_argument("--max-length", type=int, default=1500)
     parser.add_argument("--order", required=True)
     parser.add_argument("--map", required=True)
@@ -129,7 +137,7 @@ def main():
     flops = read_flops(args.flops)
     try:
         if args.slices:
-            chains = top_chains(flops, args.chains, args.slices, args.slice_chains)
+            chains = top_chains(flops, args.chains, args.slices, args.slice_chains, args.slice_clock)
         else:
             chains = slice_chains(flops, args.chains)
     except ValueError as fault:

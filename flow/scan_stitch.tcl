@@ -80,6 +80,12 @@ if {[info exists ::env(SLICE_MASTER)]} {
   }
   set slice_options [list --slices {*}[lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}] \
     --slice-chains $::env(SLICE_CHAINS) --slice-map $::env(SLICE_CHAIN_MAP)]
+  set clock_pins [lmap entry $slices {[$block findInst [lindex $entry 1]] findITerm $::env(SLICE_CLOCK_PIN)}]
+  set clock_nets [lsort -unique [lmap pin $clock_pins {[$pin getNet] getName}]]
+  if {[llength $clock_nets] != 1} {
+    error "scan stitch: the slices' clock pins are on nets {$clock_nets}"
+  }
+  lappend slice_options --slice-clock [clock_domain [lindex $clock_pins 0]] [lindex $clock_nets 0]
 }
 set order_file $::env(RESULTS_DIR)/scan_order.txt
 exec python3 $::env(FLOW_DIR)/scan_order.py --flops $flop_file --chains $::env(SCAN_CHAINS) \

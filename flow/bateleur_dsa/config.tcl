@@ -42,6 +42,7 @@ set ::env(SUPPLY_VOLTAGE) 0.63
 # SCAN
 set ::env(SCAN_CHAINS) 40
 set ::env(SLICE_CHAINS) 5
+set ::env(SLICE_CLOCK_PIN) clk
 set ::env(SCAN_ENABLE_PORT) scan_en
 set ::env(SCAN_CLOCK_PORT) scan_clk
 set ::env(SCAN_IN_PORT) scan_in
