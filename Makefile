@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci signoff model ref-test lint bench handoff clean
+.PHONY: all ci signoff model ref-test lint bench handoff clean check-targets check-targets-test
 all: ci
 
 include tools/synth.mk
@@ -25,10 +25,33 @@ ci:
 
 # WHOLE BUILD AND SIGN-OFF
 # Rebuilds both levels from the committed sources, runs the sign-off command at
-# each level, slice first, and then the project's own checks.
+# each level, slice first, and then the project's own checks. A failing step
+# does not stop the ones after it; the target fails at the end.
 signoff:
 	$(MAKE) synth-slice synth-sdc route-slice THREADS=$(THREADS)
-	signoff run signoff/dsa_slice.toml -j $(THREADS)
 	$(MAKE) synth-top route-top THREADS=$(THREADS)
-	signoff run signoff/bateleur_dsa.toml -j $(THREADS)
-	$(MAKE) xcheck capture-check scan-shift
+	status=0; \
+	signoff run signoff/dsa_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/bateleur_dsa.toml -j $(THREADS) || status=1; \
+	for check in xcheck capture-check scan-shift bist-netlist flat-timing check-targets; do \
+	  $(MAKE) $$check THREADS=$(THREADS) || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# TARGETS THE SIGN-OFF COMMAND LEAVES OUT
+# SLVT share, hold buffers and the static drop at 1.25 times the workload's
+# power, from the flow's final reports and the sign-off runs at each level.
+check-targets:
+	python3 scripts/check_targets.py --slice-report $(BUILD)/pnr/dsa_slice/reports/final.rpt \
+	  --top-report $(BUILD)/pnr/bateleur_dsa/reports/final.rpt \
+	  --slice-signoff $(BUILD)/signoff/dsa_slice/report.json --top-signoff $(BUILD)/signoff/bateleur_dsa/report.json
+
+check-targets-test:
+	@mkdir -p $(BUILD)
+	! python3 scripts/check_targets.py --slice-report tests/cases/targets/slice_final.rpt \
+	  --top-report tests/cases/targets/top_final.rpt --slice-signoff tests/cases/targets/slice_report.json \
+	  --top-signoff tests/cases/targets/top_report.json > $(BUILD)/check_targets_test.log
+	grep -q '^FAIL slvt_slice' $(BUILD)/check_targets_test.log
+	grep -q '^FAIL hold_buffers_top' $(BUILD)/check_targets_test.log
+	grep -q '^FAIL ir_total' $(BUILD)/check_targets_test.log
+	@echo "check-targets-test: the planted misses were refused"
