@@ -12,18 +12,39 @@ module fakeram7_128x64 (
 
   // PLANTED FAULT
   // With +sram_fault=NAME and +sram_fault_address=N, bit 0 of word N is stuck at 0 in
-  // every instance whose path contains NAME. A BIST run uses it to see a failing SRAM.
+  // every instance whose path holds the dot-separated parts of NAME in order. A BIST
+  // run uses it to see a failing SRAM. The parts are matched one by one because a
+  // flattened netlist renames the levels between them (u_g_plane[1].u_sram.u_ram).
   string fault_name;
   int    fault_address;
   bit    fault_on;
 
   function automatic bit path_holds(string path, string name);
+    string part;
+    int    from;
+    int    part_start;
+    int    found;
     if (name.len() == 0)
       return 1'b0;
-    for (int start = 0; start + name.len() <= path.len(); start++)
-      if (path.substr(start, start + name.len() - 1) == name)
-        return 1'b1;
-    return 1'b0;
+    from = 0;
+    part_start = 0;
+    for (int i = 0; i <= name.len(); i++) begin
+      if (i == name.len() || name[i] == ".") begin
+        part = name.substr(part_start, i - 1);
+        found = -1;
+        for (int start = from; start + part.len() <= path.len(); start++) begin
+          if (path.substr(start, start + part.len() - 1) == part) begin
+            found = start;
+            break;
+          end
+        end
+        if (found < 0)
+          return 1'b0;
+        from = found + part.len();
+        part_start = i + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   initial begin
