@@ -35,7 +35,7 @@ if {$::env(BUFFER_PORTS)} {
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -10,7 +10,7 @@ tee -file $reports/repair_timing.rpt -quiet -append {report_tns -digits 1}
 tee -file $reports/repair_timing.rpt -quiet -append {report_worst_slack -min -digits 1}
 
 # LIMITS AFTER THE TREE
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # SETUP AT SS
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -69,6 +69,10 @@ set ::env(CTS_BUF_DISTANCE) 100
 
 # TIMING REPAIR
 set ::env(SETUP_SLACK_MARGIN) 0
+# As in the slice, repair leaves a fifth of the slew and load limits spare,
+# since extracted wires read slower than the estimate.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set ::env(SHIFT_HOLD_REPAIR) 0

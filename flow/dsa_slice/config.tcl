@@ -53,6 +53,10 @@ set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Flat timing reads hold inside a block a few picoseconds worse than the
 # block alone, so the slice keeps 10 ps of hold in hand at every corner.
 set ::env(SETUP_SLACK_MARGIN) 0
+# Extracted wires gave the scan enable's far pins 333 ps of slew at SS against
+# the 320 ps limit that the estimate had kept, so repair leaves a fifth spare.
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN) 10
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set ::env(SHIFT_HOLD_REPAIR) 1
