@@ -23,6 +23,29 @@ if {[info exists ::env(SRAM_MASTER)]} {
   }
 }
 
+# CLOCK CONTROLLER REGISTERS OFF THE TREE
+# A clock controller's own registers drive the enable of its clock gate, which
+# sits at the root. Balanced with the leaves, they were clocked 560 ps after
+# the gate, and the enable missed setup at SS in capture mode. They talk only
+# to each other and to that gate, so they leave the net while the tree is
+# built and hang on the clock port behind a buffer of their own afterwards.
+set controller_pins {}
+if {[info exists ::env(CLOCK_CONTROLLERS)]} {
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || ![regexp $::env(CLOCK_CONTROLLERS) [$inst getName]]
+        || [regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [$pin getNet]
+    if {[llength [$net getBTerms]] != 1} {
+      error "clock tree: [$inst getName] is not clocked from a clock port"
+    }
+    dict lappend controller_pins [$net getName] $pin
+    $pin disconnect
+  }
+}
+
 # TREE
 set tree_options $::env(CTS_ARGS)
 if {[info exists ::env(CTS_BUF_DISTANCE)]} {
@@ -109,6 +132,21 @@ if {[llength $sram_pins] > 0} {
       [[$pin getInst] getName] $::env(SRAM_CLOCK_PIN) [$leaf_net getName] $index [expr {double($best_distance) / $dbu}]]
     incr index
   }
+}
+
+set index 0
+dict for {net_name pins} $controller_pins {
+  set net [$block findNet $net_name]
+  set names {}
+  foreach pin $pins {
+    $pin connect $net
+    lappend names [[$pin getInst] getName]/CLK
+  }
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUF) -load_pins [get_pins $names] \
+    -buffer_name controller_clock_buffer_$index -net_name controller_clock_$index
+  [[lindex $pins 0] getNet] setSigType CLOCK
+  puts "clock tree: [llength $pins] clock controller registers on $net_name through controller_clock_buffer_$index"
+  incr index
 }
 
 # LEGAL PLACES

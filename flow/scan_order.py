@@ -69,32 +69,39 @@ def slice_chains(flops, chains):
 
 # Each top chain is a segment of top flops followed by one slice chain. The
 # flops are swept over the trunk domain by domain, falling-edge flops right
-# after the rising-edge flops of their clock, and the sweep is cut into
-# segments of equal count. A lockup latch follows each change of clock and
-# closes each segment before it enters its slice. That last latch hangs on the
-# slices' own clock net where it is of their domain, not on the gated branch
-# of the flop before it: those branches run up to 300 ps later than the
-# slices' pins and left the half cycle into the slice short at SS.
+# after the rising-edge flops of their clock, and each sweep is cut into equal
+# pieces, one a chain. A segment takes its pieces of the other domains first
+# and its piece of the slices' domain last, so that every segment ends in the
+# slices' domain. A lockup latch follows each change of clock and closes each
+# segment before it enters its slice. That last latch hangs on the slices' own
+# clock net, not on the gated branch of the flop before it: those branches run
+# up to 300 ps later than the slices' pins and left the half cycle into the
+# slice short at SS.
 def top_chains(flops, chains, slices, slice_chains, slice_clock=None):
     if chains != len(slices) * slice_chains:
         raise ValueError(f"{chains} chains for {len(slices)} slices of {slice_chains}")
     sizes = {}
     for flop in flops:
         sizes[port_of(flop["domain"])] = sizes.get(port_of(flop["domain"]), 0) + 1
-    sweep_order = []
+    slice_port = slice_clock[0] if slice_clock else None
+    if slice_port is not None and slice_port not in sizes:
+        raise ValueError(f"no top flop is in the slices' domain {slice_port}")
+    sweeps = {"first": [], "last": []}
     for port in sorted(sizes, key=lambda port: (-sizes[port], port)):
+        part = "last" if port == slice_port else "first"
         for domain in (port, port + "_fall"):
-            sweep_order += sweep([flop for flop in flops if flop["domain"] == domain], upward=True)
+            sweeps[part] += sweep([flop for flop in flops if flop["domain"] == domain], upward=True)
+    pieces = zip(split_even(sweeps["first"], chains), split_even(sweeps["last"], chains))
     result = []
-    for chain, segment in enumerate(split_even(sweep_order, chains)):
+    for chain, (first, last) in enumerate(pieces):
         order = []
-        for flop in segment:
+        for flop in first + last:
             if order and port_of(order[-1]["domain"]) != port_of(flop["domain"]):
                 order.append(lockup(f"scan_lockup_{chain}_{len(order)}", order[-1]))
             order.append(flop)
         if order:
             latch = lockup(f"scan_lockup_{chain}_{len(order)}", order[-1])
-            if slice_clock and port_of(latch["domain"]) == slice_clock[0]:
+            if slice_clock and port_of(latch["domain"]) == slice_port:
                 latch["clock_net"] = slice_clock[1]
             order.append(latch)
         slice_name = slices[chain // slice_chains]

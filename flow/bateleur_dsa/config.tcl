@@ -66,6 +66,7 @@ set ::env(CTS_BUF_LIST) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # the whole die, and every picosecond of insertion delay costs hold margin
 # at the ports through the 5% derates.
 set ::env(CTS_BUF_DISTANCE) 100
+set ::env(CLOCK_CONTROLLERS) {^u_(core|ring|tap)_occ\.}
 
 # TIMING REPAIR
 set ::env(SETUP_SLACK_MARGIN) 0
