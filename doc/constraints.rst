@@ -80,13 +80,17 @@ Modes
      - bounded, no hold check
    * - ``shift``
      - 1
-     - timed
+     - slice: timed, top: 1
      - 10 ns
-     - timed
+     - bounded, no hold check
 
-``scan_en`` is left free in shift and given an input delay on ``scan_clk``, so
-that its tree to every scan flop and clock-gate test enable is timed once. In
-the other modes it is held by case analysis.
+In the slice's shift mode ``scan_en`` is left free and given an input delay on
+``scan_clk``, so that its tree to every scan flop and clock-gate test enable is
+timed once. The top holds it high by case analysis in shift, because flat
+timing showed its 4 ns input delay against the controllers' one-period bound
+(-4,251 ps) and against the falling-edge ``tdo`` flop (-348 ps), while scan
+enable changes only between shift and capture (run record *Top, first flat
+timing in every mode*). In the other modes it is held low.
 
 In capture, ``capture_domain`` is left free so that each domain's two pulses
 are timed at its own period. The ring and TAP controllers pass capture pulses
@@ -318,21 +322,32 @@ gathers them.
    * - ``set_max_delay`` 943 and no hold check, ``scan_clk`` to the
        functional clocks
      - shift
-     - scan enable and the gated scan clock enter the controllers'
-       synchronizers
+     - the gated scan clock enters the controllers' synchronizers
    * - ``set_max_delay`` of one period and no hold check from ``rst_n``,
        ``ring_rst_n`` and ``trst_n``
      - every mode
      - asserted asynchronously. ``rst_n`` and ``ring_rst_n`` are released
        through synchronizers, and TMS is held high while ``trst_n`` rises.
    * - ``set_max_delay`` 943 and no hold check from ``capture_domain``
-     - capture
+     - capture, and shift at the top
      - set before shift and held through capture
-   * - false path to ``scan_out``, both levels
+   * - false path to ``scan_out`` (slice)
      - func, bist, capture
      - the chain ends carry data only in shift, where they are timed on the
        scan clock. The lockup latch at each chain's end launches on the
        falling edge, and the tester strobes the pins only while shifting.
+   * - ``set_max_delay`` 1300 and no hold check to ``scan_out`` (top)
+     - func, bist, capture
+     - as in the slice, but bounded so that repair keeps the wire from each
+       slice's ``scan_out`` to the top's pin under about 570 ps. In shift
+       that wire has about 830 ps, half a scan period less the output budget
+       and the clock latency.
+   * - false path to the D pin of every scan flop (top)
+     - shift
+     - with ``scan_en`` high an SDFH cell takes SI, and its Liberty function
+       leaves D unread. The cells' unconditional checks on D would time
+       functional paths between the ring and core domains, whose trees
+       differ by up to 300 ps in shift.
 
 Each bound on a crossing is one core period, the shortest period in the block,
 which also keeps the crossing wires short.

@@ -52,9 +52,14 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 380 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # Scan outputs carry chain data only in shift, where they are timed on the
-# scan clock. Outside shift the tester does not strobe them, and the lockup
-# latch at each chain's end launches on the falling edge.
-set_false_path -to [get_ports scan_out*]
+# scan clock. Outside shift the tester does not strobe them. A slice's chain
+# leaves through a lockup latch half a scan period before the strobe, which
+# leaves about 830 ps for the wire from an upper slice to its pin, and repair
+# had strung that wire with small buffers. This bound keeps it under 570 ps:
+# it counts the 380 ps output delay and the slice's own 350 ps from its clock
+# pin to scan_out.
+set_max_delay -ignore_clock_latency 1300 -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 # A chain whose first flop sits in the ring or TAP domain takes its scan input
 # only in shift. Outside shift the tester holds the scan inputs, so the
 # core-referenced delay would time a crossing that never carries data.

@@ -9,8 +9,9 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 create_clock -name tck -period 10000 [get_ports tck]
 
 # MODE
-# Test mode is high through shift
-set_case_analysis 1 [get_ports test_mode]
+# Test mode and scan enable are high through shift. Scan enable changes only
+# between shift and capture, at least six core cycles from the first pulse.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
 # Scan enable high clears each controller's pulse count, so its functional
 # clock gate passes no edge through shift. The gate's enable is a register,
 # which case analysis cannot reach, so the gate's clock arc is disabled instead.
@@ -38,7 +39,7 @@ set_load 10 [all_outputs]
 # Every port is read or written by scan flops in shift, 40% of the scan period
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
-set test_inputs [get_ports {quad_valid* quad_data* fab_req_credit* fab_fill_* ring_in_* tms tdi scan_en capture_domain* scan_in*}]
+set test_inputs [get_ports {quad_valid* quad_data* fab_req_credit* fab_fill_* ring_in_* tms tdi scan_in*}]
 set_input_delay {*}$scan -max 4000 $test_inputs
 set_input_delay {*}$scan -min 0 $test_inputs
 set_output_delay {*}$scan -max 4000 [all_outputs]
@@ -57,8 +58,19 @@ set_false_path -hold -from [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 20000 -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
+# With scan enable high every scan flop takes SI, and its Liberty function
+# leaves D unread, so D is not timed. The cells' checks on D that carry no
+# condition would otherwise time functional paths between domains whose trees
+# differ by up to 300 ps in shift.
+set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
+
+# capture_domain is set before shift and stays put through capture, so it needs
+# only a bound and no hold check
+set_max_delay -ignore_clock_latency 943 -from [get_ports capture_domain*]
+set_false_path -hold -from [get_ports capture_domain*]
+
 # CROSSINGS
-# Scan enable and the gated scan clock enter two-flop synchronizers in each
-# controller, which watch for the hand-over to capture
+# The gated scan clock enters a two-flop synchronizer in each controller,
+# which watches for the hand-over to capture
 set_max_delay -ignore_clock_latency 943 -from [get_clocks scan_clk] -to [get_clocks {clk ring_clk tck}]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk ring_clk tck}]
