@@ -1,4 +1,4 @@
-include = "signoff/bateleur_dsa.limits.toml"
+include = ["signoff/bateleur_dsa.limits.toml", "signoff/bateleur_dsa.power.toml"]
 design = "design.json"
 
 [files]
@@ -93,10 +93,10 @@ sdc = ["constraints/bateleur_dsa/bist.sdc"]
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added in the layout, and the chain ends stay open in the RTL"
+reason = "scan flops, chains and lockup latches are added in the layout, and the chain ends stay open in the RTL; a slice's scan inputs, which the RTL ties to the top's ports and the layout to lockup latches, are read only in shift"
 
 # CROSSINGS
 # Test modes come first, since the reset crossings below leave them out.
@@ -116,24 +116,18 @@ reason = "asserted asynchronously at the pin and released through a two-flop syn
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "IEEE 1149.1 clears the TAP controller and instruction register at once, and TMS is held high while trst_n rises"
+reason = "IEEE 1149.1 clears the TAP controller and instruction register at once, the BIST start request with them, and TMS is held high while trst_n rises"
 
 [[crossing]]
 scheme = "static"
 from = ["capture_domain"]
 reason = "set before shift and held through capture"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-to = ["u_core_occ.u_scan_en_sync.meta", "u_ring_occ.u_scan_en_sync.meta", "u_tap_occ.u_scan_en_sync.meta"]
-reason = "each clock controller watches scan enable through a two-flop synchronizer before it passes capture pulses"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["scan_clk"]
-to = ["u_core_occ.u_scan_clk_sync.meta", "u_ring_occ.u_scan_clk_sync.meta", "u_tap_occ.u_scan_clk_sync.meta"]
-reason = "each clock controller watches its gated scan clock through a two-flop synchronizer before it passes capture pulses"
+# The clock controllers watch scan_en and the gated scan clock through
+# two-flop synchronizers. No entry names them: scan_en is held in every mode,
+# low outside shift and high in shift, which the check does not search, and
+# the scan clock is stopped outside shift. The capture check in tests/capture
+# drives both.
 
 [[crossing]]
 scheme = "synchroniser"
