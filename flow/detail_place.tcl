@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/shift_hold.tcl
 
 # PLACEMENT AGAIN
 # The stitch moved no cell but added nets and lockup latches, so placement
@@ -36,6 +37,7 @@ if {$::env(BUFFER_PORTS)} {
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_scan_enable
 detailed_placement
 optimize_mirroring
 check_placement -verbose

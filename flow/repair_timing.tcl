@@ -11,6 +11,7 @@ tee -file $reports/repair_timing.rpt -quiet -append {report_worst_slack -min -di
 
 # LIMITS AFTER THE TREE
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_scan_enable
 
 # SETUP AT SS
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -68,15 +68,18 @@ def slice_chains(flops, chains):
 
 
 # Each top chain is a segment of top flops followed by one slice chain. The
-# flops are swept over the trunk domain by domain, falling-edge flops right
-# after the rising-edge flops of their clock, and each sweep is cut into equal
-# pieces, one a chain. A segment takes its pieces of the other domains first
-# and its piece of the slices' domain last, so that every segment ends in the
-# slices' domain. A lockup latch follows each change of clock and closes each
-# segment before it enters its slice. That last latch hangs on the slices' own
-# clock net, not on the gated branch of the flop before it: those branches run
-# up to 300 ps later than the slices' pins and left the half cycle into the
-# slice short at SS.
+# flops are swept over the trunk domain by domain, falling-edge flops just
+# ahead of the rising-edge flops of their clock, and each sweep is cut into
+# equal pieces, one a chain. A segment takes its pieces of the other domains
+# first and its piece of the slices' domain last, so that every segment ends
+# in the slices' domain. A lockup latch follows each change of clock and
+# closes each segment before it enters its slice.
+# A latch after a falling-edge flop would sit on the inverted clock and open
+# at the rising edge, which missed hold into the next domain, so the
+# rising-edge flops of a clock come last. The last latch of a segment hangs on
+# the slices' own clock net, not on the gated branch of the flop before it:
+# those branches run up to 300 ps later than the slices' pins and left the
+# half cycle into the slice short at SS.
 def top_chains(flops, chains, slices, slice_chains, slice_clock=None):
     if chains != len(slices) * slice_chains:
         raise ValueError(f"{chains} chains for {len(slices)} slices of {slice_chains}")
@@ -89,7 +92,7 @@ def top_chains(flops, chains, slices, slice_chains, slice_clock=None):
     sweeps = {"first": [], "last": []}
     for port in sorted(sizes, key=lambda port: (-sizes[port], port)):
         part = "last" if port == slice_port else "first"
-        for domain in (port, port + "_fall"):
+        for domain in (port + "_fall", port):
             sweeps[part] += sweep([flop for flop in flops if flop["domain"] == domain], upward=True)
     pieces = zip(split_even(sweeps["first"], chains), split_even(sweeps["last"], chains))
     result = []

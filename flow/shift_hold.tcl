@@ -21,3 +21,16 @@ proc repair_shift_hold {} {
 
   set_case_analysis 0 $scan_enable
 }
+
+# SCAN ENABLE TREE
+# Case analysis holds scan_en low in the functional constraints, and a constant
+# net carries no slew, so repair never buffered its tree and sign-off found
+# the far scan enables at 333 ps against 320. Each design repair runs once
+# more on that net with scan_en set free at the registers' mean clock arrival.
+proc repair_scan_enable {} {
+  set scan_enable [get_ports $::env(SCAN_ENABLE_PORT)]
+  unset_case_analysis $scan_enable
+  set_input_delay {*}[at_mean_arrival [get_clocks $::env(CLOCK_PORT)]] 0 $scan_enable
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 $scan_enable
+}

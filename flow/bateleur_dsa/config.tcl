@@ -44,6 +44,7 @@ set ::env(SCAN_CHAINS) 40
 set ::env(SLICE_CHAINS) 5
 set ::env(SLICE_CLOCK_PIN) clk
 set ::env(SCAN_ENABLE_PORT) scan_en
+set ::env(CLOCK_PORT) clk
 set ::env(SCAN_CLOCK_PORT) scan_clk
 set ::env(SCAN_IN_PORT) scan_in
 set ::env(SCAN_OUT_PORT) scan_out
