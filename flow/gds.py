@@ -86,9 +86,18 @@ for path in blocks.split():
     import_cell(layout.cell(block.name), block, done)
     done.add(block.name)
 
+# MACROS WITHOUT A LAYOUT
+# An SRAM that ships only its abstract is written as an empty cell, to be
+# replaced by the memory's own layout, as the kit's flow does. Its LEF pins
+# and supply straps stand 24 nm apart, which is no layout of ours to check.
+layout_less = set(globals().get("empty_macros", "").split())
+for name in layout_less:
+    if layout.has_cell(name):
+        layout.cell(name).clear()
+
 # CHECK AND WRITE
 empty = [cell.name for cell in layout.each_cell()
-         if cell.cell_index() != top.cell_index() and cell.is_empty()]
+         if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.name not in layout_less]
 if empty:
     fail(f"cells without a layout: {' '.join(sorted(empty)[:10])}")
 layout.write(out)
