@@ -13,18 +13,33 @@ MODES := func shift capture bist
 
 .PHONY: synth-slice synth-top synth-sdc equiv-slice
 
+# CONTENT STAMPS
+# A rule depends on a checksum of each input, which is written again only when
+# the input's content changes. A file rewritten alike, such as the views' SDC
+# that every synthesis run writes, then redoes nothing.
+STAMP_DIR = $(BUILD)/stamps
+content = $(foreach file,$(1),$(STAMP_DIR)/$(file).md5)
+
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PRECIOUS: $(STAMP_DIR)/%.md5
+.PHONY: FORCE
+FORCE:
+
 # NETLISTS
 synth-slice: $(SYNTH_DIR)/dsa_slice/synth.v synth-sdc
 synth-top: $(SYNTH_DIR)/bateleur_dsa/synth.v synth-sdc
 
-$(SYNTH_DIR)/dsa_slice/synth.v: tools/synth.tcl designs/dsa_slice.json $(SLICE_FILES) $(wildcard constraints/dsa_slice/*.sdc)
+$(SYNTH_DIR)/dsa_slice/synth.v: $(call content,tools/synth.tcl designs/dsa_slice.json $(SLICE_FILES) $(wildcard constraints/dsa_slice/*.sdc))
 	@mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	  gatesyn --run-record $(@D)/run.json tools/synth.tcl dsa_slice $(@D) constraints/dsa_slice/func.sdc $(SLICE_FILES) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/summary.txt
 
-$(SYNTH_DIR)/bateleur_dsa/synth.v: tools/synth.tcl design.json $(TOP_FILES) $(wildcard constraints/bateleur_dsa/*.sdc) $(SYNTH_SLICE_LIB)
+$(SYNTH_DIR)/bateleur_dsa/synth.v: $(call content,tools/synth.tcl design.json $(TOP_FILES) $(wildcard constraints/bateleur_dsa/*.sdc) $(SYNTH_SLICE_LIB))
 	@mkdir -p $(@D)
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SLICE_LIB="$(SYNTH_SLICE_LIB)" \
 	  gatesyn --run-record $(@D)/run.json tools/synth.tcl bateleur_dsa $(@D) constraints/bateleur_dsa/func.sdc $(TOP_FILES) \
