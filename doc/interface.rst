@@ -292,7 +292,7 @@ Outcomes where requests meet
    * - BIST against traffic
      - MBIST_START closes the quad ports; the BIST starts once the block is drained, its caches are flushed and no commit is under way, and is refused if that has not happened within 64 cycles, after which the ports reopen; MBIST_STATUS reports the refusal
    * - commit during a BIST
-     - the commit waits until the BIST and the clear pass after it have ended
+     - the commit waits until the BIST and the clear pass after it have ended; a BIST counts as under way from the moment MBIST_START closes the quad ports, so a commit written while the start waits for the block to drain waits too
 
 Resets of one domain
 --------------------

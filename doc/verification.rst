@@ -152,8 +152,11 @@ Runs
    * - ``latency``
      - single quads with no other traffic on every slice: a cold read, then
        writes and reads of one plane and of both on the held tile and on the
-       other tile of its pair, and a cold write
-     - none
+       other tile of its pair, and a cold write. Then, in slices 0 and 5, a
+       depth read in each of the eight bursts of a cold pair, which all wait
+       for one fill
+     - the eight bursts leave in the order of the plan's issue rule (see
+       below)
      - ``quad_to_burst_cycles``: the largest count from the handshake to
        ``fab_req_valid``, over writes and held reads.
        ``read_miss_to_burst_cycles`` for the cold reads
@@ -177,12 +180,14 @@ Runs
      - packets for another node, an unused address, a ring reset in
        mid-traffic with a write sent during it and a read in the first cycle
        after, a ring reset followed by a packet in each of the five ring cycles
-       after its release, a ring reset while a commit drains the block, then a
-       core reset
+       after its release, a ring reset while a commit drains the block, a ring
+       reset three cycles after the last write-back of a commit's flush (see
+       below), then a core reset
      - quads keep flowing through the ring reset, registers keep their
        contents, STATUS shows neither committed nor pending, the core keeps one
-       set or the other and the bench reports which, and after the core reset
-       the ports stay closed until a new commit
+       set or the other after each ring reset during a commit and the bench
+       reports which, and after the core reset the ports stay closed until a
+       new commit
      -
    * - ``reset_tap``
      - IDCODE and BYPASS, IDCODE in a scan of 48 bits, a TAP reset with TCK
@@ -203,14 +208,17 @@ Runs
    * - ``bist``
      - MBIST_START on a clean block holding clean pairs, whose SRAMs last read
        a valid word (a tile of each slice evicted from the tile buffer and read
-       back), with a quad waiting, then writes to those pairs and misses on their SRAM words, COMMIT
-       written during a BIST, three starts against single reads 20 to 34
+       back), with a quad waiting, then writes to those pairs and misses on their SRAM words, a
+       start that waits for a held fill with COMMIT written once the start
+       has closed the ports and the fill released 30 cycles later, three
+       starts against single reads 20 to 34
        cycles apart, a start on an idle block that holds dirty metadata, a
        start in mid-traffic, and a start cut short by a core reset
      - the ports stay closed for at least the 1,280 cycles of March C- over 128
        words, MBIST_STATUS shows done and pass, no written bit is lost over
-       the clear pass, the commit ends after the BIST with a passing result
-       and every later burst uses the new set, each start against single
+       the clear pass, the start that waits for the fill is accepted and
+       passes, and the commit written during its wait ends after the BIST
+       with every later burst on the new set, each start against single
        reads is refused or passes and loses no quad (the run prints how many
        were accepted), the start with dirty metadata held is refused after 64
        to 80 cycles, the mid-traffic start is refused while quads keep
@@ -248,9 +256,13 @@ Runs
    * - ``credits``
      - credits held back under write traffic, then one credit returned on
        channel 2 while the block holds all eight, in a cycle in which it sends
-       a request there, then credits held back again
+       a request there, with every credit held back from that cycle on. Then
+       two rounds of write-only misses on three miss entries of slice 0, whose
+       fills land while held credits keep the slice's window full of clear
+       reads of another pair (see below)
      - some channel runs out of credits and stops, STATUS shows the credit
-       overflow, and channel 2 runs out without a ninth request
+       overflow, and channel 2 sends no ninth request after the extra return.
+       The clear reads keep their clear bits
      -
    * - ``models``
      - one case for each counterexample of the Murphi models (names below)
@@ -292,12 +304,53 @@ depends on it.
 fill at a core reset. It follows the rule that a fill naming no outstanding
 read is dropped and counted.
 
+Directed cases
+~~~~~~~~~~~~~~
+
+The bank order case of ``latency`` checks the issue rule of *Bateleur-DSA
+plan*, section *Coalescer*: of the entries that may issue, the oldest whose
+bank was not issued in the last ``bank_window`` cycles goes, and else the
+oldest. The eight reads wait on one miss entry, so they become issuable in one
+cycle. Only one slice sends and every channel holds credits, so each burst
+reaches the pins a fixed number of cycles after it leaves the coalescer. The
+bench replays the rule from those cycles, so a cycle in which metadata takes
+the request register is allowed for. The two tiles of a pair lie in two banks,
+and the log prints the banks in issue order (``0 3 0 3 0 0 3 3`` in slice 0
+and ``2 1 2 2 1 2 1 1`` in slice 5 with ``bank_window`` 2).
+
+The held-credit case of ``credits`` marks the metadata of the missed pairs
+written at every position, so any install that reached the held reads would
+clear their clear bits. A slice takes no quad while all four miss entries are
+in use, so each round leaves one free. The first round uses entries 0 to 2, and
+the second puts a miss with a 60-cycle fill first, so that its three late fills
+use entries 1 to 3. The run prints how many read parts were waiting (194 in
+each round).
+
+The late ring reset of ``reset_ring`` needs the core's load to be seen at the
+pins. The block first commits and holds a single dirty pair, on SRAM word 127,
+so that the flush sends its one write-back at the end of its scan, just before
+the load. The ring reset comes three cycles after that write-back, while the
+ring still waits for the acknowledge, and the run prints ``ring reset after the
+load: the core had loaded the new set``. The committed set moves surface 0 to
+areas of its own, because the bench matches a quad against both sets and needs
+their areas apart. The word index only shapes this case, and no check depends
+on it.
+
+The BIST case reads *Outcomes where requests meet* in *Bateleur-DSA interface*
+as follows: once MBIST_START has closed the quad ports, a COMMIT is one during
+a BIST. The start waits for a held metadata fill, COMMIT is written when
+``quad_ready`` falls, and the fill is released 30 cycles later, well inside the
+start's 64 cycles. The start must then be accepted, and the commit must wait
+for the BIST and its clear pass.
+
 Planted faults
 --------------
 
 We planted one fault at a time in a scratch copy of the RTL, switched on by a
 plusarg, built it as the runs are built, and ran the run that holds the new
-check. Four of the six faults were caught.
+check. All six faults are caught. The last two were planted again, by editing
+a scratch copy of ``xbar.sv`` and of ``commit_ctrl.sv``, after the cases above
+were added.
 
 .. list-table::
    :header-rows: 1
@@ -319,15 +372,24 @@ check. Four of the six faults were caught.
      - STATUS counts 4 stale fills after eight more in two cycles, expected 10
    * - the requests at the pins left out of the credit held at a return
      - ``credits``
-     - not caught: the run passes
+     - STATUS 00000001 lacks the credit overflow after a credit returned at
+       eight, then request on channel 2 without a credit
    * - a commit no longer waits for a BIST
      - ``bist``
-     - not caught: the run passes
+     - MBIST_STATUS ...005: a commit written after the start closed the ports
+       had it refused
 
-The last two faults were not caught, so the credit check at eight and the
-commit during BIST are not yet shown to work. The planted credit fault may be
-masked by the crossbar's other counters, and the commit may be held by BIST
-control elsewhere. Both need a sharper case.
+The credit fault used to hide itself. A block that had counted the extra credit
+held 8 by its own count when the credit of its request came back a few cycles
+later, so it dropped that one as the overflow, and its count was right again.
+The credits run now holds every credit back from the cycle of the extra return,
+so the faulty block sends a ninth request and never sets the overflow flag.
+
+The commit fault was hidden by the slices. Each slice keeps its flush off its
+SRAMs until its clear pass has ended, so a commit that went ahead during a BIST
+still loaded after it. The fault shows only while a start waits for a drained
+block: a commit that goes ahead there keeps the block busy past 64 cycles and
+has the start refused.
 
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
@@ -392,10 +454,36 @@ bench built as sign-off builds its mutant bench.
        test enables
 
 With no mutant the runs pass. ``mbist_fault`` catches its mutant only when it
-is run, and it is not yet in the sign-off run list.
+is run, and it is now in the sign-off run list.
 
-Sign-off's mutant check, rerun with the new runs, gave these figures. The
-eleven runs of the list took 36.8 s together in that check.
+The slice's mutant check then left three survivors, which we answered with the
+directed cases above. Each was run on the mutant bench as sign-off builds it,
+with Verilator's start state all ones and random.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run
+     - result
+   * - the bank history writes its newest bank into the older slot, so the
+       window keeps one stale bank in place of the last two
+     - ``latency``
+     - caught: slice 0 issued a burst of bank 0 in cycle 7887, where window 2
+       puts bank 3 first
+   * - coalescer entry 3 takes an install on its old miss entry while it is
+       not waiting
+     - ``credits``
+     - caught: port 3 quad (0,2) surface 6 plane 0 read has clear bit 0
+   * - the clear pass after a BIST starts the depth SRAM at word 32
+     - none
+     - open, and no port can show it. March C- ends by writing 0 to every
+       word and reading it back, so the 32 words that the pass skips already
+       hold zeros. The stencil pass still takes 128 cycles, so the ports open
+       at the same cycle. The pass after a core reset starts at word 0
+
+Sign-off's mutant check gave these figures. The top's come from its check
+before the slice's cases were added, and we have not rerun it.
 
 .. list-table::
    :header-rows: 1
@@ -406,20 +494,31 @@ eleven runs of the list took 36.8 s together in that check.
    * - ``bateleur_dsa``
      - 28 of 30, 93%
      - 16 of 20, 80%
-   * - ``dsa_slice``
-     - 97%
-     - 90%
+   * - ``dsa_slice``, before the slice's cases
+     - 29 of 30, 97%
+     - 18 of 20, 90%
+   * - ``dsa_slice``, with them
+     - 30 of 30, 100%
+     - 19 of 20, 95%
+
+With the new cases the twelve runs take 192,704 core cycles, against 191,655
+before. The ring reset run pays for its new case: it waits for the block to go
+idle where it waited a fixed 3,000 cycles, and it holds the ports closed for
+1,000 cycles after its core reset instead of 3,000. Sign-off's bench check
+measured 41.7 s for the runs, on a busy machine where the runs as they were
+before took 42.9 s.
 
 What the runs do not check
 --------------------------
 
 * The order of requests on one channel (the crossbar's round robin over the
-  slices) is not checked, nor is the effect of ``bank_window``, which the
-  interface does not define at the ports.
+  slices) is not checked. The issue rule of ``bank_window`` is checked only in
+  the bank order case of ``latency``, where one slice sends with credits in
+  hand. Under contention the pins no longer show the slice's issue cycles.
 * Later reads of another tile may pass a read that waits for its fill. This is
   allowed and not required, so it is not checked.
 * Only the ``mbist_fault`` run plants an SRAM fault, in one word of one SRAM.
-  The sign-off run list does not hold this run yet. It is run as
+  It is run as
   ``+test=mbist_fault +sram_fault=u_slice_5.g_plane[1] +sram_fault_address=77``.
 * A BIST start is not forced into the cycle of a quad handshake, because the
   TAP's update is asynchronous to the core. The three starts against single

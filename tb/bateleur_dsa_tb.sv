@@ -119,6 +119,9 @@ module bateleur_dsa_tb;
   bit          overflow_expected;
   config_t     ring_set;
   bit          ring_known;
+  int          watch_slice;
+  longint      issue_cycle [$];     // bursts of watch_slice at the pins
+  logic [33:0] issue_address [$];
 
   // Every variable is set here because gate-level runs start them at random.
   initial begin
@@ -152,6 +155,7 @@ module bateleur_dsa_tb;
     overflow_expected = 0;
     ring_set          = '0;
     ring_known        = 0;
+    watch_slice       = -1;
     test_name         = "workload";
     seed              = 1;
     foreach (port_flags[port]) begin
@@ -236,6 +240,10 @@ module bateleur_dsa_tb;
             bench_error($sformatf("unknown request data %h on channel %0d", fab_req_data[72 * channel +: 72], channel));
           fabric.request(channel, fab_req_data[72 * channel +: 72], cycle);
           last_progress = cycle;
+          if (fab_req_data[72 * channel + 71] == 1'b0 && int'(fab_req_data[72 * channel + 66 +: 3]) == watch_slice) begin
+            issue_cycle.push_back(cycle);
+            issue_address.push_back(fab_req_data[72 * channel + 32 +: 34]);
+          end
         end
 
       fabric.edge_credits(fab_req_credit, fab_req_valid);
@@ -463,6 +471,75 @@ module bateleur_dsa_tb;
     final_flush();
   endtask
 
+  // Eight depth reads of a cold pair, one in each burst, wait on one miss entry and become
+  // issuable in one cycle. With one slice busy and credits in hand, each burst reaches the pins
+  // a fixed number of cycles after it issues, so the issue rule can be replayed from the pins.
+  task automatic bank_order(int slice, int port);
+    quad_t       tiles [$];
+    quad_t       quads [8];
+    int          bank [8];
+    bit          issued [8];
+    int          window;
+    string       order;
+    source.same_word_tiles(board.current, 5, slice, 1, tiles);
+    for (int index = 0; index < 8; index++) begin
+      quad_t tile;
+      tile          = index < 4 ? tiles[0] : partner(tiles[0]);
+      quads[index]  = placed(tile, 8 * (index % 4 / 2) + 2 * (index % 2), 1, 0);
+      bank[index]   = int'(burst_address(board.current, quads[index], 0) >> 2) % 8;
+      issued[index] = 0;
+    end
+    if (bank[0] == bank[4])
+      bench_error($sformatf("bench: both tiles of the pair of slice %0d are in bank %0d", slice, bank[0]));
+
+    issue_cycle.delete();
+    issue_address.delete();
+    watch_slice = slice;
+    foreach (quads[index])
+      source.push(port, quads[index]);
+    wait_idle(4000);
+    watch_slice = -1;
+    if (issue_cycle.size() != 8) begin
+      bench_error($sformatf("slice %0d sent %0d bursts for eight reads of one pair", slice, issue_cycle.size()));
+      return;
+    end
+
+    // Oldest issuable entry whose bank was not issued in the last bank_window cycles, else the oldest
+    window = int'(board.current.bank_window);
+    order  = "";
+    for (int step = 0; step < 8; step++) begin
+      bit [7:0] blocked;
+      int       expected;
+      int       actual;
+      blocked = '0;
+      for (int earlier = 0; earlier < step; earlier++)
+        if (issue_cycle[earlier] >= issue_cycle[step] - window)
+          blocked[int'(issue_address[earlier] >> 2) % 8] = 1'b1;
+      expected = -1;
+      actual   = -1;
+      for (int index = 0; index < 8; index++) begin
+        if (!issued[index] && expected < 0 && !blocked[bank[index]])
+          expected = index;
+        if (!issued[index] && actual < 0 && burst_address(board.current, quads[index], 0) == issue_address[step])
+          actual = index;
+      end
+      if (expected < 0)
+        for (int index = 7; index >= 0; index--)
+          if (!issued[index])
+            expected = index;
+      if (actual < 0) begin
+        bench_error($sformatf("slice %0d burst %h is none of the eight reads", slice, issue_address[step]));
+        return;
+      end
+      issued[actual] = 1;
+      order = {order, $sformatf(" %0d", bank[actual])};
+      if (bank[actual] != bank[expected])
+        bench_error($sformatf("slice %0d issued a burst of bank %0d in cycle %0d, where window %0d puts bank %0d first",
+                              slice, bank[actual], issue_cycle[step], window, bank[expected]));
+    end
+    $display("latency: banks of slice %0d in issue order:%s", slice, order);
+  endtask
+
   task automatic test_latency();
     for (int slice = 0; slice < 8; slice++) begin
       quad_t cold;
@@ -482,6 +559,13 @@ module bateleur_dsa_tb;
         wait_idle(4000);
       end
     end
+
+    // Issue order by bank after one fill
+    fabric.fill_latency = 60;
+    bank_order(0, 1);
+    bank_order(5, 6);
+    fabric.fill_latency = 40;
+
     if (board.latency_count == 0)
       bench_error("no quad was measured for latency");
     $display("latency: %0d quad parts measured, longest depth read %0d, depth write %0d, stencil read %0d, stencil write %0d",
@@ -546,6 +630,7 @@ module bateleur_dsa_tb;
     longint      count_before;
     config_t     old_set;
     config_t     new_set;
+    config_t     late_set;
     old_set = board.current;
     new_set = source.base_config(1);
 
@@ -583,7 +668,7 @@ module bateleur_dsa_tb;
     board.commit_begin(new_set);
     u_ring.write(REG_COMMIT, 32'd1);
     u_ring.reset(4, 0);
-    wait_cycles(3000);
+    wait_idle(60000);
     if (board.have_new)
       $display("ring reset during a commit: the core had loaded the new set");
     else
@@ -592,14 +677,46 @@ module bateleur_dsa_tb;
     read_status(status);
     if (status[0] !== 1'b0 || status[1] !== 1'b0)
       bench_error($sformatf("STATUS %h after a ring reset during a commit", status));
+
+    // Ring reset after the load
+    // The flush scans SRAM words in index order, so one dirty pair on word 127 gives the last
+    // write-back before the load. The reset follows it by three cycles, while the ring still waits
+    // for the acknowledge.
+    commit(ring_set, 0);
+    wait_ready(4000);
+    with_quad(source.indexed_tile(board.current, 0, 127), 6, 1, 1, 2);
+    wait_idle(4000);
+    late_set = source.moved_config(ring_set);
+    write_set(late_set);
+    count_before = board.meta_writes;
+    board.commit_begin(late_set);
+    u_ring.write(REG_COMMIT, 32'd1);
+    for (int count = 0; count < 4000 && board.meta_writes == count_before; count++)
+      @(posedge clk);
+    if (board.meta_writes == count_before)
+      bench_error("the flush sent no write-back of the dirty pair on word 127");
+    wait_cycles(3);
+    u_ring.reset(4, 0);
+    source.raster_top_up(50);
+    wait_idle(20000);
+    if (board.have_new)
+      $display("ring reset after the load: the core had loaded the new set");
+    else
+      $display("ring reset after the load: the core kept its set");
+    board.commit_end(board.have_new);
+    read_status(status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b0)
+      bench_error($sformatf("STATUS %h after a ring reset at the end of a commit", status));
     wait_idle(60000);
 
     // Core reset with no committed set
+    // The core asks the ring for its set once the clear pass has ended, so 1,000 cycles leave
+    // room for the answer.
     core_reset(5);
     expect_closed = 1;
-    wait_cycles(3000);
+    wait_cycles(1000);
     expect_closed = 0;
-    commit(new_set, 0);
+    commit(ring_set, 0);
     wait_ready(4000);
     source.raster_top_up(300);
     final_flush();
@@ -729,15 +846,31 @@ module bateleur_dsa_tb;
     commit(first, 0);
     wait_ready(4000);
 
-    // Commit requested during BIST
+    // Commit written while a start waits for a fill. The start has closed the ports, so this is a
+    // commit during a BIST and must wait for it. The fill lands within the start's 64 cycles.
     write_set(second);
     wait_idle(4000);
-    u_tap.run(u_tap.OP_MBIST_START);
-    wait_cycles(100);
-    if (quad_ready !== 8'h00)
-      bench_error($sformatf("quad_ready %b while BIST runs", quad_ready));
-    commit(second, 0);
+    fabric.hold_fills = 1;
+    source.push(4, make_quad(9, 6, 0, 1, 0));
+    for (int count = 0; count < 1000 && board.reads.size() == 0; count++)
+      @(posedge clk);
+    fork
+      u_tap.run(u_tap.OP_MBIST_START);
+      begin
+        for (int count = 0; count < 5000 && quad_ready !== 8'h00; count++)
+          @(posedge clk);
+        fork
+          commit(second, 0);
+          begin
+            wait_cycles(30);
+            fabric.hold_fills = 0;
+          end
+        join
+      end
+    join
     u_tap.mbist_status(status);
+    if (status[2] !== 1'b0)
+      bench_error($sformatf("MBIST_STATUS %h: a commit written after the start closed the ports had it refused", status));
     check_bist_pass(status);
     wait_ready(4000);
     source.raster_top_up(200);
@@ -947,8 +1080,78 @@ module bateleur_dsa_tb;
       bench_error("channel 2 did not run out of credits after the extra return");
     fabric.hold_credits = 0;
     wait_idle(60000);
+
+    installs_while_held();
     source.raster_top_up(300);
     final_flush();
+  endtask
+
+  // Metadata fills land in slice 0 while held credits keep its window full of clear reads of one
+  // pair. The fills carry written bits at every position, and none may reach those reads. Each
+  // round leaves one miss entry free, or the slice would take no quad, so the second round puts a
+  // short miss first to reach entry 3.
+  task automatic installs_while_held();
+    quad_t tiles [$];
+    quad_t held;
+    int    latencies [$];
+    source.same_word_tiles(board.current, 6, 0, 1, tiles, 0);
+    held = tiles[0];
+    with_quad(held, 0, 1, 0, 1);
+    wait_idle(4000);
+    latencies = '{300, 300, 300};
+    fill_round(held, latencies, 1, 0);
+    latencies = '{60, 400, 400, 400};
+    fill_round(held, latencies, 4, 1);
+  endtask
+
+  task automatic fill_round(quad_t held, int latencies [$], int first, bit short_first);
+    config_t cfg;
+    quad_t   tiles [$];
+    longint  reads_before;
+    int      late;
+    int      in_flight;
+    int      waiting;
+    cfg          = board.current;
+    late         = latencies.size() - int'(short_first);
+    reads_before = board.meta_reads;
+
+    // Write-only misses, their metadata marked written
+    foreach (latencies[index]) begin
+      source.same_word_tiles(cfg, 6, 0, 1, tiles, first + index);
+      board.preload_element(0, meta_element(cfg, tiles[0], 0), '1);
+      fabric.fill_latencies.push_back(latencies[index]);
+      with_quad(tiles[0], 5, 1, 1, 2);
+    end
+    in_flight = -1;
+    for (int count = 0; count < 2000 && (board.meta_reads - reads_before < latencies.size() || in_flight != late);
+         count++) begin
+      @(posedge clk);
+      in_flight = 0;
+      for (int channel = 0; channel < 4; channel++)
+        in_flight += fabric.fills[channel].size();
+    end
+    if (in_flight != late)
+      bench_error($sformatf("%0d late fills in flight for slice 0, expected %0d", in_flight, late));
+    wait_cycles(10);
+
+    // Reads of the held pair pile up behind the held credits
+    fabric.hold_credits = 1;
+    for (int round = 0; round < 8; round++)
+      for (int position = 0; position < 32; position++)
+        with_quad(position < 16 ? held : partner(held), position % 16, 1, 0, 3);
+    while (in_flight > 0) begin
+      @(posedge clk);
+      in_flight = 0;
+      for (int channel = 0; channel < 4; channel++)
+        in_flight += fabric.fills[channel].size();
+    end
+    wait_cycles(20);
+    waiting = board.outstanding;
+    $display("credits: %0d read parts of slice 0 waiting as %0d fills were installed", waiting, late);
+    if (waiting < 20)
+      bench_error($sformatf("only %0d read parts were held in slice 0 when the fills landed", waiting));
+    fabric.hold_credits = 0;
+    wait_idle(20000);
   endtask
 
   task automatic test_meta_stress();
@@ -1148,15 +1351,28 @@ module bateleur_dsa_tb;
   endtask
 
   // Model counterexamples
-  task automatic with_quad(quad_t quad, int position, int planes, bit write, int port);
+  function automatic quad_t placed(quad_t quad, int position, int planes, bit write);
     quad_t moved;
     moved        = quad;
     moved.qx     = (quad.qx & ~14'd3) | 14'(position % 4);
     moved.qy     = (quad.qy & ~14'd3) | 14'(position / 4);
     moved.planes = 2'(planes);
     moved.write  = write;
-    source.push(port, moved);
+    return moved;
+  endfunction
+
+  task automatic with_quad(quad_t quad, int position, int planes, bit write, int port);
+    source.push(port, placed(quad, position, planes, write));
   endtask
+
+  // Member B of the pair whose member A is given
+  function automatic quad_t partner(quad_t quad);
+    quad_t other;
+    other    = quad;
+    other.qx = quad.qx + 14'd4;
+    other.qy = quad.qy ^ 14'd4;
+    return other;
+  endfunction
 
   task automatic test_models();
     config_t     cfg;

@@ -1131,6 +1131,21 @@ package dsa_tb_pkg;
         tiles.push_back(make_quad(0, 0, surface, 3, 0));
     endfunction
 
+    // Member A of pair 0 of the first block whose metadata index B[8:2] is the one given
+    function quad_t indexed_tile(config_t cfg, int surface, int index);
+      surface_t geometry;
+      geometry = cfg.surface[surface];
+      for (int y = 0; y < int'(geometry.height_blocks); y++)
+        for (int x = 0; x < int'(geometry.pitch_blocks); x++) begin
+          quad_t quad;
+          quad = make_quad(8 * x, 8 * y, surface, 3, 0);
+          if (int'(block_index(geometry, quad) >> 2) % 128 == index)
+            return quad;
+        end
+      bench_error($sformatf("bench: no block of surface %0d has index %0d", surface, index));
+      return make_quad(0, 0, surface, 3, 0);
+    endfunction
+
     // Data and metadata areas of every surface and of both variants are disjoint
     function config_t base_config(int variant);
       config_t cfg;
@@ -1159,6 +1174,15 @@ package dsa_tb_pkg;
       end
       cfg.hash_en     = (variant == 0);
       cfg.bank_window = 2'(2 - variant);
+      return cfg;
+    endfunction
+
+    // Surface 0 on areas of its own, apart from both variants
+    function config_t moved_config(config_t cfg);
+      cfg.surface[0].depth_base        = 32'h0040_0000;
+      cfg.surface[0].stencil_base      = 32'h0050_0000;
+      cfg.surface[0].depth_meta_base   = 32'h0032_0000;
+      cfg.surface[0].stencil_meta_base = 32'h0033_0000;
       return cfg;
     endfunction
 
@@ -1264,6 +1288,7 @@ package dsa_tb_pkg;
     int              fill_jitter;
     bit              hold_credits;
     bit              inject_credit;     // one credit more than owed, on channel 2, as it sends at eight
+    bit              hold_fills;
     longint          injected_cycle;
     bit              stale_next;        // a fill of the other generation ahead of the next real one
     int              fill_latencies [$]; // for the next metadata reads, in order
@@ -1281,6 +1306,7 @@ package dsa_tb_pkg;
       fill_jitter      = 0;
       hold_credits     = 0;
       inject_credit    = 0;
+      hold_fills       = 0;
       injected_cycle   = -1;
       stale_next       = 0;
       overflow_returns = 0;
@@ -1431,8 +1457,11 @@ package dsa_tb_pkg;
           inject_credit   = 0;
           injected_cycle  = now;
           credit[channel] = 1'b1;
+          // From here on no request starts, so the credit of the request in this cycle stays out. A block
+          // that counted the extra credit would then send a ninth request.
+          hold_credits    = 1;
         end
-        if (fills[channel].size() > 0 && fills[channel][0].due <= now) begin
+        if (!hold_fills && fills[channel].size() > 0 && fills[channel][0].due <= now) begin
           fill_t fill;
           fill = fills[channel].pop_front();
           fill_valid[channel]           = 1'b1;
