@@ -856,14 +856,27 @@ before their RTL. The metadata cache and coalescer above follow the decisions
 of *Bateleur-DSA protocol and pipeline models*, section *Decisions*, and each
 counterexample there is a testbench case.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d4cd4a2 (the contents of ``rtl/`` as of that
+commit). The last design changes before it came from the layout and the
+simulations of the first full pass: one age-order module for the coalescer and
+the metadata cache (commit d4ca87c), and the BIST start request cleared at
+``trst_n`` (commit 9c3f5dd), which the BIST simulation of the routed netlist
+showed unknown. Commit d4cd4a2 changed only the SRAM's simulation model.
+
+From here an RTL change needs a reason from a report, a review or a failing
+test, and the function sign-off in CI includes coverage.
+
 Open points
 -----------
 
-* The workload run on the RTL meets 0.9 quads per slice per cycle by a small
-  margin (0.913 to 0.919 over seeds 1 to 3). The room rule still reserves an
-  entry for each part in S3 and S4, including parts that will merge; counting
-  only real allocations would add margin. The throughput study has not been
-  rerun with the RTL's distributor, pending reads and two-cycle installs.
-* The top has 46,067 cells against its estimate of 16,000 (see Sizing).
-* Timing of both levels and the slice's drop estimate are open, as listed in
-  *Bateleur-DSA floorplan*, section *Open points*.
+* The workload run meets 0.9 quads per slice per cycle at 0.929 (seed 1), a
+  small margin. The room rule still reserves an entry for each part in S3 and
+  S4, including parts that will merge; counting only real allocations would
+  add margin.
+* The top has 45,993 cells after synthesis against its estimate of 16,000
+  (see Sizing).
+* The misses of the latest sign-off runs stand in ``signoff/pending`` with
+  their figures.

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
-# Runs each CI step in turn, goes on after a failure, and ends with a count.
+# Runs the CI steps in two lanes side by side, goes on after a failure, and
+# ends with a count.
 set -uo pipefail
 
 threads=${THREADS:-8}
+lane_threads=$(( threads > 1 ? threads / 2 : 1 ))
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -f "$out"/*.status
 
 step() {
   local name=$1
@@ -16,11 +16,10 @@ step() {
   local start=$SECONDS
   echo "=== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo pass > "$out/$name.status"
     echo "--- $name: pass ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo fail > "$out/$name.status"
     echo "--- $name: FAIL ($((SECONDS - start)) s); last lines of $log:"
     tail -n 40 "$log"
   fi
@@ -28,27 +27,44 @@ step() {
 }
 
 # FUNCTION
-step reference-model make ref-test
-step function-slice signoff run signoff/dsa_slice.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff-slice"
-step function-top signoff run signoff/bateleur_dsa.toml --only lock,design,bench,mutants -j "$threads" --out "$out/signoff-top"
+# Coverage joins the function sign-off from RTL freeze on.
+function_lane() {
+  step reference-model make ref-test
+  step function-slice signoff run signoff/dsa_slice.toml --only lock,design,bench,mutants,coverage \
+    -j "$lane_threads" --out "$out/signoff-slice"
+  step function-top signoff run signoff/bateleur_dsa.toml --only lock,design,bench,mutants,coverage \
+    -j "$lane_threads" --out "$out/signoff-top"
+  step own-checks-fail make check-floorplan-test check-targets-test
+}
 
-# SLICE THROUGH PLACEMENT
+# LAYOUT
 # The chains are stitched after the first global placement, so the equivalence
 # proof and the early sign-off take the stitched, placed slice.
-step synth-slice make synth-slice THREADS="$threads"
-step place-slice make place-slice THREADS="$threads"
-step floorplan-check-fails make check-floorplan-test
-step stitch-slice make pnr-slice THREADS="$threads"
-step equiv-slice make equiv-slice-placed PLACED_NETLIST=build/pnr/dsa_slice/placed.v
-step early-slice signoff run signoff/dsa_slice.toml --early build/pnr/dsa_slice/placed.def -j "$threads" --out "$out/early-slice"
+layout_lane() {
+  step synth-slice make synth-slice THREADS="$lane_threads"
+  step place-slice make place-slice THREADS="$lane_threads"
+  step stitch-slice make pnr-slice THREADS="$lane_threads"
+  step equiv-slice make equiv-slice-placed PLACED_NETLIST=build/pnr/dsa_slice/placed.v
+  step early-slice signoff run signoff/dsa_slice.toml --early build/pnr/dsa_slice/placed.def \
+    -j "$lane_threads" --out "$out/early-slice"
+  step synth-top make synth-top THREADS="$lane_threads"
+  step early-top signoff run signoff/bateleur_dsa.toml --early build/synth/bateleur_dsa/synth.v \
+    -j "$lane_threads" --out "$out/early-top"
+}
 
-# TOP FROM ITS NETLIST
-step synth-top make synth-top THREADS="$threads"
-step early-top signoff run signoff/bateleur_dsa.toml --early build/synth/bateleur_dsa/synth.v -j "$threads" --out "$out/early-top"
+function_lane > "$out/function_lane.log" 2>&1 &
+function_pid=$!
+layout_lane > "$out/layout_lane.log" 2>&1 &
+layout_pid=$!
+wait "$function_pid" "$layout_pid"
+cat "$out/function_lane.log" "$out/layout_lane.log"
 
+passed=$(grep -lx pass "$out"/*.status 2>/dev/null | wc -l)
+failures=$(grep -lx fail "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//')
+failed=$(printf '%s' "$failures" | grep -c . || true)
 echo
 if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps:" $failures
 fi
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
