@@ -49,6 +49,10 @@ def port_of(domain):
     return domain[:-len("_fall")] if domain.endswith("_fall") else domain
 
 
+def falling(flop):
+    return flop["domain"].endswith("_fall")
+
+
 def lockup(name, after):
     return {"name": name, "domain": after["domain"], "clock_net": after["clock_net"], "lockup": True}
 
@@ -74,12 +78,14 @@ def slice_chains(flops, chains):
 # first and its piece of the slices' domain last, so that every segment ends
 # in the slices' domain. A lockup latch follows each change of clock and
 # closes each segment before it enters its slice.
-# A latch after a falling-edge flop would sit on the inverted clock and open
-# at the rising edge, which missed hold into the next domain, so the
-# rising-edge flops of a clock come last. The last latch of a segment hangs on
-# the slices' own clock net, not on the gated branch of the flop before it:
-# those branches run up to 300 ps later than the slices' pins and left the
-# half cycle into the slice short at SS.
+# Between a falling-edge and a rising-edge flop the data already has half a
+# cycle, so no latch goes there: one on the inverted clock opened at the
+# rising edge and missed hold into the next domain, and one ahead of a
+# falling-edge flop raced it. Falling-edge flops lead their clock's piece, so
+# each shares the shift position of the rising-edge flop after it.
+# The last latch of a segment hangs on the slices' own clock net, not on the
+# gated branch of the flop before it: those branches run up to 300 ps later
+# than the slices' pins and left the half cycle into the slice short at SS.
 def top_chains(flops, chains, slices, slice_chains, slice_clock=None):
     if chains != len(slices) * slice_chains:
         raise ValueError(f"{chains} chains for {len(slices)} slices of {slice_chains}")
@@ -99,7 +105,8 @@ def top_chains(flops, chains, slices, slice_chains, slice_clock=None):
     for chain, (first, last) in enumerate(pieces):
         order = []
         for flop in first + last:
-            if order and port_of(order[-1]["domain"]) != port_of(flop["domain"]):
+            if order and port_of(order[-1]["domain"]) != port_of(flop["domain"]) \
+                    and falling(order[-1]) == falling(flop):
                 order.append(lockup(f"scan_lockup_{chain}_{len(order)}", order[-1]))
             order.append(flop)
         if order:

@@ -76,12 +76,35 @@ def main():
     if missing:
         sys.exit(f"scan map: {len(missing)} elements not in the netlist, first {missing[0]}")
 
-    # Length and inversion of each chain
+    # Shift positions
+    # A falling-edge flop followed by a rising-edge one takes its value half a
+    # cycle ahead of it and adds no cycle, so both hold one position. The
+    # falling-edge flop then shows that position's bit through one inversion
+    # less, which its flip records.
+    layout = {}
     lengths = []
     parities = []
     for chain in range(args.chains):
-        lengths.append(sum(1 for row in chains[chain] if row["kind"] == "flop"))
-        parities.append(sum(int(row["inverts"]) for row in chains[chain]) % 2)
+        parity = 0
+        flops = []
+        for row in chains[chain]:
+            parity ^= int(row["inverts"])
+            if row["kind"] == "flop":
+                flops.append({"row": row, "parity": parity,
+                              "fall": row["clock_domain"].endswith("_fall")})
+        position = 0
+        for index, flop in enumerate(flops):
+            following = flops[index + 1] if index + 1 < len(flops) else None
+            flop["shared"] = flop["fall"] and following is not None and not following["fall"]
+            flop["position"] = position
+            if not flop["shared"]:
+                position += 1
+        for index, flop in enumerate(flops):
+            owner = flops[index + 1] if flop["shared"] else flop
+            flop["flip"] = owner["parity"] ^ flop["parity"]
+        layout[chain] = flops
+        lengths.append(position)
+        parities.append(parity)
     load_length = max(lengths)
     loads = max(1, (load_length - 1).bit_length())
     cycles = (loads + 1) * load_length + EXTRA_CYCLES
@@ -94,15 +117,12 @@ def main():
     generator = random.Random(args.seed)
     stream = [[generator.getrandbits(1) for _ in range(cycles)] for _ in range(args.chains)]
     for chain in range(args.chains):
-        position = 0
-        parity = 0
-        for row in chains[chain]:
-            parity ^= int(row["inverts"])
-            if row["kind"] != "flop":
+        for flop in layout[chain]:
+            if flop["shared"]:
                 continue
+            position = flop["position"]
             for load in range(loads):
-                stream[chain][(load + 1) * load_length - 1 - position] = ((position >> load) & 1) ^ parity
-            position += 1
+                stream[chain][(load + 1) * load_length - 1 - position] = ((position >> load) & 1) ^ flop["parity"]
 
     # Stream files, one word a cycle with bit c for chain c
     digits = (args.chains + 3) // 4
@@ -122,22 +142,29 @@ def main():
             expected.write(f"{word_expected:0{digits}x}\n")
             care.write(f"{word_care:0{digits}x}\n")
 
+    flop_counts = [len(layout[chain]) for chain in range(args.chains)]
     with open(args.out / "chains.svh", "w") as handle:
         handle.write(f"localparam int SCAN_CYCLES = {cycles};\n")
         handle.write(f"localparam int LOADS = {loads};\n")
         handle.write(f"localparam int LOAD_LENGTH = {load_length};\n")
+        handle.write(f"localparam int MAX_FLOPS = {max(flop_counts)};\n")
         handle.write("localparam int CHAIN_LENGTH [SCAN_CHAINS] = '{"
                      + ", ".join(str(length) for length in lengths) + "};\n")
+        handle.write("localparam int FLOP_COUNT [SCAN_CHAINS] = '{"
+                     + ", ".join(str(count) for count in flop_counts) + "};\n")
 
-    # Each flop's output, by chain and position, named as the netlist names it
+    # Each flop's output, by chain and order, named as the netlist names it,
+    # and the flops whose position or polarity differs from their order
     with open(args.out / "flops.svh", "w") as handle:
         for chain in range(args.chains):
-            position = 0
-            for row in chains[chain]:
-                if row["kind"] != "flop":
-                    continue
-                handle.write(f"assign chain_state[{chain}][{position}] = {reference(row['flop'])}.QN;\n")
-                position += 1
+            for index, flop in enumerate(layout[chain]):
+                handle.write(f"assign chain_state[{chain}][{index}] = {reference(flop['row']['flop'])}.QN;\n")
+    with open(args.out / "positions.svh", "w") as handle:
+        for chain in range(args.chains):
+            for index, flop in enumerate(layout[chain]):
+                if flop["position"] != index or flop["flip"]:
+                    handle.write(f"flop_position[{chain}][{index}] = {flop['position']}; "
+                                 f"flop_flip[{chain}][{index}] = 1'b{flop['flip']};\n")
 
     print(f"scan map: {args.chains} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{loads} loads, {cycles} shift cycles")

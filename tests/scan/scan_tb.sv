@@ -30,15 +30,7 @@ module scan_tb;
   // DEVICE
 `ifdef SCAN_TOP
   bateleur_dsa dut (
-    .quad_valid     ('0),
-    .quad_ready     (),
-    .quad_data      ('0),
-    .fab_req_valid  (),
-    .fab_req_data   (),
-    .fab_req_credit ('0),
-    .fab_fill_valid ('0),
-    .fab_fill_data  ('0),
-    .fab_fill_tag   ('0),
+`include "idle_data_ports.svh"
     .ring_clk       (ring_clk),
     .ring_rst_n     (1'b1),
     .ring_in_valid  (1'b0),
@@ -102,19 +94,35 @@ module scan_tb;
   int reported = 0;
 
   // FLOP STATES
-  wire [LOAD_LENGTH-1:0] chain_state [SCAN_CHAINS];
+  // A falling-edge flop ahead of a rising-edge one shares its position, and
+  // shows its bit through one inversion less.
+  wire [MAX_FLOPS-1:0] chain_state [SCAN_CHAINS];
+  int                  flop_position [SCAN_CHAINS][MAX_FLOPS];
+  logic                flop_flip [SCAN_CHAINS][MAX_FLOPS];
 
   `include "flops.svh"
 
-  task automatic check_load(input int load);
+  initial begin
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-      for (int position = 0; position < CHAIN_LENGTH[chain]; position++) begin
-        if (chain_state[chain][position] !== 1'((position >> load) & 1)) begin
+      for (int index = 0; index < MAX_FLOPS; index++) begin
+        flop_position[chain][index] = index;
+        flop_flip[chain][index]     = 1'b0;
+      end
+    end
+    `include "positions.svh"
+  end
+
+  task automatic check_load(input int load);
+    logic bit_expected;
+    for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+      for (int index = 0; index < FLOP_COUNT[chain]; index++) begin
+        bit_expected = 1'((flop_position[chain][index] >> load) & 1) ^ flop_flip[chain][index];
+        if (chain_state[chain][index] !== bit_expected) begin
           flop_errors[chain]++;
           if (reported < 20) begin
             reported++;
-            $display("SCAN ERROR chain %0d position %0d holds %b after load %0d, expected %b",
-                     chain, position, chain_state[chain][position], load, 1'((position >> load) & 1));
+            $display("SCAN ERROR chain %0d flop %0d (position %0d) holds %b after load %0d, expected %b",
+                     chain, index, flop_position[chain][index], chain_state[chain][index], load, bit_expected);
           end
         end
       end
