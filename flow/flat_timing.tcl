@@ -120,23 +120,10 @@ set annotated [clock milliseconds]
 
 # CONSTRAINTS
 # The port budgets count from the registers' mean clock arrival once this
-# flag is set, as behind the clock tree in the flow. A warning of the timer
-# while the file loads is a constraint that matches nothing, and stops the
-# run. Remarks about the libraries (SDC_REMARKS, by message code) pass.
+# flag is set, as behind the clock tree in the flow.
 set ::clock_tree_built 1
-if {[catch {with_output_to_variable sdc_log {read_sdc $::env(SDC_FILE)}} message]} {
-  error "$run: $::env(SDC_FILE) does not load: $message"
-}
-puts -nonewline $sdc_log
-set warnings [lsearch -all -inline -regexp [split $sdc_log "\n"] {(?i)warning}]
-if {[info exists ::env(SDC_REMARKS)]} {
-  foreach remark $::env(SDC_REMARKS) {
-    set warnings [lsearch -all -inline -not $warnings "*$remark*"]
-  }
-}
-if {[llength $warnings] > 0} {
-  error "$run: $::env(SDC_FILE): [lindex $warnings 0]"
-}
+source [file join [file dirname [info script]] read_constraints.tcl]
+read_checked_sdc $::env(SDC_FILE) $run
 set_propagated_clock [all_clocks]
 
 # The specification's 5% OCV is set once more behind the constraints, so a

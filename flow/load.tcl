@@ -57,22 +57,8 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built 1
 }
 
-# A constraint that matches nothing is only a warning to the timer, so it is
-# caught here and stops the run. Remarks that the timer makes about the
-# libraries while it links (SDC_REMARKS, by message code) pass.
-with_output_to_variable sdc_log {
-  read_sdc $::env(SDC_FILE)
-}
-puts -nonewline $sdc_log
-set warnings [lsearch -all -inline -regexp [split $sdc_log "\n"] {(?i)warning}]
-if {[info exists ::env(SDC_REMARKS)]} {
-  foreach remark $::env(SDC_REMARKS) {
-    set warnings [lsearch -all -inline -not $warnings "*$remark*"]
-  }
-}
-if {[llength $warnings] > 0} {
-  error "constraints: [lindex $warnings 0]"
-}
+source $::env(FLOW_DIR)/read_constraints.tcl
+read_checked_sdc $::env(SDC_FILE) constraints
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set_propagated_clock [all_clocks]
 }

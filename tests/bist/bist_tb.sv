@@ -39,15 +39,7 @@ module bist_tb;
   logic trst_n;
 
   bateleur_dsa dut (
-    .quad_valid     ('0),
-    .quad_ready     (),
-    .quad_data      ('0),
-    .fab_req_valid  (),
-    .fab_req_data   (),
-    .fab_req_credit ('0),
-    .fab_fill_valid ('0),
-    .fab_fill_data  ('0),
-    .fab_fill_tag   ('0),
+`include "idle_data_ports.svh"
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
     .ring_in_valid  (1'b0),
