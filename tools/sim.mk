@@ -19,7 +19,7 @@ SCAN_PLANT ?=
 RTL_ROOT ?= .
 TESTSTRUCT_RTL := $(addprefix $(RTL_ROOT)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RTL_ROOT)/design.json))
 TESTSTRUCT_CELLS := $(TESTSTRUCT_DIR)/cells.v
-POPPY_RUN := $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify
+POPPY_RUN := $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -nospecify -Itests/common
 
 .PHONY: xcheck capture-check scan-shift scan-shift-slice scan-shift-top
 
