@@ -1,5 +1,8 @@
 # SYNTHESIS AND EQUIVALENCE
 SYNTH_DIR ?= $(BUILD)/synth
+# The synthesis script finds the kit through the flow's home folder.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SYNTH_THREADS ?= 4
 SYNTH_PARAMETERS ?=
 # The top reads the slice's slow timing view once the layout has written it.
