@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci signoff model ref-test lint bench handoff clean check-targets check-targets-test
+.PHONY: all ci signoff model ref-test lint bench handoff clean check-targets check-targets-test power-sources
 all: ci
 
 include tools/synth.mk
@@ -55,3 +55,10 @@ check-targets-test:
 	grep -q '^FAIL hold_buffers_top' $(BUILD)/check_targets_test.log
 	grep -q '^FAIL ir_total' $(BUILD)/check_targets_test.log
 	@echo "check-targets-test: the planted misses were refused"
+
+# BUMP FEED POINTS
+# The top's sign-off reads its bumps from a committed file, written from the
+# grid stage's bump places and the routed straps.
+power-sources:
+	python3 scripts/power_sources.py --bumps $(BUILD)/pnr/bateleur_dsa/bumps.csv --pad 16 \
+	  --def $(BUILD)/pnr/bateleur_dsa/final.def --out signoff/bateleur_dsa.power.toml

@@ -61,8 +61,12 @@ set_false_path -hold -from [get_ports trst_n]
 # With scan enable high every scan flop takes SI, and its Liberty function
 # leaves D unread, so D is not timed. The cells' checks on D that carry no
 # condition would otherwise time functional paths between domains whose trees
-# differ by up to 300 ps in shift.
-set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "direction == input && name == D"]
+# differ by up to 300 ps in shift. The netlist before the layout has no scan
+# flops yet.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops] > 0} {
+  set_false_path -to [get_pins -of_objects $scan_flops -filter "direction == input && name == D"]
+}
 
 # capture_domain is set before shift and stays put through capture, so it needs
 # only a bound and no hold check
