@@ -50,3 +50,17 @@ slice-7,dsa_slice,current RTL (17 entries) synthesized for the layout,global rou
 top-9,bateleur_dsa,current RTL with the narrowed scan-input exception (commit 965160a) and slice-6 views,routed,20.2,0,8.4,,0 router markers,11611,204391,top_route.rst
 slice-7,dsa_slice,current RTL (17 entries) synthesized for the layout,routed,16.7,0,9.4,none,0 router markers; sign-off 18 (M4.S.2 at the SRAM pins),4174,9328,slice_signoff_fixes.rst
 top-signoff-1,bateleur_dsa,top-9 with slice-6 (commit 965160a),whole sign-off (partial when recorded),20.2,0,8.4,,not reported,11611,204391,top_signoff_1.rst
+slice-8,dsa_slice,one age-order module (commit d4ca87c),routed,15.9,0,11.1,none,0 router markers,4174,9321,
+slice-signoff-2,dsa_slice,slice-8 (commit 2d69ec8),whole sign-off,15.9,0,11.1,none,18 (M4.S.2 inside the SRAM abstract),4174,9321,slice_signoff_2.rst
+top-10,bateleur_dsa,TAP start request cleared at trst_n (commit 9c3f5dd) with slice-8 views,routed,-3.1,-3,8.4,none,0 router markers,11481,204391,top_lockup_clock.rst
+top-11,bateleur_dsa,commit 2d69ec8 with slice-8 views,routed,15.7,0,7.8,none,0 router markers,11353,204391,top_lockup_clock.rst
+top-flat-1,bateleur_dsa,top-11 with slice-8,flat timing,-4251.5,-24541,-330.8,,not run,11353,204391,top_flat_timing_1.rst
+slice-9,dsa_slice,repair slew and load margins (commit 5439dec),routed,21.5,0,11.6,none,0 router markers,4154,9321,slice_signoff_2.rst
+top-12,bateleur_dsa,chains end in the core domain and controller registers off the tree (commit bb5c13e) with slice-9 views,routed,16.1,0,6.3,none,0 router markers,11033,204391,top_flat_timing_1.rst
+top-flat-2,bateleur_dsa,top-12 with slice-9,flat timing,18.0,0,-215.2,,not run,11033,204391,top_flat_timing_1.rst
+slice-10,dsa_slice,scan enable tree repaired with scan_en free (commit 8dfee5d),routed,23.4,0,11.5,none,0 router markers,4166,9321,slice_signoff_2.rst
+top-13,bateleur_dsa,commit 8dfee5d with slice-10 views,routed,3.3,0,4.7,none,0 router markers,11247,204391,top_flat_timing_1.rst
+top-flat-3,bateleur_dsa,top-13 with slice-10,flat timing,7.5,0,-61.0,,not run,11247,204391,top_flat_timing_1.rst
+top-14,bateleur_dsa,no lockup beside falling-edge flops (commit ff2cb92) with slice-10 views,routed,16.0,0,5.5,none,0 router markers,11010,204391,top_flat_timing_1.rst
+top-flat-4,bateleur_dsa,top-14 with slice-10,flat timing,14.1,0,-188.3,,not run,11010,204391,top_flat_timing_1.rst
+slice-signoff-4,dsa_slice,slice-10 (commit 34e02bb),whole sign-off: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,slice_signoff_2.rst
