@@ -316,11 +316,22 @@ After the first global placement, chains are ordered by place:
   lie near the south edge. A ``DLLx1`` on the last flop's clock ends each
   chain before ``scan_out``.
 * Top: 40 chains, chain ``k`` ending in chain ``k mod 5`` of slice
-  ``k div 5``. The top's flops are swept over the trunk clock by clock
-  (``clk``, then ``ring_clk``, then ``tck``) and cut into 40 segments of
-  equal count. A ``DLLx1`` follows every change of clock and closes each
-  segment before it enters its slice, so a lockup latch stands wherever a
-  chain enters or leaves a slice or changes clock domain.
+  ``k div 5``. The top's flops are swept over the trunk clock by clock, and
+  each sweep is cut into 40 pieces. Segment ``k`` takes piece ``k`` of the
+  ring and TAP domains first and piece ``k`` of the core domain last, so that
+  every segment enters its slice from the core domain. Within a clock the
+  falling-edge flops (the TAP's ``tdo`` register) come first.
+* A ``DLLx1`` stands at every change of clock between two rising-edge flops
+  and closes each segment before it enters its slice, so a lockup latch
+  stands wherever a chain enters or leaves a slice or changes clock domain
+  between flops of one edge. The closing latch hangs on the slices' own clock
+  net, since the gated branch of the segment's last flop ran up to 300 ps
+  later and left the half cycle into the slice short (run record *Top, clock
+  of the lockup latches into the slices*). A falling-edge flop needs no latch
+  on either side, because data to or from it already has half a cycle. A
+  latch on the inverted TAP clock missed hold in shift, and one ahead of the
+  falling-edge flop raced it (run record *Top, first flat timing in every
+  mode*). Such a flop then adds no shift cycle.
 
 The stitch writes ``chain_map.csv`` (chain, order, flop, clock domain,
 kind, inverts) beside each level's databases; the top's map lists each slice
@@ -336,17 +347,17 @@ lockup latches do not.
      - chains
      - flops a chain
    * - slice
-     - 4,192
+     - 4,171
      - 5
-     - 838 to 839
+     - 834 to 835
    * - top
      - 14,838 of its own (24 controller flops left off)
      - 40
-     - 370 to 371, then a slice chain: 1,208 to 1,210
+     - 370 to 372 (one of them the falling-edge ``tdo``), then a slice
+       chain: 1,204 to 1,207 flops
 
-The top chains are 0.2% apart and 290 flops under the limit of 1,500. With
-four chains a slice they had been 15 flops under it, and the 17-entry
-coalescer would have broken it.
+The figures are those of runs slice-10 and top-14. The top chains are 0.2%
+apart and 293 flops under the limit of 1,500, with 80 lockup latches.
 
 Flow
 ----

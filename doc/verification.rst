@@ -482,8 +482,8 @@ with Verilator's start state all ones and random.
        hold zeros. The stencil pass still takes 128 cycles, so the ports open
        at the same cycle. The pass after a core reset starts at word 0
 
-Sign-off's mutant check gave these figures. The top's come from its check
-before the slice's cases were added, and we have not rerun it.
+Sign-off's mutant check gave these figures. The top's come from the CI run
+of the function sign-off on the frozen RTL with the slice's cases.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +500,35 @@ before the slice's cases were added, and we have not rerun it.
    * - ``dsa_slice``, with them
      - 30 of 30, 100%
      - 19 of 20, 95%
+
+The top's check drew its mutants afresh after the RTL changes, and six
+survive. They are open weak points of the bench, each with the case that
+would reach it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - case that would catch it
+   * - 21: the BIST start request never reset (``dsa_tap.sv``)
+     - power-up with ``trst_n`` low and TCK idle, then a core reset: the
+       ports must open after the clear pass, with no BIST run. The bench's
+       two-state start leaves the request at an arbitrary value
+   * - 25: a clock gate's test enable held low (``dsa_test_ctrl.sv``)
+     - none in the bench, which never sets ``test_mode`` and ``scan_en``;
+       the scan shift simulation of the netlists drives the test enables
+   * - 95: stage S1 of slice 4's ingress never sees S2 free
+     - a stall of S3 with S2 empty, listed before as the case that the
+       interface's latency bound does not cover
+   * - 97: slice 2's youngest-match search loses entry 14
+     - 15 coalescer entries in use with two of one address
+   * - 108: a stencil part placed with its metadata pending does not hold
+       its entry (slice 3)
+     - the entry chosen for issue in the cycle of the placement
+   * - 109: slice 3's depth tile buffer takes an SRAM hit as a miss for its
+       dirty bit
+     - a tile loaded from the SRAM and written in the same cycle, then
+       evicted, with the write-back compared
 
 With the new cases the twelve runs take 192,704 core cycles, against 191,655
 before. The ring reset run pays for its new case: it waits for the block to go
@@ -622,9 +651,13 @@ make prerequisites, so a shift run never starts the layout.
 
 ``tests/scan/expected_stream.py`` reads the chain map and first fails if any of
 its elements is not an instance of the netlist. From the map it takes each
-chain's length, counted in flops, and the inversions along it. Each SDFH flop
-and each scan-muxed TAP flop inverts, and a lockup latch neither inverts nor
-adds a cycle, because it is open while the shift clock is low. It then writes
+chain's length, counted in shift positions, and the inversions along it. Each
+SDFH flop and each scan-muxed TAP flop inverts, and a lockup latch neither
+inverts nor adds a cycle, because it is open while the shift clock is low. A
+falling-edge flop (the TAP's ``tdo`` register) followed by a rising-edge flop
+takes its value half a cycle ahead of that flop and adds no cycle either, so
+both hold one position, the falling-edge flop through one inversion less. It
+then writes
 the stream that the bench shifts in and the stream expected at ``scan_out``.
 That is the input delayed by the chain's length, inverted when the chain
 inverts an odd number of times.
@@ -642,8 +675,71 @@ With ``test_mode`` and ``scan_en`` high, the slice is clocked by the shift clock
 directly. The top gets ``scan_clk`` through its clock controllers, with the
 functional clocks running so that the controllers see ``scan_en``.
 
+BIST simulation
+~~~~~~~~~~~~~~~
+
+``make bist-netlist`` runs ``tests/bist/bist_tb.sv`` on the routed netlists of
+the top and the slice (``BIST_TOP_NETLIST``, ``BIST_SLICE_NETLIST``), with the
+SRAM model of ``rtl/models`` and the kit's cell models, scan inputs,
+``test_mode`` and ``scan_en`` low and the data ports idle. The bench resets the
+TAP with TCK running, releases ``rst_n`` and ``ring_rst_n``, reads IDCODE,
+shifts MBIST_START and reads MBIST_STATUS until it shows done or refused, at
+most 20 times. It prints a table of the 16 SRAMs and ends with one line:
+
+* ``BIST PASS: all 16 SRAMs pass March C-`` in the clean run
+* ``BIST FAIL: SRAM 11 (slice 5, stencil) at address 77`` in the fault run,
+  with ``+sram_fault=u_slice_5.g_plane[1] +sram_fault_address=77``, which
+  holds bit 0 of that word at 0
+
+A run passes only when the simulator ends without error and its last line is
+exactly the expected one. The two logs (``build/teststruct/bist``) are kept as
+the hand-off view of the BIST. ``make bist-netlist-test`` runs the fault run
+against a wrong expected address and the clean run with the fault planted,
+and passes only when both fail after printing their real result.
+
+The first run on the routed netlist found the BIST start request unknown: it
+was cleared only in Test-Logic-Reset, which needs TCK edges, and the core
+sampled it before TCK had run. The RTL now clears it at ``trst_n`` too.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` times the top with its eight slices as one design: the
+top's routed netlist and parasitics, the slice's routed netlist, and the
+slice's parasitics read once for each instance by path. Each mode's
+constraints (``constraints/bateleur_dsa``) are timed at SS and at FF, one mode
+and corner a run, with the 5% derates set again after the constraints. A run
+fails on a cell without a timing view (taps, fillers and decaps aside), on a
+driver with loads but no parasitics, on a warning while the constraints load,
+and on negative slack. ``scripts/flat_timing_summary.py`` gathers the eight
+runs into ``build/flat_timing/summary.txt``. ``make flat-timing-test`` must see
+the check fail once with a slice's parasitics missing and once with the core
+clock tightened to 600 ps.
+
+The port budgets count from the mean clock arrival of the registers. Flat, that
+mean takes in the slices' own registers, whose clock arrives later than the
+top's, so a top port reads a few picoseconds less hold flat than with the
+slices' views.
+
+Targets that sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-targets`` reads the flow's final report of each level and the
+report of each level's sign-off run. It holds the SLVT share of each level and
+of the whole block to 28% of cells and the hold buffers of each level under 8%
+of cell area. Static drop scales with current, so the drop at 1.25 times the
+workload's power is taken as 1.25 times the two levels' sign-off figures
+added, against 3%, and each level's figure is held to its share (2.0% top,
+0.4% slice). A missing report, line or figure fails the check.
+``make check-targets-test`` runs it on ``tests/cases/targets``, where the
+slice's SLVT share, the top's hold buffers, the top's share and the total are
+planted over their limits, and passes only when all four fail. Outline,
+utilization, channels and chain lengths are held by the floorplan check.
+
 Results
 ~~~~~~~
+
+The netlist runs below took the layouts of runs slice-10 and top-14.
 
 .. list-table::
    :header-rows: 1
@@ -654,32 +750,33 @@ Results
    * - ``make xcheck``
      - pass: 48 quads taken, 104 fabric requests, 32 fills, 2,235 output
        samples checked
-     - 1.7 s
+     - 2 s
    * - ``make capture-check``
      - pass: 2 pulses at the eight slice pins for domain 0, 2 at the ring root
        for domain 1, 2 at the TAP root for domain 2, none elsewhere
-     - 1.1 s
-   * - ``make scan-shift-slice`` on the routed slice
-     - pass: 4 chains of 1,021 flops, 10 loads, 11,247 shift cycles, streams and
-       flops of every chain pass
-     - 4.1 s
-   * - ``make scan-shift-top`` on the routed top
-     - fail: the top's chain map names 496 slice flops that are not in the
-       current slice netlist, because the top was stitched against an earlier
-       slice layout
-     - 3 s
-   * - top segments alone (the top's chain map without its slice elements)
-     - the flops of all 32 top segments (463 and 464 flops) pass every load.
-       The streams fail as expected, because ``scan_out`` follows the slice
-       chains that were left out of this map
-     - 78 s
-   * - slice ``placed.v``
-     - fail: 399 elements of the chain map are not in it, because it predates the
-       current slice layout
      - 1 s
+   * - ``make scan-shift-slice`` on the routed slice
+     - pass: 5 chains of 834 and 835 flops, 10 loads, 9,201 shift cycles,
+       streams and flops of every chain pass
+     - 5 s
+   * - ``make scan-shift-top`` on the routed top and slice
+     - pass: 40 chains of 1,204 to 1,207 flops with 80 lockup latches, 11
+       loads, 14,500 shift cycles, streams and flops of every chain pass
+     - 80 s
+   * - ``make bist-netlist`` on the routed top and slice
+     - pass: IDCODE ``0da5a001``, all 16 SRAMs pass March C- in the clean run;
+       the fault run reports only SRAM 11 (slice 5, stencil), at address 77
+     - 22 s
+   * - ``make flat-timing`` on top-14 with slice-10
+     - fail, on port paths only: hold at FF -11.5 ps on 164 inputs in
+       function, capture and BIST modes, and -188.3 ps at SS on 106 ring
+       outputs in shift. Setup passes in every mode (worst +14.1 ps at SS)
+     - 4 runs at a time, 95 s each
 
-The top has not yet passed a shift run. It needs a top layout stitched against
-the slice netlist that it is simulated with.
+On top-13 the shift simulation failed chain 36 at the TAP's falling-edge
+``tdo`` register, which sat behind a ring-domain lockup latch and raced it.
+Top-14 has no latch beside a falling-edge flop (*Bateleur-DSA floorplan*,
+section *Scan*).
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -710,7 +807,18 @@ What these runs do not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The netlist runs have no delays, so shift hold and the timing of lockup
-  latches are left to the timing sign-off of the shift mode.
+  latches are left to the timing sign-off of the shift mode and to flat
+  timing. The BIST runs show function, not timing at speed.
+* The BIST runs on the netlist start one BIST on an idle block. A refused
+  start, a start in mid-traffic and a reset during a BIST run in the bench on
+  the RTL only.
+* Flat timing reads the top's port budgets from the mean clock arrival of all
+  registers, the slices' included, which is later than the top's own mean.
+  Its port figures are therefore a few picoseconds off those of the top timed
+  with the slices' views, which sign-off uses.
+* The drop at 1.25 times the workload's power is the sign-off figures scaled,
+  not a run of its own. Static drop is linear in the current, so the scaling
+  is exact for the same activity.
 * The four-state check and the capture check run on the RTL only.
 * No capture data is simulated. The capture check counts clock pulses and
   does not load or compare flops.

@@ -18,14 +18,9 @@ foreach file [concat $netlists $spef $partition_spef $::env(SDC_FILE) $::env(ADD
 }
 
 # LIBRARIES
+source [file join [file dirname [info script]] read_kit.tcl]
 set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+read_kit_lefs $platform $::env(ADDITIONAL_LEFS)
 
 # One corner a run, because with several corners in one session the port
 # budgets take a single reference register for all of them.

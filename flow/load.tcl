@@ -3,14 +3,9 @@ source $::env(DESIGN_CONFIG)
 set_thread_count $::env(NUM_CORES)
 
 # LIBRARIES
+source $::env(FLOW_DIR)/read_kit.tcl
 set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
+read_kit_lefs $platform $::env(ADDITIONAL_LEFS)
 
 # Placement times the slow corner alone. Later stages name their corners
 # (CORNERS), and each corner gets the kit's libraries of its process and the
