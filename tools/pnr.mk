@@ -14,7 +14,7 @@ SLICE_SDC ?= constraints/dsa_slice/func.sdc
 TOP_NETLIST ?= $(BUILD)/synth/bateleur_dsa/synth.v
 TOP_SDC ?= constraints/bateleur_dsa/func.sdc
 
-FLOW_COMMON := flow/load.tcl flow/read_constraints.tcl flow/supply_check.tcl
+FLOW_COMMON := flow/load.tcl flow/read_kit.tcl flow/read_constraints.tcl flow/supply_check.tcl
 
 # Every stage of a level reads its settings and functional constraints.
 SLICE_STAGE_INPUTS := flow/dsa_slice/config.tcl $(FLOW_COMMON) constraints/dsa_slice/func.sdc constraints/dsa_slice/ports.sdc
@@ -275,7 +275,7 @@ MODE=$(1) CORNER=$(2) NUM_CORES=$(FLAT_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(PNR_TOOL) -no_init -no_splash -threads $(FLAT_THREADS) -exit flow/flat_timing.tcl > $(5)/$(1)_$(2).log 2>&1
 endef
 
-$(FLAT_DIR)/%.result: $(FLAT_INPUTS) flow/flat_timing.tcl flow/read_constraints.tcl $(wildcard constraints/bateleur_dsa/*.sdc)
+$(FLAT_DIR)/%.result: $(FLAT_INPUTS) flow/flat_timing.tcl flow/read_kit.tcl flow/read_constraints.tcl $(wildcard constraints/bateleur_dsa/*.sdc)
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(call flat_timing_run,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),constraints/bateleur_dsa/$(firstword $(subst _, ,$*)).sdc,$(SLICE_DIR)/final.spef,$(@D)) \
