@@ -1,0 +1,47 @@
+Top, second whole sign-off
+==========================
+
+We ran the sign-off command whole on the top of run top-14 (commit ff2cb92
+for the layout, the slices of run slice-10, whose own run had passed), after
+the slice's passing run on the same GDS and RTL.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, placement, coverage, grid,
+         gatesim, equiv, rtl, macros, power, lvs, parasitics, corners,
+         mutants, ir
+   PASS  crossings    16 of 16 items passed
+   FAIL  electrical   24 of 25 items passed
+         fail port_buffers: 312 ports meet logic with no buffer or pad between
+   FAIL  slack        78 of 84 items passed
+         fail hold/shift/SS: -0.039295 ns, u_cfg_ring.g_descriptor[7].g_register[1].g_base.value[9]/QN
+              to u_cfg_ring.g_descriptor[1].g_register[0].g_base.value[6]/SI; 66 of 16317 endpoints miss
+         fail output_hold/shift/SS: -0.11679 ns, u_cfg_ring.ring_out_data[40]/QN to ring_out_data[40];
+              24 of 390 endpoints miss
+         (TT and FF alike: -39.7 and -41.2 ps on scan inputs, -87.8 and -69.8 ps on outputs)
+
+What the failures show:
+
+* ``port_buffers``: the top's flow had port buffering off, so its pins meet
+  logic directly. The buffering that the slice uses would also have buffered
+  ``ring_clk`` and ``tck``, which it took for data ports, so it needs the list
+  of clock ports to leave alone.
+* ``hold/shift``: chain paths inside the ring domain. The top's flow repaired
+  hold only with the functional constraints, which hold ``scan_en`` low, so no
+  repair saw a scan input there. The slice runs a second hold repair with
+  ``scan_en`` free, which the top had switched off.
+* ``output_hold/shift``: in shift the output budgets count from the scan
+  clock's mean arrival at the registers, which the core's registers set. The
+  ring's registers are clocked earlier through their own controller, so
+  ``ring_out_data`` changes before that reference.
+
+Crossings, rtl and equiv, which had failed on the first run for want of
+configuration entries, pass. The static drop, fed from the bumps under 16 um
+pads, passes the top's 2.0% share.
+
+A scratch run on the same slices (top-15) switched on the port buffers, with
+the four clock ports left out, and the second hold repair. The flow then read
+shift hold -30.3 ps before and +6.0 ps after that repair, setup -0.0 ps at
+SS and hold +8.4 ps at FF. Sign-off's electrical and slack checks had not
+reported on it when this record was written, so the change is not part of
+the flow yet.
