@@ -40,8 +40,23 @@ configuration entries, pass. The static drop, fed from the bumps under 16 um
 pads, passes the top's 2.0% share.
 
 A scratch run on the same slices (top-15) switched on the port buffers, with
-the four clock ports left out, and the second hold repair. The flow then read
-shift hold -30.3 ps before and +6.0 ps after that repair, setup -0.0 ps at
-SS and hold +8.4 ps at FF. Sign-off's electrical and slack checks had not
-reported on it when this record was written, so the change is not part of
-the flow yet.
+the four clock ports left out, and the second hold repair with ``scan_en``
+free. The flow read shift hold -30.3 ps before and +6.0 ps after that repair,
+setup -0.0 ps at SS and hold +8.4 ps at FF. Sign-off's electrical and slack
+checks on it (``--only electrical,slack``) gave:
+
+.. code-block:: text
+
+   FAIL  electrical   24 of 25 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_clk
+   FAIL  slack        81 of 84 items passed
+         fail hold/shift/SS: -0.11693 ns, u_commit_ctrl.state[2]/QN to
+              u_distributor.g_slice[1].stage_desc[34]/SI; 305 of 16317 endpoints miss
+         fail hold/shift/FF: -0.067611 ns; 496 of 16317 endpoints miss
+
+The ring outputs' hold passed there, because the port buffers delay them.
+The scan-input holds got worse: the flow's repair times the chains under the
+functional clocks, and in shift the controllers' trees for the core, ring and
+TAP domains stand up to 300 ps apart, which it does not see. The next step is
+a hold repair under the shift constraints themselves, with ``scan_clk``
+buffered as a data port outside shift. Top-15 is not part of the flow.
