@@ -9,7 +9,7 @@ caches the per-quad metadata in two 128x64 SRAMs a slice, merges quads into
 channels. It is built in ASAP7 for a 943 ps core clock at SS, as eight
 hardened `dsa_slice` partitions under the `bateleur_dsa` top.
 
-![slice placement](runs/dsa_slice.png)
+![routed slice, run slice-10](runs/dsa_slice.png) ![routed top, run top-14](runs/bateleur_dsa.png)
 
 The design is **not signed off**. Both levels are built at full size and
 routed to GDS, the top with the eight slices as macros, and each has been
