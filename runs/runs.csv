@@ -64,5 +64,5 @@ top-flat-3,bateleur_dsa,top-13 with slice-10,flat timing,7.5,0,-61.0,,not run,11
 top-14,bateleur_dsa,no lockup beside falling-edge flops (commit ff2cb92) with slice-10 views,routed,16.0,0,5.5,none,0 router markers,11010,204391,top_flat_timing_1.rst
 top-flat-4,bateleur_dsa,top-14 with slice-10,flat timing,14.1,0,-188.3,,not run,11010,204391,top_flat_timing_1.rst
 slice-signoff-4,dsa_slice,slice-10 (commit 34e02bb),whole sign-off: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,slice_signoff_2.rst
-top-signoff-2,bateleur_dsa,top-14 with slice-10 (commit ff2cb92),whole sign-off,16.0,0,-41.2,none,not reported when recorded,11010,204391,top_signoff_2.rst
+top-signoff-2,bateleur_dsa,top-14 with slice-10 (commit ff2cb92),whole sign-off: 23 pass; slack electrical fail; audit timed out,14.1,0,-116.8,none,0 (drc passes),11010,204391,top_signoff_2.rst
 top-15,bateleur_dsa,top-14 flow with port buffers and the shift hold repair (scratch; not landed; sign-off shift hold -116.9 ps),routed,-0.0,0,8.4,none,0 router markers,11248,204391,top_signoff_2.rst

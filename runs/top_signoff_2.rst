@@ -36,8 +36,28 @@ What the failures show:
   ``ring_out_data`` changes before that reference.
 
 Crossings, rtl and equiv, which had failed on the first run for want of
-configuration entries, pass. The static drop, fed from the bumps under 16 um
-pads, passes the top's 2.0% share.
+configuration entries, pass, as do drc (410 windows sampled), routing, lvs,
+levels and mutants (93% and 80%). The static drop, fed from the bumps under
+16 um pads, is 1.04% on VSS and 0.97% on VDD against the 2.0% share, with the
+slices drawing the 15.5 mW of their own run each (power 136.8 mW in all).
+Setup passes in every mode (+14.1 ps at SS in function mode).
+
+The run ended:
+
+.. code-block:: text
+
+   ERROR sdc, exceptions, clocks, constrained: openroad had not finished after
+         60 minutes (patience = 3 triples every time-out); see timing/func/SS/audit.log
+   ERROR record: runs/signoff.csv has no row for bateleur_dsa
+   SIGNOFF FAIL bateleur_dsa (not signed off): 23 passed; failed: slack, clocks,
+         electrical, sdc, constrained, exceptions, record
+
+The constraint audit ran while the machine also ran CI and the timing checks
+of top-15, so these four checks were not judged. They stand in the pending
+list as not judged, and the next top run takes ``patience = 3``.
+``make check-targets`` on slice-10 and top-14 passes: SLVT 4.0% of the
+block's cells, hold buffers 1.93% and 4.20%, drop 0.32% and 1.04% at the
+workload's power and 1.70% at 1.25 times it.
 
 A scratch run on the same slices (top-15) switched on the port buffers, with
 the four clock ports left out, and the second hold repair with ``scan_en``

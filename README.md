@@ -41,7 +41,7 @@ come from the sign-off command's bench runs on the frozen RTL.
 | scan chains | at most 1,500 flops, within 2% | top 40 chains of 1,204 to 1,207, 80 lockup latches | top-14, floorplan check |
 | slice outline and utilization | 1:1.6 at 54% | 1.63 high over wide, 57.9% with the tree and repair | slice-10, floorplan check |
 | channels between slices | at most 12 um | 8.53 um | top-14, floorplan check |
-| static IR drop | 0.4% slice, 2.0% top at the workload's power, 3% at 1.25 times | slice 0.32%, top under 2.0% (sign-off's ir passes), total in `make check-targets` | slice-signoff-4; top-signoff-2; `make check-targets` |
+| static IR drop | 0.4% slice, 2.0% top at the workload's power, 3% at 1.25 times | slice 0.32%, top 1.04%, 1.70% together at 1.25 times | slice-signoff-4; top-signoff-2; `make check-targets` |
 | mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, top 93.3% and 80% | sign-off's mutant check at each level |
 | coverage | 90% of lines and branches | passed at both levels | slice-signoff-4; top-signoff-2 |
 | scan shift, BIST, four-state and capture simulations | pass | all pass on the routed netlists (scan, BIST) and the RTL (four-state, capture) | slice-10, top-14 |
@@ -50,11 +50,13 @@ come from the sign-off command's bench runs on the frozen RTL.
 
 - The slice signs off (`SIGNOFF PASS`, run slice-signoff-4, recorded in
   `runs/signoff.csv`).
-- The top's whole sign-off on top-14 (`runs/top_signoff_2.rst`) fails
-  electrical on 312 unbuffered ports and slack on hold in shift mode: scan
-  inputs inside the ring domain (-41.2 ps at FF) and the ring outputs against
-  the scan clock's mean arrival (-116.8 ps at SS). Both stand in
-  `signoff/pending` with their figures.
+- The top's whole sign-off on top-14 (`runs/top_signoff_2.rst`) passes 23
+  checks and fails electrical on 312 unbuffered ports and slack on hold in
+  shift mode: scan inputs inside the ring domain (-41.2 ps at FF) and the
+  ring outputs against the scan clock's mean arrival (-116.8 ps at SS). Its
+  constraint audit timed out after 60 minutes, so sdc, exceptions, clocks and
+  constrained were not judged, and the top has no recorded passing run. Each
+  stands in `signoff/pending`.
 - Flat timing meets setup in every mode but misses hold on port paths, whose
   budgets it counts from a mean arrival that takes in the slices' registers.
 - The top's own size is about three times its estimate, set by the run
