@@ -549,47 +549,41 @@ and stay as their LEF pins. The merge fails on any cell left empty.
 Results
 ~~~~~~~
 
-The last routed runs (run records "Slice, clock tree to GDS" and "Top,
-clock tree to GDS"):
+The layouts of runs slice-10 and top-14, which went through the sign-off
+command whole (run records *Slice, second and third whole sign-off* and *Top,
+second whole sign-off*):
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - slice (slice-6)
-     - top (top-8)
-   * - setup WNS, TNS at SS
-     - +25.2 ps, 0
-     - -181.4 ps, -0.69 ns
-   * - hold WNS at FF
-     - +6.5 ps
-     - +8.0 ps
-   * - clock latency at SS (tree builder)
-     - 198 to 218 ps
-     - 422 to 699 ps
-   * - largest clock-pin slew at SS
-     - 53.0 ps
-     - 55.6 ps
+     - slice (slice-10)
+     - top (top-14)
+   * - setup at SS, flow's final report
+     - +23.4 ps
+     - +16.0 ps
+   * - setup and hold by sign-off, every mode
+     - +31.0 ps, +11.6 ps
+     - +14.1 ps; hold misses in shift only (-116.8 ps)
    * - hold buffers
-     - 1.50% of cell area
-     - 6.27% of cell area
+     - 1.93% of cell area
+     - 4.20% of cell area
    * - SLVT cells
-     - 4.0%
-     - 5.2%
+     - 3.5%
+     - 5.8%
    * - cell area, cells
-     - 4,132 um2, 28,854
-     - 11,706 um2, 80,086
-   * - router markers, antenna nets
-     - 0, 0
-     - 0, 0
-   * - static drop, VDD and VSS
-     - 0.70%, 0.61%
-     - 1.07%, 2.63%
+     - 4,166 um2, 29,221
+     - 11,010 um2, 70,617
+   * - router markers, sign-off DRC
+     - 0, pass
+     - 0, pass (410 windows sampled)
+   * - static drop by sign-off, VDD and VSS
+     - 0.32% worst
+     - 0.97%, 1.04%
 
-The static drop estimates use the timer's default activity, since the
-workload's activity is not yet read, and count 3 mW for each SRAM. At the
-top, the bumps are the sources and each slice draws what its own estimate
-gives. Neither level has been through the sign-off command yet.
+The drops are sign-off's, at the workload's activity with 3 mW added for each
+SRAM. At the top the bumps feed the grid through five points along the strap
+under each 16 um pad, and each slice draws the power of its own run.
 
 Floorplan check
 ---------------
@@ -646,9 +640,10 @@ Open points
 * The top's tree reaches its registers up to 700 ps after the clock port,
   and the 5% derates turn that into hold padding at every port. The kit's
   delay cells keep the hold buffers at 6.3% of the top's cell area, under 8%.
-* The drop estimates (slice 0.70%, top 2.63% on VSS) are over the levels'
-  shares, at the timer's default activity; the workload's activity decides
-  the M5 pitch and the top's bumps.
+* The flow's drop estimates (slice 0.70%, top 2.63% on VSS, with one feed
+  point a bump and the timer's default activity) were over the levels'
+  shares. Sign-off, at the workload's activity and with the bump feed points
+  of ``signoff/bateleur_dsa.power.toml``, reads 0.32% and 1.04%.
 * The clock slew limit stands at the typical corner, which the flow does not
   load; the figures here are at SS.
 * Neither level has been through the sign-off command, so DRC, LVS and the
