@@ -55,8 +55,9 @@ come from the sign-off command's bench runs on the frozen RTL.
   shift mode: scan inputs inside the ring domain (-41.2 ps at FF) and the
   ring outputs against the scan clock's mean arrival (-116.8 ps at SS). Its
   constraint audit timed out after 60 minutes, so sdc, exceptions, clocks and
-  constrained were not judged, and the top has no recorded passing run. Each
-  stands in `signoff/pending`.
+  constrained were not judged on the routed top (they pass in the early
+  sign-off of the synthesized top in CI), and the top has no recorded passing
+  run. The failures and the record stand in `signoff/pending`.
 - Flat timing meets setup in every mode but misses hold on port paths, whose
   budgets it counts from a mean arrival that takes in the slices' registers.
 - The top's own size is about three times its estimate, set by the run
