@@ -71,3 +71,10 @@ min = 0.9
 [[goal]]
 figure = "bench_quad_to_burst_cycles"
 max = 14
+
+# OUTLINE
+# 2:1, set by two rows of slices at their outline, the arm and the core margins
+
+[[goal]]
+figure = "die_area_um2"
+max = 206000

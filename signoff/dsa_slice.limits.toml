@@ -24,3 +24,11 @@ uncertainty_ns = [0.008, 0.028]
 
 [power]
 macro_mw.fakeram7_128x64 = 3.0
+
+# OUTLINE
+# 1:1.6 at 54% utilization of the frozen netlist after scan, with one row step
+# of rounding
+
+[[goal]]
+figure = "die_area_um2"
+max = 9420
