@@ -24,15 +24,15 @@ gets one ``DLLx1`` lockup latch.
    :header-rows: 1
 
    * - quantity
-     - last routed slice
-   * - cells, after scan (4,192 flops as ``SDFH``, 5 lockup latches)
-     - 3,860 um2
+     - slice-10
+   * - cells, after scan (4,171 flops as ``SDFH``, 5 lockup latches)
+     - 3,856 um2
    * - SRAMs, 2 x 16.72 x 21.6 um
      - 722 um2
    * - core at 54%
-     - 71.44 x 118.80 um (440 rows of 1,323 sites)
+     - 71.39 x 118.80 um (440 rows of 1,322 sites)
    * - die
-     - 75.76 x 123.12 um, height over width 1.625
+     - 75.71 x 123.12 um, height over width 1.626
 
 The core is inset 2.16 um from the die on every side. Rows come in steps of
 eight (2.16 um), so that an SRAM flush with the north core edge keeps its M4
@@ -140,8 +140,10 @@ The slice's share of the drop is 0.4% (below). With the timer's default
 activity, the placed slice draws about 18 mW and its drop is estimated at
 1.2% to 1.3%, peaking over a dense cluster of adders; an M5 pitch of 1.08 um
 halves that. We keep 2.16 um until the workload's activity is known (run records
-"Slice, first placement" and "Slice grid pitch"). The routed slice of a later
-netlist reads 0.66% on VDD and 0.74% on VSS at 26.9 mW, by the same method.
+"Slice, first placement" and "Slice grid pitch"). The routed slice of run
+slice-5 reads 0.66% on VDD and 0.74% on VSS at 26.9 mW, by the same method.
+Sign-off, at the workload's activity, reads 0.32% at 15.5 mW on slice-10
+(run slice-signoff-4), so the pitch stays 2.16 um.
 
 Top
 ---
@@ -162,17 +164,17 @@ width. The trunk takes what four slices and two channels leave:
    :header-rows: 1
 
    * - quantity
-     - last routed top
+     - top-14
    * - slice
-     - 75.76 x 123.12 um
+     - 75.71 x 123.12 um
    * - arm
      - 69.12 um
    * - die
      - 639.36 x 319.68 um
    * - trunk
-     - 314.71 um
+     - 314.93 um
    * - channels
-     - 8.48 um (8.64 um before the snap of the slice origins)
+     - 8.53 um (8.64 um before the snap of the slice origins)
 
 Slices are placed by query on the master ``dsa_slice`` and ordered by the
 index in their instance names: slices 0 to 3 west to east in the upper row,
@@ -186,8 +188,8 @@ They hold no cells: the tap step drops row pieces under 14 um.
 The arm started at 69.12 um, the nearest step to 70 um. At the trunk end it
 carries the ports of the four slices on that side, about 860 signals. It has
 1,440 M4 tracks and 1,080 M6 tracks, so half the tracks suffice. The first
-global route of the top left at most 6 gcell edges over their adjusted
-capacity, all with free tracks, so we keep 69.12 um.
+global route of the top (run top-1) left at most 6 gcell edges over their
+adjusted capacity, all with free tracks, so we keep 69.12 um.
 
 Pins
 ~~~~
@@ -269,11 +271,12 @@ Power grid and bumps
 
 Each rail has a bump every 50 um along its own M9 straps, the VSS array
 offset by 25 um in both directions, so both arrays are on a 50 um square
-grid over the whole block. The flow writes their places to ``bumps.csv`` in
-the top's build folder, for the sign-off run's feed points. Vias from M6 to
-M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um,
-because the default via arrays break the kit's via spacing; no DRC has run on
-the grid yet.
+grid over the whole block, 91 VDD and 72 VSS bumps in all. The flow writes
+their places to ``bumps.csv`` in the top's build folder, for the sign-off
+run's feed points. Vias from M6 to M7 use a cut pitch of 0.078 um and those
+from M8 to M9 one of 0.114 um, because the default via arrays break the kit's
+via spacing. Sign-off DRC passes with this grid at both levels (runs
+slice-signoff-4 and top-signoff-2).
 
 IR drop split
 ~~~~~~~~~~~~~
@@ -356,7 +359,7 @@ lockup latches do not.
      - 370 to 372 (one of them the falling-edge ``tdo``), then a slice
        chain: 1,204 to 1,207 flops
 
-The figures are those of runs slice-10 and top-14. The top chains are 0.2%
+The figures are those of runs slice-10 and top-14. The top chains are 0.25%
 apart and 293 flops under the limit of 1,500, with 80 lockup latches.
 
 Flow
@@ -598,7 +601,7 @@ settings, and fails unless every item holds:
      - slice
      - top
    * - settings
-     - utilization 54%, aspect 1.6, 4 chains
+     - utilization 54%, aspect 1.6, 5 chains
      -
    * - outline
      - height over width 1.6 within 2%
@@ -622,9 +625,9 @@ settings, and fails unless every item holds:
      - flow and pins up to M6, supply pins on M6 only
      - flow and pins up to M7, grid on M8 and M9
    * - chains
-     - 4 chains, lengths within 2%, at most 1,500, every scan flop once,
+     - 5 chains, lengths within 2%, at most 1,500, every scan flop once,
        traced pin to pin, ended by a lockup latch
-     - the same with 32 chains, each entering its slice through a lockup latch
+     - the same with 40 chains, each entering its slice through a lockup latch
 
 The utilization band allows 6 points for taps and repair before the clock
 tree. ``make check-floorplan-test`` runs the check on
@@ -634,18 +637,19 @@ north edge, and passes only if the check refuses it.
 Open points
 -----------
 
-* The top misses setup at SS by 181.4 ps on four chain inputs
-  (``scan_in[36]`` to ``scan_in[39]``) into registers of the ring clock,
-  which the functional constraints time on ``clk``.
-* The top's tree reaches its registers up to 700 ps after the clock port,
-  and the 5% derates turn that into hold padding at every port. The kit's
-  delay cells keep the hold buffers at 6.3% of the top's cell area, under 8%.
-* The flow's drop estimates (slice 0.70%, top 2.63% on VSS, with one feed
-  point a bump and the timer's default activity) were over the levels'
-  shares. Sign-off, at the workload's activity and with the bump feed points
-  of ``signoff/bateleur_dsa.power.toml``, reads 0.32% and 1.04%.
+* The top's flow has port buffering off, so 312 of its ports meet logic with
+  no buffer, and it repairs hold only under the functional constraints, so
+  shift hold misses inside the ring domain and at the ring outputs (run
+  record *Top, second whole sign-off*). ``signoff/pending`` keeps the figures.
+* The top's tree reached its registers up to 700 ps after the clock port in
+  run top-8, and the 5% derates turn that into hold padding at every port. The kit's
+  delay cells keep the hold buffers at 4.20% of the top's cell area (top-14),
+  under 8%.
+* The flow's own drop estimate on top-14 reads 2.59% on VSS, with one feed
+  point a bump and the timer's default activity, over the top's share.
+  Sign-off, at the workload's activity and with the bump feed points of
+  ``signoff/bateleur_dsa.power.toml``, reads 1.04% (top-signoff-2).
 * The clock slew limit stands at the typical corner, which the flow does not
-  load; the figures here are at SS.
-* Neither level has been through the sign-off command, so DRC, LVS and the
-  mode and corner timing of sign-off are not known. The SRAMs stand in the
-  GDS as their LEF pins, since the kit ships no layout of them.
+  load, and the figures here are at SS.
+* The SRAMs stand in the GDS as their LEF pins, since the kit ships no layout
+  of them. Sign-off's LVS takes them as black boxes.

@@ -45,7 +45,9 @@ takes more than 300 s. The target runs outside CI and needs the Debian package
      - no error
 
 The whole target took 2 min 40 s of wall time, with translation and
-compilation included.
+compilation included. These figures are from the run of ``make model`` on the
+models as they landed (commit 260a438), which have not changed since. Its log
+is not kept.
 
 Each model has a block of design-choice constants at its top, set to the rule
 the RTL follows. Setting one to ``false`` (``FILL_LIFETIME`` to 2) reproduces
@@ -156,7 +158,7 @@ quads in the one burst.
      - 4 a plane
    * - coalescer entries
      - 2
-     - ``COALESCE_ENTRIES`` (16 planned)
+     - ``COALESCE_ENTRIES`` (17)
    * - metadata request queue and fabric queue
      - 2 and 2
      - set by the RTL
@@ -213,7 +215,7 @@ The models forced these choices. Each was open in the plan.
 * The victim's write-back is queued in the same step as the install, ahead of
   any later metadata read (rules 6, 7).
 * A pair's metadata read and write use one channel and the fabric keeps their
-  order (rule 8). *Bateleur-DSA interface* does not say this yet.
+  order (rule 8). *Bateleur-DSA interface*, section *Addresses*, states it.
 * The generation bit survives the core reset and covers a fill that outlives
   one reset (rules 9, 10).
 * A read behind a miss takes its coalescer entry at S5 in slice order and the
@@ -308,10 +310,8 @@ the model's, at the smallest size. The testbench repeats them with real quads.
 Open points
 -----------
 
-* *Bateleur-DSA interface* gives a channel only for bursts. Rule 8 needs the
-  channel of a metadata write to follow its element, as its read does, and
-  needs the fabric to keep one channel's requests to one element in order.
-  The testbench's fabric model starts the oldest request whose bank is idle,
-  so it must keep that order too.
-* The generation flop has no reset, so the four-state run after reset sees it
-  unknown in the fill tag of metadata reads.
+* The pipeline model follows the plan's stages as they were when it was
+  written (S3 to S6). The RTL later moved the merge into S4 (commit 0a35952),
+  and the model has not been changed since.
+* The generation flop has no reset, so the four-state run after reset gives it
+  a start value, as silicon would have one.

@@ -24,12 +24,12 @@ distributor, the crossbar, the configuration ring and the test logic.
      - ``dsa_slice``
      - ``u_slice_0`` to ``u_slice_7``
      - 26,000 cells and two ``fakeram7_128x64``
-     - 26,904 cells at the first synthesis, 24,529 at the second
+     - 25,837 cells (slice-signoff-4), 26,904 at the first synthesis (slice-1)
    * - top
      - ``bateleur_dsa``
      - 1
      - 16,000 cells of its own
-     - 46,067 cells of its own
+     - 45,993 cells of its own (top-signoff-2)
 
 The top is about three times its estimate. Sizing gives the cause.
 
@@ -67,7 +67,7 @@ uncertainties are given in *Bateleur-DSA constraints*.
 Function and pipeline
 ---------------------
 
-A quad goes through the top in three cycles, through a slice in eight, and
+A quad goes through the top in three cycles, through a slice in seven, and
 through the crossbar in three. Each quad is steered to a slice by its screen
 tile, ``slice = tx[2:0] ^ ty[2:0]``. A tile and its metadata word belong to one
 slice.
@@ -360,8 +360,8 @@ Sizing
      - 8 a channel
      - fixed by the interface
    * - ``SLICE_CHAINS``
-     - 4
-     - first synthesis (see Scan)
+     - 5
+     - chain lengths of the routed slice (see Scan)
 
 Slice
 ~~~~~
@@ -369,39 +369,37 @@ Slice
 The throughput study rules out 8 coalescer entries, which fall just short of
 0.9 on the lowest seed, so the range left for the size trim is 16 to 32.
 ``COALESCE_ENTRIES`` is set after synthesis of the slice. The first synthesis
-gave 26,904 cells at 16 entries. Once the slice's long paths were fixed in RTL,
-16 entries gave 25,187 cells, 17 gave 26,173 and 18 gave 26,483, so the value
-is 17, the nearest to 26,000. The workload run gives 0.929 quads per slice
-cycle at 17 entries (seed 1).
+gave 26,904 cells at 16 entries (slice-1). Once the slice's long paths were
+fixed in RTL, 16 entries gave 25,187 cells (slice-5). The trim syntheses of
+commit aa2a1af, which are not kept as runs, gave 26,173 cells at 17 entries
+and 26,483 at 18, so the value is 17, the nearest to 26,000. The slice that
+signed off has 25,837 cells at 17 entries (slice-signoff-4), and its workload
+run gives 0.929 quads per slice cycle (seed 1).
 
 .. list-table:: Slice cells against ``COALESCE_ENTRIES``, first slice RTL
    :header-rows: 1
 
    * - entries
      - synthesis
-     - Yosys cell count
    * - 8
      - 20,615
-     - 23,998
    * - 16
-     - 26,904
-     -
+     - 26,904 (slice-1)
    * - 24
      - 32,967
-     -
-   * - 32
-     -
-     - 39,599
 
-The table is from the first slice RTL; the figures above are from the RTL as it
-stands.
+The table is from the first slice RTL, and the figures above are from later
+RTL.
 
 Top
 ~~~
 
 The top's synthesis with ``WINDOW_RUNS`` = 8, with the slices as macros, has
-46,083 cells (46,041 logic cells). The whole block is therefore
-8 x 26,173 + 46,083 = 255,467 cells against the 224,000 planned.
+45,993 cells, 45,965 of them logic cells (top-signoff-2). The whole block is
+therefore 8 x 25,837 + 45,993 = 252,689 cells against the 224,000 planned.
+
+The breakdown by unit is of an earlier synthesis of the top, of 46,067 cells,
+which the plan recorded at commit 987df2c and no run record keeps.
 
 .. list-table:: Top cells by unit
    :header-rows: 1
@@ -439,9 +437,6 @@ These two units alone, 24,207 cells, exceed the whole estimate. The windows are
 what reaches the workload's throughput (see Throughput study), and the slots
 are needed because the fills for one slice can arrive on four channels in one
 cycle. No function is cut to reach a number.
-
-With the second slice synthesis the block holds 8 x 24,529 + 46,067 = 242,299
-cells before placement, against about 224,000 as placed in the specification.
 
 Throughput study
 ----------------
@@ -586,8 +581,10 @@ on the RTL (``+test=workload``, same raster, same window of 5,000 cycles after
    * - 3
      - 0.9187
 
-These come from the slice with the merge in S4 and work-conserving issue. With
-the merge in a stage of its own the same runs gave 0.8983, 0.9022 and 0.9123,
+These come from the slice with the merge in S4 and work-conserving issue, at
+16 coalescer entries (commit 0a35952), and are not kept as runs. At 17 entries
+the sign-off bench gives 0.929 on seed 1 (slice-signoff-4). With the merge in
+a stage of its own the same runs gave 0.8983, 0.9022 and 0.9123,
 because the room rule then reserved entries for ten parts of two-plane writes
 and left only six of the sixteen entries for bursts.
 
@@ -800,18 +797,19 @@ which must stay at or under 1,500.
 
    * - part
      - flops
-   * - slice at ``COALESCE_ENTRIES`` = 17, routed, ``F_slice``
-     - 4,192
-   * - top, synthesis with ``WINDOW_RUNS`` = 8, ``F_top``
-     - 14,826 (14,850 less the 24 controller flops)
+   * - slice at ``COALESCE_ENTRIES`` = 17, routed, ``F_slice`` (slice-10)
+     - 4,171
+   * - top, routed, ``F_top`` (top-14)
+     - 14,838 (14,862 less the 24 controller flops)
    * - top chain at K = 4
-     - 463 to 464 + 1,048 = 1,511 to 1,512, over the limit
-   * - top chain at K = 5
-     - 370 to 371 + 838 to 839 = 1,208 to 1,210
+     - 463 to 464 + 1,042 to 1,043 = 1,505 to 1,507, over the limit
+   * - top chain at K = 5 (top-14)
+     - 370 to 372 + 834 to 835 = 1,204 to 1,207
 
-K was 4 until the slice grew to 17 coalescer entries and registered its inputs;
-its routed chains then held 1,048 flops each, which put every top chain over
-1,500. K = 5 leaves about 290 flops a chain.
+K was 4 until the slice grew to 17 coalescer entries and registered its
+inputs. Its routed chains then held 1,048 flops each (slice-6), which put
+every top chain over 1,500. K = 5 leaves 293 flops under the limit on the
+longest chain.
 
 Floorplan
 ---------
@@ -828,8 +826,8 @@ The floorplan is specified in *Bateleur-DSA floorplan*. In short:
   the arm, in the distributor's order.
 * Channels between slices in a row are at most 12 um wide.
 
-Its sizes come from the second slice synthesis and the first top synthesis.
-The flow recomputes them from the netlist it is given.
+The flow recomputes its sizes from the netlist it is given. *Bateleur-DSA
+floorplan* gives those of runs slice-10 and top-14.
 
 Verification
 ------------
@@ -872,11 +870,11 @@ test, and the function sign-off in CI includes coverage.
 Open points
 -----------
 
-* The workload run meets 0.9 quads per slice per cycle at 0.929 (seed 1), a
-  small margin. The room rule still reserves an entry for each part in S3 and
-  S4, including parts that will merge; counting only real allocations would
-  add margin.
-* The top has 45,993 cells after synthesis against its estimate of 16,000
-  (see Sizing).
+* The workload run meets 0.9 quads per slice per cycle at 0.929 (seed 1,
+  sign-off bench of slice-signoff-4), a small margin. The room rule still
+  reserves an entry for each part in S3 and S4, including parts that will
+  merge, and counting only real allocations would add margin.
+* The top has 45,993 cells after synthesis (top-signoff-2) against its
+  estimate of 16,000 (see Sizing).
 * The misses of the latest sign-off runs stand in ``signoff/pending`` with
   their figures.

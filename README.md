@@ -9,85 +9,68 @@ caches the per-quad metadata in two 128x64 SRAMs a slice, merges quads into
 channels. It is built in ASAP7 for a 943 ps core clock at SS, as eight
 hardened `dsa_slice` partitions under the `bateleur_dsa` top.
 
-![routed slice, run slice-10](runs/dsa_slice.png) ![routed top, run top-14](runs/bateleur_dsa.png)
+<img src="runs/bateleur_dsa.png" width="480" alt="routed top with its eight slices, run top-14">
 
-The design is **not signed off**. Both levels are built at full size and
-routed to GDS, the top with the eight slices as macros, and each has been
-through the sign-off command whole. Open items are listed below and in
-`signoff/pending`.
+The routed top of run top-14, 639 x 320 um, with its eight slices in two rows
+and the spine between them (a single slice is in
+[runs/dsa_slice.png](runs/dsa_slice.png)).
 
-The RTL is frozen at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL
-freeze*). An RTL change now needs a reason from a report, a review or a
-failing test, and coverage is part of the function sign-off in CI.
+The design is **not signed off**. The slice passes the sign-off command, and
+the top has been through it whole with the misses listed below. The RTL is
+frozen at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL freeze*).
 
-## Targets
+## Targets and results
 
-Figures name the run that made them. `runs/runs.csv` has every layout run and
-`runs/*.rst` the records of the runs that decided something. Bench figures
-come from the sign-off command's bench runs on the frozen RTL.
+Each figure names its run and the commit it was built from. `runs/runs.csv`
+lists the layout and sign-off runs, `runs/signoff.csv` the slice's passing
+sign-off, and `runs/*.rst` the records. Bench figures are from the sign-off
+command's bench runs, which give the same figures at both levels.
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| core clock, setup at SS | 943 ps | slice +31.0 ps (sign-off), top +16.0 ps (flow's final report; sign-off's setup items pass) | slice-signoff-4; top-signoff-2 |
-| hold at FF, every mode | met | slice +11.6 ps (sign-off, all four modes), top +5.5 ps in function mode; shift misses by 41.2 ps on scan inputs and 116.8 ps on ring outputs | slice-signoff-4; top-signoff-2 |
-| flat timing across the hierarchy | met in every mode | setup met (worst +14.1 ps); hold misses on port paths only (-11.5 ps at FF on 164 inputs, -188.3 ps at SS on 106 ring outputs in shift) | top-flat-4 |
-| sustained workload | at least 0.9 quads per slice cycle | 0.929 | bench `+test=workload`, seed 1 |
-| quad accepted to burst issued | at most 14 cycles | 13 (first burst), 14 (second burst of a two-plane quad) | bench `+test=latency` |
-| SLVT share | at most 28% of cells | slice 3.5%, top 5.8% | slice-10; top-14 |
-| hold buffers | under 8% of cell area | slice 1.93%, top 4.20% | slice-10; top-14 |
-| slice size | about 26,000 cells | 25,837 synthesized, 29,221 routed | slice-10 |
-| top size | about 16,000 cells | 45,993 synthesized | top-14; *Bateleur-DSA plan*, section *Sizing* |
-| whole block | about 224,000 cells | 252,689 synthesized | 8 x slice + top |
-| scan chains | at most 1,500 flops, within 2% | top 40 chains of 1,204 to 1,207, 80 lockup latches | top-14, floorplan check |
-| slice outline and utilization | 1:1.6 at 54% | 1.63 high over wide, 57.9% with the tree and repair | slice-10, floorplan check |
-| channels between slices | at most 12 um | 8.53 um | top-14, floorplan check |
-| static IR drop | 0.4% slice, 2.0% top at the workload's power, 3% at 1.25 times | slice 0.32%, top 1.04%, 1.70% together at 1.25 times | slice-signoff-4; top-signoff-2; `make check-targets` |
-| mutants | 85% of 30, 70% of 20 in control | slice 100% and 95%, top 93.3% and 80% | sign-off's mutant check at each level |
-| coverage | 90% of lines and branches | passed at both levels | slice-signoff-4; top-signoff-2 |
-| scan shift, BIST, four-state and capture simulations | pass | all pass on the routed netlists (scan, BIST) and the RTL (four-state, capture) | slice-10, top-14 |
+| target | limit | measured | run | commit |
+| --- | --- | --- | --- | --- |
+| setup at SS | 943 ps | slice +31.0 ps, top +14.1 ps | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
+| hold at FF, every mode | met | slice +11.6 ps; top +4.8 ps outside shift, and in shift -41.2 ps on scan inputs and -116.8 ps (SS) on ring outputs | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
+| flat timing of the top with its slices | met in every mode | setup +14.1 ps; hold misses at ports only, -11.5 ps (FF, 164 inputs) and -188.3 ps (SS, 106 ring outputs in shift) | top-flat-4 | ff2cb92 |
+| sustained workload | at least 0.9 quads per slice cycle | 0.929 (seed 1) | bench of slice-signoff-4 | 34e02bb |
+| quad accepted to burst issued | at most 14 cycles | 13 for depth bursts, 14 for stencil bursts | bench of slice-signoff-4 | 34e02bb |
+| SLVT share | at most 28% of cells | slice 3.5%, top 5.8%, block 4.0% | slice-10, top-14 | 8dfee5d, ff2cb92 |
+| hold buffers | under 8% of cell area | slice 1.93%, top 4.20% | slice-10, top-14 | 8dfee5d, ff2cb92 |
+| scan chains | at most 1,500 flops, within 2% | 40 chains of 1,204 to 1,207 flops | top-14 | ff2cb92 |
+| slice outline | 1:1.6 at 54% | 1:1.626, 54.0% at the floorplan, 58.1% routed | slice-10 | 8dfee5d |
+| channels between slices | at most 12 um | 8.53 um | top-14 | ff2cb92 |
+| static IR drop | 3% at 1.25 times the workload's power | 1.70% (slice 0.32%, top 1.04% at the workload's power) | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
+| size | about 26,000 cells a slice, 16,000 in the top | slice 25,837, top 45,993, block 252,689 (synthesized) | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
+| mutants | 85% of all, 70% of control | slice 100% and 95%, top 93.3% and 80% | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
+| coverage | 90% of lines and branches | slice 99.3% and 99.4%, top 99.1% and 97.8% | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
+| scan shift and BIST on the routed netlists | pass | pass | slice-10, top-14 | 8dfee5d, ff2cb92 |
+| four-state and capture simulations of the RTL | pass | pass | frozen RTL | d4cd4a2 |
 
-## Open items
+The SLVT share of the block and the drop at 1.25 times the workload's power
+come from `make check-targets` on slice-10 and top-14.
 
-- The slice signs off (`SIGNOFF PASS`, run slice-signoff-4, recorded in
-  `runs/signoff.csv`).
-- The top's whole sign-off on top-14 (`runs/top_signoff_2.rst`) passes 23
-  checks and fails electrical on 312 unbuffered ports and slack on hold in
-  shift mode: scan inputs inside the ring domain (-41.2 ps at FF) and the
-  ring outputs against the scan clock's mean arrival (-116.8 ps at SS). Its
-  constraint audit timed out after 60 minutes, so sdc, exceptions, clocks and
-  constrained were not judged on the routed top (they pass in the early
-  sign-off of the synthesized top in CI), and the top has no recorded passing
-  run. The failures and the record stand in `signoff/pending`.
-- Flat timing meets setup in every mode but misses hold on port paths, whose
-  budgets it counts from a mean arrival that takes in the slices' registers.
-- The top's own size is about three times its estimate, set by the run
-  windows and the fill slots that the throughput and the fill port need.
-- Six of the top's mutants survive (93% and 80% against bars of 85% and
-  70%); *Bateleur-DSA verification* lists each with the case that would
-  reach it.
+## Closed and open
 
-## Layout of the repository
-
-| folder | contents |
-| --- | --- |
-| `rtl/` | SystemVerilog, one module per file: `common/`, `slice/`, `top/`, and the SRAM's simulation model in `models/` |
-| `tb/` | the self-checking top-level testbench |
-| `tests/` | the four-state, capture, scan shift and BIST benches, and inputs and planted faults in `tests/cases/` |
-| `model/` | the Python reference model (`model/ref`) and the Murphi models (`model/murphi`) |
-| `constraints/` | SDC for each level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, view and GDS stages, and flat timing |
-| `scripts/` | the floorplan, target and flat-timing summary checks, the bump feed points and the CI steps |
-| `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | plan, interface, integration notes, floorplan, constraints, models, verification and the design review |
-| `runs/` | the runs table, run records and layout pictures |
-| `tools/` | everything that names the team's synthesis, router, simulator and equivalence tools; see `tools/README.rst` |
+- The slice signs off: `SIGNOFF PASS` in run slice-signoff-4, recorded in
+  `runs/signoff.csv`.
+- The top's whole sign-off (run top-signoff-2, run record *Top, second
+  whole sign-off*) passes 23 checks, DRC, LVS, equivalence, IR drop
+  and crossings among them. It fails on 312 unbuffered ports and on hold in
+  shift mode, and its constraint audit timed out, so the top has no passing
+  run to record.
+- Flat timing meets setup in every mode and misses hold at ports only.
+- The top is about three times its cell estimate, for the run windows and
+  fill slots that throughput and the fill port need (*Bateleur-DSA plan*,
+  section *Sizing*).
+- Each miss stands in `signoff/pending` with its figure. *Bateleur-DSA
+  integration notes* say what each means for the chip.
 
 ## Building and testing
 
 The project needs the installed `signoff` command (version 1.6d), which is the
-sign-off of record and not part of this repository, and the tools listed in
-`tools/README.rst`. Only its `SIGNOFF PASS` counts as signed off; the
-project's own scripts cover what it does not measure.
+sign-off of record and not part of this repository. Only its `SIGNOFF PASS`
+counts as signed off; the project's own scripts cover what it does not
+measure. The synthesis, layout, simulation and equivalence tools, their
+versions and which step each runs are in `tools/README.rst`.
 
 - `make ci` is the test command, which `.ci/run` calls. In two lanes side by
   side it runs the reference model's tests, the function sign-off (lock,
@@ -99,8 +82,7 @@ project's own scripts cover what it does not measure.
   per-corner Liberty, netlist and SPEF under `build/`, runs the sign-off
   command whole at the slice and then at the top, and then the project's own
   checks. A failing step does not stop the ones after it.
-- `make route-slice route-top` builds the layouts alone. A stage is redone
-  when the content of what it reads changes.
+- `make route-slice route-top` builds the layouts alone.
 - The project's own checks, each with a target that shows it failing on a
   planted fault:
 
@@ -115,7 +97,10 @@ project's own scripts cover what it does not measure.
   | floorplan check in `make place-slice`, `pnr-slice`, `route-slice`, `route-top` | outline, utilization, keep-outs, pin sides and order, layers, channels, chain lengths and connection | `make check-floorplan-test` |
 
 - `make model` runs the Murphi models (outside CI).
-- `signoff/bateleur_dsa.power.toml` holds the top's bump feed points. It is
-  written by `scripts/power_sources.py` from the grid stage's `bumps.csv` and
-  the routed DEF (`make power-sources`), and is written again when the grid
-  changes.
+- `make power-sources` writes the top's bump feed points into
+  `signoff/bateleur_dsa.power.toml` from the grid stage's `bumps.csv`, and is
+  run again when the grid changes.
+
+The documents are in `doc/`: the plan, the interface, the integration notes,
+the floorplan, the constraints, the models, the verification and the design
+review.
