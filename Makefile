@@ -10,6 +10,7 @@ all: ci
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tools/handoff.mk
 include model/model.mk
 
 # REFERENCE MODEL
