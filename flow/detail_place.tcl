@@ -9,8 +9,14 @@ global_placement -incremental -timing_driven -routability_driven -density $::env
 
 # PORT BUFFERS
 # Every signal port gets a buffer of its own beside its pin. The buffering
-# command leaves out the inputs that the constraints hold constant (scan_en),
-# so each input that still meets logic directly is buffered on its own.
+# command leaves out the inputs that the constraints hold constant (scan_en,
+# and at the top scan_clk), so each input that still meets logic directly is
+# buffered on its own. The functional clock ports stay the roots of their
+# trees.
+set clock_ports $::env(CLOCK_PORT)
+if {[info exists ::env(CLOCK_PORTS)]} {
+  set clock_ports $::env(CLOCK_PORTS)
+}
 if {$::env(BUFFER_PORTS)} {
   buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
   set block [ord::get_db_block]
@@ -19,7 +25,7 @@ if {$::env(BUFFER_PORTS)} {
     if {$net eq "NULL" || [$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[$port getName] eq $::env(CLOCK_PORT)} {
+    if {[$port getName] in $clock_ports} {
       continue
     }
     set loads [$net getITerms]

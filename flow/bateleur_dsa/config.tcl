@@ -55,7 +55,9 @@ set ::env(LOCKUP_CELL) DLLx1_ASAP7_75t_R
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(PLACE_DENSITY) 0.45
-set ::env(BUFFER_PORTS) 0
+set ::env(BUFFER_PORTS) 1
+set ::env(PORT_BUFFER) BUFx2_ASAP7_75t_R
+set ::env(CLOCK_PORTS) {clk ring_clk tck}
 
 # CLOCK TREE
 # The slices' clock pins are sinks whose latency their timing views give, so
@@ -79,13 +81,19 @@ set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set ::env(SHIFT_HOLD_REPAIR) 0
 
+# SHIFT CLOCK
+# In shift the scan clock reaches the ring and TAP trees through buffers on
+# their scan gates' branch, so that they fire with the core's tree. Shift
+# hold is then repaired under the shift constraints in a stage of its own.
+set ::env(SHIFT_REFERENCE_DOMAIN) u_core_occ.
+set ::env(SHIFT_GATE) u_scan_gate.u_icg
+set ::env(SHIFT_DELAY_BUF) BUFx4_ASAP7_75t_L
+
 # ROUTING
-# The limit for detailed routing lies under the top's known miss, the chain
-# inputs into ring clock registers, which the functional constraints time
-# on the core clock.
+# Detailed routing starts only within 5% of the period of setup.
 set ::env(CLOCK_ROUTING_LAYERS) M4-M7
 set ::env(ROUTING_LAYER_ADJUSTMENT) 0.25
-set ::env(ROUTE_MIN_SETUP_SLACK) -250
+set ::env(ROUTE_MIN_SETUP_SLACK) -47
 
 # FILL
 # Each threshold voltage needs decaps and fillers of its own, which continue

@@ -1,0 +1,39 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/region_join.tcl
+
+set reports $::env(REPORTS_DIR)
+
+# INCREMENTAL ROUTE
+# The stage runs on the global route, whose wires time the trees far closer
+# to the routed design than the placement's estimate, which put the core's
+# tree 40% late. New cells are placed legally and their nets routed again
+# in one incremental pass.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+estimate_parasitics -global_routing
+global_route -start_incremental
+tee -file $reports/shift_repair.rpt -quiet {report_worst_slack -min -digits 1}
+tee -file $reports/shift_repair.rpt -quiet -append {report_tns -min -digits 1}
+
+# HOLD IN SHIFT
+# With the domains balanced, what is left of shift hold is repaired under
+# the shift constraints themselves. Their port budgets count from the scan
+# clock's mean arrival as it now stands.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# LEGAL PLACES
+join_regions
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+check_placement -verbose
+global_connect
+source $::env(FLOW_DIR)/supply_check.tcl
+
+estimate_parasitics -global_routing
+tee -file $reports/shift_repair.rpt -quiet -append {report_worst_slack -min -digits 1}
+tee -file $reports/shift_repair.rpt -quiet -append {report_worst_slack -max -digits 1}
+tee -file $reports/shift_repair.rpt -quiet -append {report_design_area}
+write_db $::env(RESULT_DB)
