@@ -41,10 +41,17 @@ endef
 # so the tree is held to the 30 ps that port registers may lie from the mean.
 # While it links, the router remarks that the kit's fast RVT view lacks a few
 # XOR arcs of the slow one (STA-1122), and that a block's timing model cannot
-# tell which of its inputs switch together (STA-3792). Neither is about the
-# constraints, so the constraint check passes them.
+# tell which of its inputs switch together (STA-3792) or which of its tied
+# inputs switch as one (STA-3793, under the shift constraints). None is about
+# the constraints, so the constraint check passes them.
 ROUTER_CTS_ARGS := -max_skew 30
-ROUTER_SDC_REMARKS := STA-1122 STA-3792
+ROUTER_SDC_REMARKS := STA-1122 STA-3792 STA-3793
+
+# At the top the tree builder must not copy the OR gate behind each clock
+# controller. Each copy took its own branch of the scan clock's wire, and in
+# shift the branches of one domain stood up to 160 ps apart, which the
+# functional constraints never time.
+TOP_CTS_ARGS := $(ROUTER_CTS_ARGS) -no_gate_clones
 
 # Stages behind the clock tree time both corners with propagated clocks.
 TREE_SETTINGS := CORNERS="slow fast" CLOCK_TREE_BUILT=1
@@ -95,7 +102,7 @@ $(SLICE_DIR)/placed.def: $(call content,$(SLICE_DIR)/7_place.odb flow/report.tcl
 $(SLICE_DIR)/8_global_route.odb: $(call content,$(SLICE_DIR)/7_place.odb flow/global_route.tcl $(SLICE_STAGE_INPUTS))
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/global_route.tcl,$(SLICE_DIR)/7_place.odb,$@,8_global_route)
 
-$(SLICE_DIR)/9_clock_tree.odb: $(call content,$(SLICE_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/dsa_slice/config.tcl $(SLICE_STAGE_INPUTS))
+$(SLICE_DIR)/9_clock_tree.odb: $(call content,$(SLICE_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/dsa_slice/config.tcl tools/pnr.mk $(SLICE_STAGE_INPUTS))
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/clock_tree.tcl,$(SLICE_DIR)/7_place.odb,$@,9_clock_tree,CORNERS="slow fast")
 
 $(SLICE_DIR)/10_repair_timing.odb: $(call content,$(SLICE_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl flow/shift_hold.tcl $(SLICE_STAGE_INPUTS))
@@ -171,8 +178,8 @@ $(TOP_DIR)/placed.def: $(call content,$(TOP_DIR)/7_place.odb flow/report.tcl $(T
 $(TOP_DIR)/8_global_route.odb: $(call content,$(TOP_DIR)/7_place.odb flow/global_route.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/global_route.tcl,$(TOP_DIR)/7_place.odb,$@,8_global_route)
 
-$(TOP_DIR)/9_clock_tree.odb: $(call content,$(TOP_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/bateleur_dsa/config.tcl $(TOP_STAGE_INPUTS))
-	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/clock_tree.tcl,$(TOP_DIR)/7_place.odb,$@,9_clock_tree,CORNERS="slow fast")
+$(TOP_DIR)/9_clock_tree.odb: $(call content,$(TOP_DIR)/7_place.odb flow/clock_tree.tcl flow/region_join.tcl flow/bateleur_dsa/config.tcl tools/pnr.mk $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/clock_tree.tcl,$(TOP_DIR)/7_place.odb,$@,9_clock_tree,CORNERS="slow fast" CTS_ARGS="$(TOP_CTS_ARGS)")
 
 $(TOP_DIR)/10_repair_timing.odb: $(call content,$(TOP_DIR)/9_clock_tree.odb flow/repair_timing.tcl flow/region_join.tcl flow/shift_hold.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/repair_timing.tcl,$(TOP_DIR)/9_clock_tree.odb,$@,10_repair_timing,$(TREE_SETTINGS))
@@ -180,8 +187,17 @@ $(TOP_DIR)/10_repair_timing.odb: $(call content,$(TOP_DIR)/9_clock_tree.odb flow
 $(TOP_DIR)/11_route_global.odb: $(call content,$(TOP_DIR)/10_repair_timing.odb flow/route_global.tcl flow/region_join.tcl flow/shift_hold.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/route_global.tcl,$(TOP_DIR)/10_repair_timing.odb,$@,11_route_global,$(TREE_SETTINGS))
 
-$(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_route_global.odb flow/fill.tcl $(TOP_STAGE_INPUTS))
-	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/fill.tcl,$(TOP_DIR)/11_route_global.odb,$@,12_fill,$(TREE_SETTINGS))
+# On the global route the scan clock's branches to the domains are balanced,
+# and then shift hold is repaired, each under the shift constraints themselves.
+TOP_SHIFT_SDC := constraints/bateleur_dsa/shift.sdc
+$(TOP_DIR)/11_shift_clock.odb: $(call content,$(TOP_DIR)/11_route_global.odb flow/shift_clock.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_clock.tcl,$(TOP_DIR)/11_route_global.odb,$@,11_shift_clock,$(TREE_SETTINGS))
+
+$(TOP_DIR)/11_shift_repair.odb: $(call content,$(TOP_DIR)/11_shift_clock.odb flow/shift_repair.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_repair.tcl,$(TOP_DIR)/11_shift_clock.odb,$@,11_shift_repair,$(TREE_SETTINGS))
+
+$(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_shift_repair.odb flow/fill.tcl $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/fill.tcl,$(TOP_DIR)/11_shift_repair.odb,$@,12_fill,$(TREE_SETTINGS))
 
 $(TOP_DIR)/13_route_detail.odb: $(call content,$(TOP_DIR)/12_fill.odb flow/route_detail.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/route_detail.tcl,$(TOP_DIR)/12_fill.odb,$@,13_route_detail,$(TREE_SETTINGS))
