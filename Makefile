@@ -27,13 +27,15 @@ ci:
 # WHOLE BUILD AND SIGN-OFF
 # Rebuilds both levels from the committed sources, runs the sign-off command at
 # each level, slice first, and then the project's own checks. A failing step
-# does not stop the ones after it; the target fails at the end.
+# does not stop the ones after it; the target fails at the end. After a change
+# that moves the figures, SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) synth-slice synth-sdc route-slice THREADS=$(THREADS)
 	$(MAKE) synth-top route-top THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/dsa_slice.toml -j $(THREADS) || status=1; \
-	signoff run signoff/bateleur_dsa.toml -j $(THREADS) || status=1; \
+	signoff run signoff/dsa_slice.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/bateleur_dsa.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	for check in xcheck capture-check scan-shift bist-netlist flat-timing check-targets; do \
 	  $(MAKE) $$check THREADS=$(THREADS) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

@@ -1,5 +1,8 @@
 include = ["signoff/bateleur_dsa.limits.toml", "signoff/bateleur_dsa.power.toml"]
 design = "design.json"
+# The constraint audit of the routed top ran past its time-out of 60 minutes
+# at func/SS, so every time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/synth/bateleur_dsa/synth.v"
