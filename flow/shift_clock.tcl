@@ -116,8 +116,10 @@ puts [format "shift hold before balancing: %.1f ps" $worst_before]
 # BALANCE
 # The core domain holds the slices and most flops, and the port budgets
 # count from its arrival. The other domains' scan gates get buffers on the
-# scan clock's branch to them, which only shift passes, until their mean
-# lies within half a buffer of the core's.
+# scan clock's branch to them, which only shift passes, as long as their mean
+# stays ahead of the core's. A domain left up to one buffer early keeps the
+# hold margin of the scan inputs that enter its chains, which the global
+# route's wires estimate less closely than the buffers.
 set reference [mean_arrival [dict get $sinks $::env(SHIFT_REFERENCE_DOMAIN)]]
 set buffer $::env(SHIFT_DELAY_BUF)
 set added 0
@@ -136,7 +138,7 @@ dict for {domain pins} $sinks {
   set stage 0.0
   set count 0
   while {$count < 64} {
-    if {$count > 0 && $gap < $stage / 2.0} {
+    if {$count > 0 && $gap < $stage} {
       break
     }
     if {$count == 0 && $gap <= 0} {
