@@ -189,12 +189,16 @@ $(TOP_DIR)/11_route_global.odb: $(call content,$(TOP_DIR)/10_repair_timing.odb f
 
 # On the global route the scan clock's branches to the domains are balanced,
 # and then shift hold is repaired, each under the shift constraints themselves.
+# Sign-off times hold in shift at the typical corner too, where the delay
+# buffers and the trees' mixed cells do not scale alike, so these stages load
+# all three corners.
 TOP_SHIFT_SDC := constraints/bateleur_dsa/shift.sdc
-$(TOP_DIR)/11_shift_clock.odb: $(call content,$(TOP_DIR)/11_route_global.odb flow/shift_clock.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
-	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_clock.tcl,$(TOP_DIR)/11_route_global.odb,$@,11_shift_clock,$(TREE_SETTINGS))
+SHIFT_SETTINGS := CORNERS="slow typical fast" CLOCK_TREE_BUILT=1
+$(TOP_DIR)/11_shift_clock.odb: $(call content,$(TOP_DIR)/11_route_global.odb tools/pnr.mk flow/shift_clock.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_clock.tcl,$(TOP_DIR)/11_route_global.odb,$@,11_shift_clock,$(SHIFT_SETTINGS))
 
-$(TOP_DIR)/11_shift_repair.odb: $(call content,$(TOP_DIR)/11_shift_clock.odb flow/shift_repair.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
-	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_repair.tcl,$(TOP_DIR)/11_shift_clock.odb,$@,11_shift_repair,$(TREE_SETTINGS))
+$(TOP_DIR)/11_shift_repair.odb: $(call content,$(TOP_DIR)/11_shift_clock.odb tools/pnr.mk flow/shift_repair.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_repair.tcl,$(TOP_DIR)/11_shift_clock.odb,$@,11_shift_repair,$(SHIFT_SETTINGS))
 
 $(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_shift_repair.odb flow/fill.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/fill.tcl,$(TOP_DIR)/11_shift_repair.odb,$@,12_fill,$(TREE_SETTINGS))
