@@ -115,6 +115,25 @@ Common settings
 - Port budgets count from the mean clock arrival at the registers
   (``at_mean_arrival`` of the sign-off helper). Every ``-min`` is 0.
 
+Reference of the top's port budgets
+-----------------------------------
+
+The top's budgets count from the mean clock arrival at the top's own
+registers, as the sign-off command measures it with each slice as a macro.
+This is the reference we hold the block to. Every top port is launched or
+captured by a register of the top, never by one inside a slice, and the
+chip's tree is balanced to the block through the top's own timing view.
+
+Flat timing links the slices' netlists, so its helper takes the mean over
+all registers, the slices' included. The top's tree clocks the slices'
+registers well ahead of its own: on run top-17 the flat reference pin lies
+in ``u_slice_4`` at 734.7 ps in shift at SS, while the top's core registers
+average 902 ps on the global route. Flat timing therefore measures port
+paths against an earlier point than the budget names. We keep its reference
+as it is and report its port figures unchanged (``signoff/pending``). Its own
+contribution is the paths between the top and the slices, which meet setup
+and hold in every mode at both corners on top-17.
+
 Top port budgets
 ----------------
 

@@ -21,7 +21,7 @@ tee -file $reports/shift_repair.rpt -quiet -append {report_tns -min -digits 1}
 # the shift constraints themselves. Their port budgets count from the scan
 # clock's mean arrival as it now stands.
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # LEGAL PLACES

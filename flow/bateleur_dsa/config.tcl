@@ -88,6 +88,9 @@ set ::env(SHIFT_HOLD_REPAIR) 0
 set ::env(SHIFT_REFERENCE_DOMAIN) u_core_occ.
 set ::env(SHIFT_GATE) u_scan_gate.u_icg
 set ::env(SHIFT_DELAY_BUF) BUFx4_ASAP7_75t_L
+# The global route read a scan input into a TAP chain 10 ps better than the
+# extracted wires did (top-18), so shift hold is repaired to 15 ps.
+set ::env(SHIFT_HOLD_MARGIN) 15
 
 # ROUTING
 # Detailed routing starts only within 5% of the period of setup.
