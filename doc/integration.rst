@@ -395,7 +395,53 @@ points are unused.
 Shift and capture power
 -----------------------
 
-The shift and capture power comes from the activity of the shift simulation.
+We estimated the block's power in scan shift from the top's own shift
+simulation on the routed netlists (top-14 with slice-10, ``make
+shift-power``). The simulation fills all 40 chains with random data and keeps
+the activity of the next 400 shift cycles at 100 MHz, in which every chain's
+output is checked. The timer links each slice from its own routed netlist and
+parasitics and prices that activity under the shift constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - block (mW)
+     - one slice (mW)
+     - share of the workload's 136.8 mW
+   * - shift at 100 MHz
+     - TT
+     - 31.1
+     - 2.9
+     - 23%
+   * - shift at 100 MHz
+     - SS
+     - 27.8
+     - 2.6
+     - 20%
+   * - capture pulses at 943 ps
+     - TT
+     - 256
+     - 25.1
+     - 187%
+   * - capture pulses at 943 ps
+     - SS
+     - 216
+     - 21.4
+     - 158%
+
+Capture is estimated, not simulated. We replay each net's transitions per
+shift cycle once per core cycle under the capture constraints, so the scan
+flops toggle 0.50 times a cycle as they do with random fill. During the two
+pulses the block then draws about 1.9 times the workload's power, and 1.5
+times the 1.25-fold power at which the static drop target is set. A capture
+takes about 0.48 nJ, about 0.1% of the energy of the 1,207 shift cycles that
+load a pattern. The figure is an upper bound for random fill, because it
+counts the ring and TAP domains as if they pulsed too, and patterns with a
+lower-toggle fill capture with less. The SRAMs are priced by the kit's
+abstract view and the simulation has no delays, so glitches are left out;
+both figures are estimates.
 
 Hand-off views
 --------------
