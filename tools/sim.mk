@@ -140,3 +140,92 @@ bist-netlist-test: $(TESTSTRUCT_CELLS)
 	  echo "BIST check passed a clean run with a planted fault"; exit 1; fi
 	grep -qxF '$(BIST_FAULT_LINE)' $(BIST_DIR)/planted_clean/clean.log
 	@echo "BIST check test: both bad cases failed"
+
+# SHIFT AND CAPTURE POWER
+# The top's shift simulation runs again with random data. The chains are
+# filled first, and the activity of the window after that is kept. Registers
+# start at 0, so that an SRAM word that no shift cycle wrote reads as 0 rather
+# than unknown. The timer prices that activity at the scan clock (shift), and
+# replays each net's transitions per shift cycle at the core clock (capture),
+# at each corner, with the slices linked from their own netlists.
+SHIFT_POWER_DIR ?= $(BUILD)/shift_power
+SHIFT_POWER_WINDOW ?= 400
+SHIFT_POWER_CORNERS ?= typical slow
+SHIFT_POWER_MODES := shift capture
+SHIFT_POWER_JOBS := 2
+SHIFT_POWER_THREADS := $(shell expr $(THREADS) / $(SHIFT_POWER_JOBS) \| 1)
+SHIFT_POWER_MIN_ANNOTATED ?= 0.99
+SHIFT_POWER_TOP_SIGNOFF ?= $(BUILD)/signoff/bateleur_dsa/report.json
+SHIFT_POWER_SLICE_SIGNOFF ?= $(BUILD)/signoff/dsa_slice/report.json
+SHIFT_POWER_RESULTS := $(foreach mode,$(SHIFT_POWER_MODES),$(foreach corner,$(SHIFT_POWER_CORNERS),$(SHIFT_POWER_DIR)/$(mode)_$(corner).result))
+
+# $(1) mode, $(2) corner, $(3) activity file, $(4) output folder
+define shift_power_run
+MODE=$(1) CORNER=$(2) NUM_CORES=$(SHIFT_POWER_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN_NAME=bateleur_dsa NETLISTS="$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST)" \
+	SPEF_FILE=$(TOP_DIR)/final.spef PARTITION_MASTER=dsa_slice PARTITION_COUNT=8 PARTITION_SPEF=$(SLICE_DIR)/final.spef \
+	SDC_FILE=constraints/bateleur_dsa/$(1).sdc ACTIVITY_FILE=$(3) \
+	ADDITIONAL_LEFS=$(PLATFORM_DIR)/lef/fakeram7_128x64.lef ADDITIONAL_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+	SDC_REMARKS="$(ROUTER_SDC_REMARKS)" REPORT_FILE=$(4)/$(1)_$(2).rpt RESULT_FILE=$(4)/$(1)_$(2).result \
+	$(PNR_TOOL) -no_init -no_splash -threads $(SHIFT_POWER_THREADS) -exit flow/shift_power.tcl > $(4)/$(1)_$(2).log 2>&1
+endef
+
+# $(1) output folder, $(2) modes, $(3) corners
+define shift_power_report
+$(PYTHON) scripts/shift_power.py report --dir $(1) --modes "$(2)" --corners "$(3)" \
+	  --min-annotated $(SHIFT_POWER_MIN_ANNOTATED) --map $(SCAN_TOP_MAP) \
+	  --top-signoff $(SHIFT_POWER_TOP_SIGNOFF) --slice-signoff $(SHIFT_POWER_SLICE_SIGNOFF) --out $(1)/report.txt
+endef
+
+$(SHIFT_POWER_DIR)/%.result: $(SHIFT_POWER_DIR)/activity.txt flow/shift_power.tcl flow/read_kit.tcl flow/read_constraints.tcl
+	@rm -f $@
+	$(call shift_power_run,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$<,$(@D)) \
+	  || { grep -m 1 -E '^(Error|\[ERROR)' $(@D)/$*.log; exit 1; }
+
+.PHONY: shift-power shift-power-test
+shift-power: $(TESTSTRUCT_CELLS)
+	@test -f $(SCAN_TOP_NETLIST) && test -f $(SCAN_TOP_MAP) && test -f $(SCAN_SLICE_NETLIST) || \
+	  { echo "shift power not run: $(SCAN_TOP_NETLIST), $(SCAN_TOP_MAP) or $(SCAN_SLICE_NETLIST) is missing"; exit 1; }
+	@rm -rf $(SHIFT_POWER_DIR)
+	@mkdir -p $(SHIFT_POWER_DIR)
+	$(PYTHON) scripts/shift_power.py stream --map $(SCAN_TOP_MAP) --chains 40 --window $(SHIFT_POWER_WINDOW) \
+	  --seed $(SIM_SEED) --out $(SHIFT_POWER_DIR)
+	printf '%s\n' $(TESTSTRUCT_CELLS) rtl/models/fakeram7_128x64.sv $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) tests/scan/scan_tb.sv \
+	  > $(SHIFT_POWER_DIR)/files.f
+	$(POPPY_RUN) -f $(SHIFT_POWER_DIR)/files.f --top scan_tb -I$(SHIFT_POWER_DIR) -DSCAN_TOP -DSCAN_CHAINS=40 \
+	  +scan_dir=$(SHIFT_POWER_DIR) --x-initial 0 \
+	  --activity $(SHIFT_POWER_DIR)/shift.saif --activity-scope scan_tb.dut \
+	  --activity-from $$(awk '/^start_ps/ {print $$2}' $(SHIFT_POWER_DIR)/window.txt) \
+	  > $(SHIFT_POWER_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^SCAN (PASS|FAIL)' $(SHIFT_POWER_DIR)/run.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SHIFT_POWER_DIR)/run.log; then \
+	    tail -n 20 $(SHIFT_POWER_DIR)/run.log; exit 1; fi
+	$(PYTHON) scripts/shift_power.py activity --saif $(SHIFT_POWER_DIR)/shift.saif --window $(SHIFT_POWER_DIR)/window.txt \
+	  --out $(SHIFT_POWER_DIR)/activity.txt
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k -j $(SHIFT_POWER_JOBS) $(SHIFT_POWER_RESULTS) || true
+	$(call shift_power_report,$(SHIFT_POWER_DIR),$(SHIFT_POWER_MODES),$(SHIFT_POWER_CORNERS))
+
+# SHIFT POWER SEEN TO FAIL
+# A missing and an empty activity file must stop the run, and so must
+# activity whose nets are not the design's, through the annotated share.
+SHIFT_POWER_TEST_DIR := $(BUILD)/shift_power_test
+shift-power-test:
+	@rm -rf $(SHIFT_POWER_TEST_DIR)
+	@mkdir -p $(SHIFT_POWER_TEST_DIR)
+	printf 'fill 1208\nwindow 400\nstart_ps 12285000\n' > $(SHIFT_POWER_TEST_DIR)/window.txt
+	! $(PYTHON) scripts/shift_power.py activity --saif $(SHIFT_POWER_TEST_DIR)/none.saif \
+	  --window $(SHIFT_POWER_TEST_DIR)/window.txt --out $(SHIFT_POWER_TEST_DIR)/none.txt 2> $(SHIFT_POWER_TEST_DIR)/none.log
+	grep -q 'none.saif is missing or empty' $(SHIFT_POWER_TEST_DIR)/none.log
+	: > $(SHIFT_POWER_TEST_DIR)/empty.saif
+	! $(PYTHON) scripts/shift_power.py activity --saif $(SHIFT_POWER_TEST_DIR)/empty.saif \
+	  --window $(SHIFT_POWER_TEST_DIR)/window.txt --out $(SHIFT_POWER_TEST_DIR)/empty.txt 2> $(SHIFT_POWER_TEST_DIR)/empty.log
+	grep -q 'empty.saif is missing or empty' $(SHIFT_POWER_TEST_DIR)/empty.log
+	printf '%s\n' '(SAIFILE' '(DIRECTION "backward")' '(DIVIDER / )' '(TIMESCALE 1 ps)' '(DURATION 4000000)' \
+	  '(INSTANCE scan_tb' '(INSTANCE dut' '(NET' '(other_net (T0 2000000) (T1 2000000) (TX 0) (TC 200))' ')' ')' ')' ')' \
+	  > $(SHIFT_POWER_TEST_DIR)/foreign.saif
+	$(PYTHON) scripts/shift_power.py activity --saif $(SHIFT_POWER_TEST_DIR)/foreign.saif \
+	  --window $(SHIFT_POWER_TEST_DIR)/window.txt --out $(SHIFT_POWER_TEST_DIR)/activity.txt
+	$(call shift_power_run,shift,typical,$(SHIFT_POWER_TEST_DIR)/activity.txt,$(SHIFT_POWER_TEST_DIR))
+	! $(call shift_power_report,$(SHIFT_POWER_TEST_DIR),shift,typical) > $(SHIFT_POWER_TEST_DIR)/report.log
+	grep -q '^FAIL shift_typical: annotated' $(SHIFT_POWER_TEST_DIR)/report.log
+	@echo "shift-power-test: the missing, empty and foreign activity files were refused"
