@@ -67,7 +67,7 @@ slice-signoff-4,dsa_slice,slice-10 (commit 34e02bb),whole sign-off: SIGNOFF PASS
 top-signoff-2,bateleur_dsa,top-14 with slice-10 (commit ff2cb92),whole sign-off: 23 pass; slack electrical fail; audit timed out,14.1,0,-116.8,none,0 (drc passes),11010,204391,top_signoff_2.rst
 top-15,bateleur_dsa,top-14 flow with port buffers and the shift hold repair (scratch; not landed; sign-off shift hold -116.9 ps),routed,-0.0,0,8.4,none,0 router markers,11248,204391,top_signoff_2.rst
 top-16,bateleur_dsa,port buffers; no clock gate copies; shift clock balance on the placement's estimate (scratch),routed,11.1,0,7.5,none,0 router markers,11172,204391,top_shift_clock.rst
-top-flat-5,bateleur_dsa,top-16 with slice-10,flat timing,-11.3,-11.3,-142.0,,not run,11172,204391,top_shift_clock.rst
+top-flat-5,bateleur_dsa,top-16 with slice-10,flat timing,-11.3,-14.2,-142.0,,not run,11172,204391,top_shift_clock.rst
 top-17,bateleur_dsa,shift clock balance and shift repair on the global route (scratch; sign-off shift hold -9.3 ps at TT),routed,-0.0,0,7.0,none,0 router markers,11209,204391,top_shift_clock.rst
 top-flat-6,bateleur_dsa,top-17 with slice-10,flat timing,-6.0,-6.0,-43.1,,not run,11209,204391,top_shift_clock.rst
 top-18,bateleur_dsa,balance stops ahead of the core; shift repair to 15 ps at three corners,routed,-0.0,0,9.7,none,0 router markers,11242,204391,top_shift_clock.rst
