@@ -72,12 +72,14 @@ counts as signed off; the project's own scripts cover what it does not
 measure. The synthesis, layout, simulation and equivalence tools, their
 versions and which step each runs are in `tools/README.rst`.
 
-- `make ci` is the test command, which `.ci/run` calls. In two lanes side by
-  side it runs the reference model's tests, the function sign-off (lock,
-  design, bench, mutants and coverage) at both levels and the failing cases
-  of the own checks, and beside them the slice through synthesis and the
-  stitched placement with the floorplan check, equivalence of the placed
-  netlist with the RTL, and the early sign-off of both levels.
+- `make ci` is the test command, which `.ci/run` calls. It runs two lanes
+  side by side on half the threads each. One runs the top's function
+  sign-off (lock, design, bench, mutants and coverage), the longest step.
+  The other runs the reference model's tests, the failing cases of the own
+  checks, synthesis of both levels, the slice's stitched placement with the
+  floorplan check, equivalence of the placed netlist with the RTL, the early
+  sign-off of both levels and the slice's function sign-off. It takes about
+  25 minutes on 8 threads of a quiet machine and about 35 under load.
 - `make signoff` rebuilds both levels from the committed files to GDS, LEF,
   per-corner Liberty, netlist and SPEF under `build/`, runs the sign-off
   command whole at the slice and then at the top, and then the project's own
