@@ -372,14 +372,23 @@ module bateleur_dsa_tb;
   endtask
 
   // Asynchronous pin, so both edges fall between clock edges
-  task automatic core_reset(int cycles);
+  task automatic assert_core_reset();
     @(negedge clk);
     #(period_ns * 0.3);
     rst_n       = 1'b0;
     reset_edges = 0;
-    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
     #(period_ns * 0.6);
     rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(int cycles);
+    assert_core_reset();
+    repeat (cycles - 1) @(posedge clk);
+    release_core_reset();
   endtask
 
   // POWER-UP
@@ -725,6 +734,21 @@ module bateleur_dsa_tb;
   task automatic test_reset_tap();
     logic [131:0] status;
     longint       count_before;
+
+    // Start request cleared by trst_n alone
+    // The request waits while the core is held in reset, and trst_n then clears it with TCK
+    // stopped. Once its reset ends the core must neither run nor refuse a BIST.
+    assert_core_reset();
+    u_tap.run(u_tap.OP_MBIST_START);
+    u_tap.run(u_tap.OP_RESET_HOLD);
+    release_core_reset();
+    wait_ready(4000);
+    u_tap.run(u_tap.OP_RELEASE);
+    u_tap.access(u_tap.OP_STATUS_FLAGS, status);
+    if (status[2:0] !== 3'b000)
+      bench_error($sformatf("MBIST_STATUS flags %b: a start request cleared by trst_n still reached the core", status[3:0]));
+
+    // IDCODE, BYPASS and scan lengths
     u_tap.run(u_tap.OP_IDCODE);
     u_tap.run(u_tap.OP_BYPASS);
     u_tap.run(u_tap.OP_PAUSED);
@@ -1082,8 +1106,92 @@ module bateleur_dsa_tb;
     wait_idle(60000);
 
     installs_while_held();
+
+    // Windows held full by reads waiting on one fill
+    commit(board.current, 0);
+    wait_ready(4000);
+    stalled_slices();
+    youngest_entries();
     source.raster_top_up(300);
     final_flush();
+  endtask
+
+  // Sixteen stencil reads of one quad of a cold pair take an entry each and wait on one fill. That
+  // leaves one of the 17 coalescer entries, so the slice moves no quad into S3 until the fill. A
+  // port that then sends the slice single-quad runs has 15 taken: the port register and its skid
+  // buffer, eight runs in its window, the staging register, and S0, its skid register, S1 and S2.
+  // Stencil takes the highest free entry, so the last read waits in entry 1. The metadata marks
+  // every quad written, and every read must leave with clear bit 0. Port s + 2 serves slice s.
+  task automatic stalled_slices();
+    config_t cfg;
+    quad_t   tiles [8];
+    longint  start [8];
+    longint  count [8];
+    int      quiet;
+    cfg = board.current;
+    fabric.fill_latency = 300;
+    for (int slice = 0; slice < 8; slice++) begin
+      quad_t found [$];
+      source.same_word_tiles(cfg, 7, slice, 1, found, 12);
+      tiles[slice] = found[0];
+      board.preload_element(1, meta_element(cfg, tiles[slice], 1), '1);
+      for (int index = 0; index < 16; index++)
+        with_quad(tiles[slice], 0, 2, 0, (slice + 2) % 8);
+    end
+    while (source.queued() > 0 || quad_valid != 0)
+      @(posedge clk);
+    wait_cycles(40);
+
+    for (int slice = 0; slice < 8; slice++) begin
+      start[(slice + 2) % 8] = port_accepted[(slice + 2) % 8];
+      for (int index = 0; index < 24; index++)
+        with_quad(tiles[slice], 5, 2, 0, (slice + 2) % 8);
+    end
+    count = start;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk);
+      quiet = (port_accepted == count) ? quiet + 1 : 0;
+      count = port_accepted;
+    end
+    for (int slice = 0; slice < 8; slice++)
+      if (count[(slice + 2) % 8] - start[(slice + 2) % 8] != 15)
+        bench_error($sformatf("port %0d had %0d single-quad runs taken while slice %0d could not fill S3, expected 15",
+                              (slice + 2) % 8, count[(slice + 2) % 8] - start[(slice + 2) % 8], slice));
+    fabric.fill_latency = 40;
+    wait_idle(4000);
+  endtask
+
+  // A read joins only the youngest entry of its burst. Reads of quad 0 of one burst wait on a cold
+  // pair in entries 16, 15, 13 and 12, and a read of another cold pair in entry 14 leaves after a
+  // short fill. A write of quad 1 then takes entry 14, and a read of quad 1 must stay behind it
+  // rather than join the read in entry 12. Port s + 5 serves slice s.
+  task automatic youngest_entries();
+    config_t cfg;
+    quad_t   burst [8];
+    cfg = board.current;
+    for (int slice = 0; slice < 8; slice++) begin
+      quad_t tiles [$];
+      int    port;
+      port = (slice + 5) % 8;
+      source.same_word_tiles(cfg, 7, slice, 1, tiles, 13);
+      burst[slice] = tiles[0];
+      fabric.element_latency[meta_element(cfg, burst[slice], 1)] = 240;
+      source.same_word_tiles(cfg, 7, slice, 1, tiles, 14);
+      fabric.element_latency[meta_element(cfg, tiles[0], 1)] = 60;
+      with_quad(burst[slice], 0, 2, 0, port);
+      with_quad(burst[slice], 0, 2, 0, port);
+      with_quad(tiles[0], 0, 2, 0, port);
+      with_quad(burst[slice], 0, 2, 0, port);
+      with_quad(burst[slice], 0, 2, 0, port);
+    end
+    wait_cycles(140);
+    for (int slice = 0; slice < 8; slice++) begin
+      with_quad(burst[slice], 1, 2, 1, (slice + 5) % 8);
+      with_quad(burst[slice], 1, 2, 0, (slice + 5) % 8);
+    end
+    wait_idle(4000);
+    fabric.element_latency.delete();
   endtask
 
   // Metadata fills land in slice 0 while held credits keep its window full of clear reads of one
@@ -1312,7 +1420,47 @@ module bateleur_dsa_tb;
       with_quad(tiles[0], 6, 3, 1, slice);
       wait_idle(4000);
     end
+
+    // Writes in S3 in the cycle that their pair loads from the SRAM
+    commit(cfg, 0);
+    wait_ready(4000);
+    writes_behind_loads();
     final_flush();
+  endtask
+
+  // Eight depth pairs of each slice are fetched and installed, so that they sit in their SRAM words
+  // and not in the tile buffer, whose eight entries they have each used once. In each round four
+  // stencil misses take every stencil miss entry, and a depth read and a depth write of the next
+  // pair wait in S2 and S1. When the first stencil fill has installed, the read loads the pair from
+  // the SRAM into the least recently used entry and the write enters S3 in the next cycle. Over the
+  // eight rounds every tile buffer entry takes such a load. Each write's bit must reach memory by
+  // the next commit. Port s + 5 serves slice s.
+  task automatic writes_behind_loads();
+    config_t cfg;
+    quad_t   tiles [$];
+    quad_t   pairs [8][8];
+    cfg = board.current;
+    for (int slice = 0; slice < 8; slice++)
+      for (int round = 0; round < 8; round++) begin
+        source.same_word_tiles(cfg, 5, slice, 1, tiles, 30 + round);
+        pairs[slice][round] = tiles[0];
+        with_quad(tiles[0], 0, 1, 0, (slice + 5) % 8);
+      end
+    wait_idle(4000);
+
+    for (int round = 0; round < 8; round++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int miss = 0; miss < 4; miss++) begin
+          source.same_word_tiles(cfg, 7, slice, 1, tiles, 40 + 4 * round + miss);
+          fabric.element_latency[meta_element(cfg, tiles[0], 1)] = miss == 0 ? 60 : 200;
+          with_quad(tiles[0], 0, 2, 0, (slice + 5) % 8);
+        end
+        with_quad(pairs[slice][round], 3, 1, 0, (slice + 5) % 8);
+        with_quad(pairs[slice][round], 9, 1, 1, (slice + 5) % 8);
+      end
+      wait_idle(4000);
+    end
+    fabric.element_latency.delete();
   endtask
 
   // Every port streams to one slice. Under round robin no port falls far behind another.

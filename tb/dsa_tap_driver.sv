@@ -41,6 +41,8 @@ module dsa_tap_driver (
   localparam int OP_STATUS_PART   = 7;   // leaves the TAP in Shift-DR
   localparam int OP_PAUSED        = 8;   // IDCODE and an undefined code, both scans paused halfway
   localparam int OP_IDCODE_LONG   = 9;   // 48 bits through IDCODE
+  localparam int OP_RESET_HOLD    = 10;  // TCK stopped and trst_n left asserted until OP_RELEASE
+  localparam int OP_STATUS_FLAGS  = 11;  // the four flags at the start of MBIST_STATUS
 
   int           requests [$];
   int           issued    = 0;
@@ -133,9 +135,16 @@ module dsa_tap_driver (
           tdi     = 1'b0;
           running = 1'b1;
         end
+        OP_RESET_HOLD: begin
+          @(negedge tck);
+          running = 1'b0;
+          #13;
+          trst_n = 1'b0;
+        end
         OP_RELEASE: begin
           #20;
-          trst_n = 1'b1;
+          trst_n  = 1'b1;
+          running = 1'b1;
           steps(8'b0001_1111, 6);
         end
         OP_IDCODE: begin
@@ -208,6 +217,12 @@ module dsa_tap_driver (
             bench_error($sformatf("IDCODE reads %h in a 48-bit scan, not %h", wide[31:0], IDCODE_VALUE));
           if (wide[47:32] !== 16'hB38D)
             bench_error($sformatf("IDCODE gave back TDI bits %h after 32 cycles, not b38d", wide[47:32]));
+        end
+        OP_STATUS_FLAGS: begin
+          shift_ir(IR_MBIST_STATUS);
+          shift_dr(4, '0, 1, wide);
+          value = 132'(wide[3:0]);
+          shift_ir(IR_IDCODE);
         end
         OP_STATUS_PART: begin
           shift_ir(IR_MBIST_STATUS);

@@ -1292,6 +1292,7 @@ package dsa_tb_pkg;
     longint          injected_cycle;
     bit              stale_next;        // a fill of the other generation ahead of the next real one
     int              fill_latencies [$]; // for the next metadata reads, in order
+    int              element_latency [longint]; // for every read of one metadata element, by address
     bit              keep_fills;        // fills outlive the next core reset
     int              kept_fills;
     int              credits_min [4];
@@ -1431,7 +1432,10 @@ package dsa_tb_pkg;
               if (item.kind == KIND_META_READ) begin
                 fill_t fill;
                 int    latency;
-                latency        = fill_latencies.size() > 0 ? fill_latencies.pop_front() : fill_latency;
+                if (element_latency.exists(longint'(item.address)))
+                  latency = element_latency[longint'(item.address)];
+                else
+                  latency = fill_latencies.size() > 0 ? fill_latencies.pop_front() : fill_latency;
                 fill.due       = now + latency - 1 + random.below(fill_jitter + 1);
                 fill.data      = board.performed_value(item.address);
                 fill.tag       = item.payload[7:0];
