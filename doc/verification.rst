@@ -54,8 +54,9 @@ address ``E``, as ``E[4:2]`` (``address[5:3]`` of a metadata write), so a
 read and a write-back of one element meet in one bank and keep their order.
 Memory is read and written when a request starts, not when it arrives. The
 credit returns in the next cycle. A metadata fill arrives 39 cycles after the
-start of its read. A core reset empties the model and gives each channel its 8
-credits back.
+start of its read, unless a case gives the next reads, or every read of one
+metadata element, a latency of their own. A core reset empties the model and
+gives each channel its 8 credits back.
 
 Surface 0 is the raster region of the study: 64 x 32 tiles at mip 0 (32 x 16
 blocks), with the study's bases, ``hash_en`` set and ``bank_window`` 2. Port
@@ -190,11 +191,14 @@ Runs
        new commit
      -
    * - ``reset_tap``
-     - IDCODE and BYPASS, IDCODE in a scan of 48 bits, a TAP reset with TCK
-       stopped in the middle of a data scan while quads flow, IDCODE at once
-       after, then a TAP reset during a BIST
-     - the long IDCODE scan gives back TDI after exactly 32 bits, quads keep
-       flowing, and the BIST result is still readable and passes
+     - MBIST_START shifted in while the core is held in reset, with
+       ``trst_n`` asserted and TCK stopped until the core's reset has ended
+       (see below), then IDCODE and BYPASS, IDCODE in a scan of 48 bits, a
+       TAP reset with TCK stopped in the middle of a data scan while quads
+       flow, IDCODE at once after, then a TAP reset during a BIST
+     - after the core reset MBIST_STATUS shows no BIST done, running or
+       refused, the long IDCODE scan gives back TDI after exactly 32 bits,
+       quads keep flowing, and the BIST result is still readable and passes
      -
    * - ``commit``
      - a commit while one write-only miss of each slice waits 600 cycles for
@@ -236,13 +240,16 @@ Runs
        pair and of its victim sent 38 to 61 cycles after the miss that
        installs them, eviction of words made dirty only by written bits, 320
        pairs of one slice written and read back, all eight ports streaming
-       into each slice in turn, and in each slice a tile read back from its
-       SRAM with two writes right behind the read
+       into each slice in turn, in each slice a tile read back from its
+       SRAM with two writes right behind the read, and in each slice eight
+       depth reads that load their pair from the SRAM with a write of the
+       pair in S3 in the next cycle (see below)
      - STATUS counts every stale fill: one of the other generation that
        arrives before the real fill with wrong data, one for an entry with no
        read, and all eight of the two busy cycles. Evicting the eight
        written-only words gives at least 16 write-backs. The log prints the
-       write-backs of each eviction case
+       write-backs of each eviction case. The final commit finds the bit of
+       every write that followed a load
      - ``interleave_quads_per_cycle``: 512 quads into slice 0 over the
        cycles from the first handshake to the last request, no goal
    * - ``mbist_fault``
@@ -259,10 +266,16 @@ Runs
        a request there, with every credit held back from that cycle on. Then
        two rounds of write-only misses on three miss entries of slice 0, whose
        fills land while held credits keep the slice's window full of clear
-       reads of another pair (see below)
+       reads of another pair (see below). Then, in every slice, sixteen
+       stencil reads of one quad waiting on one late fill, with single-quad
+       runs sent behind them, and reads of one burst on both sides of a short
+       miss, followed by a write and a read of another quad of that burst
+       (see below)
      - some channel runs out of credits and stops, STATUS shows the credit
        overflow, and channel 2 sends no ninth request after the extra return.
-       The clear reads keep their clear bits
+       The clear reads keep their clear bits. Every port has exactly 15
+       single-quad runs taken while its slice's coalescer is full, and the
+       last read of the burst leaves after the write
      -
    * - ``models``
      - one case for each counterexample of the Murphi models (names below)
@@ -342,6 +355,57 @@ a BIST. The start waits for a held metadata fill, COMMIT is written when
 ``quad_ready`` falls, and the fill is released 30 cycles later, well inside the
 start's 64 cycles. The start must then be accepted, and the commit must wait
 for the BIST and its clear pass.
+
+The full-window cases of ``credits`` stall each slice from the ports. After a
+commit, every slice gets sixteen stencil reads of one quad of a cold pair from
+a port of its own, with the fill 300 cycles late. A part joins an entry only
+while its quad is absent there, so each read takes an entry of its own, and all
+sixteen wait on one miss entry. That leaves one of the 17 coalescer entries,
+fewer than the two the coalescer must keep beyond the parts ahead, so no quad
+moves from S2 into S3 until the fill (*Bateleur-DSA plan*, section *Slice
+pipeline*). Stencil takes the highest free entry, so the last read waits in
+entry 1. The pair's metadata marks every quad written, and each read must
+leave with clear bit 0 once the fill has installed. Each port then sends its
+slice 24 single-quad runs. The plan's buffers hold 15 of them: the port
+register and its skid buffer, eight runs in the port's window, the slice's
+staging register, and S0, its skid register, S1 and S2 of the slice. The run
+fails unless every port has exactly 15 taken while its slice is stalled.
+
+In the youngest-entry case each slice gets, from one port, two stencil reads of
+quad 0 of a burst on a cold pair whose fill is 240 cycles late, a read of
+another cold pair whose fill is 60 cycles late, and two more reads of quad 0 of
+the first burst. They wait in entries 16, 15, 14, 13 and 12. Once the short fill
+has installed, the read in entry 14 leaves, and the port sends a write and then
+a read of quad 1 of the first burst. The write takes entry 14, behind the read
+in entry 12. The read may join only the youngest entry of its burst, which is
+the write, so it must take an entry of its own and leave after the write.
+
+The write-behind-load case of ``meta_stress`` puts a write in S3 in the cycle
+in which its pair loads from the SRAM, which the case before it does not reach.
+After a commit each slice reads eight cold depth pairs. They are installed in
+their SRAM words and leave the tile buffer, each of whose eight entries has
+then been used once, in the order of the reads. In each of eight rounds every
+slice gets four stencil reads of cold pairs, which take all four stencil miss
+entries, and a depth read and a depth write of the next installed pair. The
+read and the write wait in S2 and S1 until the first stencil fill (60 cycles,
+the others 200) has installed, and then enter S3 in consecutive cycles. The read
+loads its pair into the least recently used entry, so over the eight rounds
+each entry takes one such load. The run's final commit must find every write's
+bit in memory.
+
+The first case of ``reset_tap`` shifts MBIST_START in while the core is held in
+reset, so the request waits. ``trst_n`` is then asserted with TCK stopped, which
+must clear the request (*Bateleur-DSA interface*, section *Clocks and resets*),
+and the core's reset ends while TCK stays stopped. A request that survived
+would start a BIST that is refused, because the clear pass is still running.
+Once the ports have reopened, TCK restarts, and a scan of the first four bits of
+MBIST_STATUS must show neither done, running nor refused. The case runs before
+any traffic, because its core reset clears the metadata that the rest of the
+run reads back.
+
+The bench reaches nothing inside the block, so we confirmed with a scratch copy
+of the bench that watched internal signals, outside the repository, that each
+of the four cases above reaches its state in all eight slices.
 
 Planted faults
 --------------
@@ -431,27 +495,24 @@ bench built as sign-off builds its mutant bench.
    * - a tile loaded from the SRAM keeps its clean state when a write in S3
        touches it (slice 3)
      - ``meta_stress``
-     - not caught. The case of a read with two writes right behind it does not
-       put a write in S3 in the cycle of the load
+     - not caught then. The case of a read with two writes right behind it
+       does not put a write in S3 in the cycle of the load. The
+       write-behind-load case now catches it (survivor 109 below)
    * - merge into an older entry while entry 14 holds a younger one of the
        same address (slice 2)
-     - none
-     - open. It needs 15 coalescer entries in use with two of one address,
-       which no run reaches
+     - ``credits``
+     - open then. The youngest-entry case now catches it (survivor 97 below)
    * - a stencil part placed with its metadata pending does not hold its
        entry for that cycle (slice 3)
-     - none
-     - open. The entry would have to be chosen for issue in the cycle of the
-       placement
+     - ``credits``
+     - open then. The full-window case now catches it (survivor 108 below)
    * - S1 does not move into an empty S2 while S3 refuses (slice 4)
-     - none
-     - open. It delays a quad by a cycle only while S3 stalls, and the
-       interface bounds latency only without contention
+     - ``credits``
+     - open then. The full-window case now catches it (survivor 95 below)
    * - a clock gate's test enable held low
      - none
      - open. It acts only with ``test_mode`` and ``scan_en`` high, which the
-       bench never sets. The scan shift simulation of the netlists covers the
-       test enables
+       bench never sets (survivor 25 below)
 
 With no mutant the runs pass. ``mbist_fault`` catches its mutant only when it
 is run, and it is now in the sign-off run list.
@@ -477,13 +538,12 @@ with Verilator's start state all ones and random.
      - caught: port 3 quad (0,2) surface 6 plane 0 read has clear bit 0
    * - the clear pass after a BIST starts the depth SRAM at word 32
      - none
-     - open, and no port can show it. March C- ends by writing 0 to every
-       word and reading it back, so the 32 words that the pass skips already
-       hold zeros. The stencil pass still takes 128 cycles, so the ports open
-       at the same cycle. The pass after a core reset starts at word 0
+     - no port can show it (survivor 92, argued below)
 
-Sign-off's mutant check gave these figures. The top's come from the CI run
-of the function sign-off on the frozen RTL with the slice's cases.
+Sign-off's mutant check gave these figures. The first top row comes from the
+CI run of the function sign-off on the frozen RTL with the slice's cases. The
+rows with the top's cases come from sign-off's mutant check alone
+(``--only mutants``) on the bench as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -491,51 +551,106 @@ of the function sign-off on the frozen RTL with the slice's cases.
    * - level
      - all mutants (bar 85%)
      - control logic (bar 70%)
-   * - ``bateleur_dsa``
+   * - ``bateleur_dsa``, before the cases for its survivors
      - 28 of 30, 93%
      - 16 of 20, 80%
+   * - ``bateleur_dsa``, with them
+     - 29 of 30, 97%
+     - 20 of 20, 100%
    * - ``dsa_slice``, before the slice's cases
      - 29 of 30, 97%
      - 18 of 20, 90%
    * - ``dsa_slice``, with them
      - 30 of 30, 100%
      - 19 of 20, 95%
+   * - ``dsa_slice``, with the top's cases as well
+     - 30 of 30, 100%
+     - 19 of 20, 95%
 
 The top's check drew its mutants afresh after the RTL changes, and six
-survive. They are open weak points of the bench, each with the case that
-would reach it:
+survived. The cases above catch five of them. Each was first run on the mutant
+bench as sign-off builds it, with Verilator's start state all ones, and then
+in sign-off's own check, whose logs gave these failures:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - case that would catch it
-   * - 21: the BIST start request never reset (``dsa_tap.sv``)
-     - power-up with ``trst_n`` low and TCK idle, then a core reset: the
-       ports must open after the clear pass, with no BIST run. The bench's
-       two-state start leaves the request at an arbitrary value
-   * - 25: a clock gate's test enable held low (``dsa_test_ctrl.sv``)
-     - none in the bench, which never sets ``test_mode`` and ``scan_en``;
-       the scan shift simulation of the netlists drives the test enables
-   * - 95: stage S1 of slice 4's ingress never sees S2 free
-     - a stall of S3 with S2 empty, listed before as the case that the
-       interface's latency bound does not cover
-   * - 97: slice 2's youngest-match search loses entry 14
-     - 15 coalescer entries in use with two of one address
-   * - 108: a stencil part placed with its metadata pending does not hold
-       its entry (slice 3)
-     - the entry chosen for issue in the cycle of the placement
-   * - 109: slice 3's depth tile buffer takes an SRAM hit as a miss for its
-       dirty bit
-     - a tile loaded from the SRAM and written in the same cycle, then
-       evicted, with the write-back compared
+     - run
+     - first failure printed
+   * - 21: the BIST start request loses its reset at ``trst_n``
+       (``dsa_tap.sv``)
+     - ``reset_tap``
+     - MBIST_STATUS flags 0100: a start request cleared by trst_n still
+       reached the core
+   * - 95: S1 of slice 4's ingress never finds an empty S2 free
+     - ``credits``
+     - port 6 had 14 single-quad runs taken while slice 4 could not fill S3,
+       expected 15
+   * - 97: slice 2's youngest-match search leaves out entry 14 when it weighs
+       entry 12
+     - ``credits``
+     - port 7 quad (425,0) surface 7 plane 1 read issued in burst 0027000d2
+       ahead of the older port 7 write of that quad
+   * - 108: a stencil part placed in entry 1 of slice 3 with its metadata
+       pending does not hold the entry
+     - ``credits``
+     - port 5 quad (392,4) surface 7 plane 1 read has clear bit 1 in burst
+       0027000c0
+   * - 109: entry 0 of slice 3's depth tile buffer takes an SRAM hit as a miss
+       for its dirty bit
+     - ``meta_stress``
+     - after the commit, metadata 018280093 holds 0000000000000200 and lacks
+       written bits 0000020000000000
+   * - 25: every clock gate's test enable held low (``dsa_test_ctrl.sv``)
+     - none
+     - argued below
 
-With the new cases the twelve runs take 192,704 core cycles, against 191,655
-before. The ring reset run pays for its new case: it waits for the block to go
-idle where it waited a fixed 3,000 cycles, and it holds the ports closed for
-1,000 cycles after its core reset instead of 3,000. Sign-off's bench check
-measured 41.7 s for the runs, on a busy machine where the runs as they were
-before took 42.9 s.
+The first form of the trst_n case came at the end of ``reset_tap``. Its core
+reset cleared the metadata that the last traffic of the run reads back, and
+top mutant 13 (bit 6 of fill slot 63 stuck at 0), which that traffic had
+caught, then survived. The case now runs first, and ``reset_tap`` catches
+mutant 13 again.
+
+Mutant 25 holds the test enable of every clock gate low. The enable acts only
+while ``test_mode`` and ``scan_en`` are both high, which is shift mode. There
+the netlist shifts its chains, which the RTL does not have, so the RTL's ports
+in shift mode say nothing about the design. The bench and every function check
+of sign-off keep both inputs at 0 (``[[inserted]]`` in
+``signoff/bateleur_dsa.toml``). In those states the test enables are 0 with or
+without the mutant, so no port differs. Sign-off's mutant check sets such a
+mutant aside when its analysis of it finishes, but on the whole top both of its
+proofs for mutant 25 ended at their time limits with no answer. What the mutant
+breaks is shift itself, since a flop behind a closed gate gets no shift clock.
+We tied the test enables of the 45 clock gates of the routed slice-10 netlist
+low in a scratch copy, and the scan shift simulation failed all five chains
+(see *Planted faults* under *Test-structure simulations*). That simulation, not
+the bench, is the check of the test enables.
+
+The slice's survivor 92 starts the depth plane's clear pass after a BIST at
+word 32 instead of 0. A BIST always runs to its end, because the BIST request
+falls only when every slice is done or at a core reset, and a core reset
+restarts the pass at word 0. March C- ends by writing 0 to every word and
+reading it back, and the SRAM model's planted fault changes only what is read,
+so the 32 words that the pass skips already hold zeros. The depth pass then
+ends 32 cycles before the stencil pass, but the ports open, ``clean`` rises and
+a flush ends only when both planes are done. The only work that the depth plane
+can begin in those 32 cycles is the flush of a commit written during the BIST,
+which reads 128 empty words, sends nothing and ends before the stencil plane's
+flush. No port can tell the mutant from the design.
+
+With the slice's cases the twelve runs take 192,704 core cycles, against
+191,655 before. The ring reset run pays for its new case: it waits for the
+block to go idle where it waited a fixed 3,000 cycles, and it holds the ports
+closed for 1,000 cycles after its core reset instead of 3,000. Sign-off's
+bench check measured 41.7 s for the runs, on a busy machine where the runs as
+they were before took 42.9 s.
+
+With the cases for the top's survivors the twelve runs take 198,266 core
+cycles, against 192,704 before: 976 more in ``credits``, 3,027 in
+``meta_stress`` and 1,559 in ``reset_tap``. On a machine busy with other work,
+sign-off's bench check measured 41 s for the runs at the top, with its note
+that runs over 40 s slow gatesim and mutants, and 40 s at the slice.
 
 What the runs do not check
 --------------------------
@@ -802,6 +917,11 @@ Each check was run once with a fault planted, and each one failed.
        (``tests/cases/scan_map_swap.csv``)
      - ``make scan-shift-slice SCAN_PLANT=tests/cases/scan_map_swap.csv``
      - chain 1 stream pass, flops fail at both positions after load 0
+   * - the test enables of all 45 clock gates tied low in a scratch copy of
+       the routed netlist of slice-10, outside the repository
+     - ``make scan-shift-slice SCAN_SLICE_NETLIST=COPY``
+     - all five chains fail, stream and flops, from ``scan_out`` unknown in
+       cycle 834
 
 What these runs do not check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
