@@ -78,8 +78,9 @@ versions and which step each runs are in `tools/README.rst`.
   The other runs the reference model's tests, the failing cases of the own
   checks, synthesis of both levels, the slice's stitched placement with the
   floorplan check, equivalence of the placed netlist with the RTL, the early
-  sign-off of both levels and the slice's function sign-off. It takes about
-  25 minutes on 8 threads of a quiet machine and about 35 under load.
+  sign-off of both levels and the slice's function sign-off. On commit
+  68a4508 it passed 11 of 11 steps in 26 minutes on 8 threads, beside a
+  whole sign-off of the top on the same machine.
 - `make signoff` rebuilds both levels from the committed files to GDS, LEF,
   per-corner Liberty, netlist and SPEF under `build/`, runs the sign-off
   command whole at the slice and then at the top, and then the project's own
