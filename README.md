@@ -9,60 +9,73 @@ caches the per-quad metadata in two 128x64 SRAMs a slice, merges quads into
 channels. It is built in ASAP7 for a 943 ps core clock at SS, as eight
 hardened `dsa_slice` partitions under the `bateleur_dsa` top.
 
-<img src="runs/bateleur_dsa.png" width="480" alt="routed top with its eight slices, run top-14">
+<img src="runs/bateleur_dsa.png" width="480" alt="routed top with its eight slices, run top-18">
 
-The routed top of run top-14, 639 x 320 um, with its eight slices in two rows
-and the spine between them (a single slice is in
+The routed top of run top-18, 639 x 320 um, with its eight slices in two rows
+and the spine between them, shaded by cell density (a single slice is in
 [runs/dsa_slice.png](runs/dsa_slice.png)).
 
-The design is **not signed off**. The slice passes the sign-off command, and
-the top has been through it whole with the misses listed below. The RTL is
-frozen at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL freeze*).
+The design is **not signed off**. `make signoff` from a clean clone of commit
+b13e00a rebuilt both levels byte for byte as slice-10 and top-18. The slice
+passed the sign-off command (slice-signoff-5). The status of the top's run
+(top-signoff-3) and of the project's own checks is given below; flat timing
+misses on port paths and stays open. The RTL is frozen at commit d4cd4a2
+(*Bateleur-DSA plan*, section *RTL freeze*).
 
 ## Targets and results
 
 Each figure names its run and the commit it was built from. `runs/runs.csv`
-lists the layout and sign-off runs, `runs/signoff.csv` the slice's passing
-sign-off, and `runs/*.rst` the records. Bench figures are from the sign-off
-command's bench runs, which give the same figures at both levels.
+lists the layout and sign-off runs, `runs/signoff.csv` the recorded sign-off
+figures, and `runs/*.rst` the records. `make signoff` at commit b13e00a
+rebuilt slice-10 and top-18 with the same DEF files, so the layout runs and the
+sign-off runs of that commit describe one layout.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| setup at SS | 943 ps | slice +31.0 ps, top +14.1 ps | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
-| hold at FF, every mode | met | slice +11.6 ps; top +4.8 ps outside shift, and in shift -41.2 ps on scan inputs and -116.8 ps (SS) on ring outputs | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
-| flat timing of the top with its slices | met in every mode | setup +14.1 ps; hold misses at ports only, -11.5 ps (FF, 164 inputs) and -188.3 ps (SS, 106 ring outputs in shift) | top-flat-4 | ff2cb92 |
-| sustained workload | at least 0.9 quads per slice cycle | 0.929 (seed 1) | bench of slice-signoff-4 | 34e02bb |
-| quad accepted to burst issued | at most 14 cycles | 13 for depth bursts, 14 for stencil bursts | bench of slice-signoff-4 | 34e02bb |
-| SLVT share | at most 28% of cells | slice 3.5%, top 5.8%, block 4.0% | slice-10, top-14 | 8dfee5d, ff2cb92 |
-| hold buffers | under 8% of cell area | slice 1.93%, top 4.20% | slice-10, top-14 | 8dfee5d, ff2cb92 |
-| scan chains | at most 1,500 flops, within 2% | 40 chains of 1,204 to 1,207 flops | top-14 | ff2cb92 |
-| slice outline | 1:1.6 at 54% | 1:1.626, 54.0% at the floorplan, 58.1% routed | slice-10 | 8dfee5d |
-| channels between slices | at most 12 um | 8.53 um | top-14 | ff2cb92 |
-| static IR drop | 3% at 1.25 times the workload's power | 1.70% (slice 0.32%, top 1.04% at the workload's power) | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
-| size | about 26,000 cells a slice, 16,000 in the top | slice 25,837, top 45,993, block 252,689 (synthesized) | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
-| mutants | 85% of all, 70% of control | slice 100% and 95%, top 93.3% and 80% | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
-| coverage | 90% of lines and branches | slice 99.3% and 99.4%, top 99.1% and 97.8% | slice-signoff-4, top-signoff-2 | 34e02bb, ff2cb92 |
-| scan shift and BIST on the routed netlists | pass | pass | slice-10, top-14 | 8dfee5d, ff2cb92 |
-| four-state and capture simulations of the RTL | pass | pass | frozen RTL | d4cd4a2 |
+| setup at SS, every mode | 943 ps | slice +31.0 ps, top +3.4 ps | slice-signoff-5, top-signoff-3 | b13e00a |
+| hold at FF, every mode | met | slice +11.6 ps; top +7.5 ps (func, bist), +8.6 ps (capture), +4.8 ps (shift) | slice-signoff-5, top-signoff-3 | b13e00a |
+| flat timing of the top with its slices | met in every mode | setup met; hold misses on port paths only, -6.8 ps at FF on 11 inputs and -16.7 ps on 7 scan inputs in shift | top-flat-7 (top-18) | b13e00a |
+| sustained workload | at least 0.9 quads per slice cycle | 0.929 (seed 1) | bench of slice-signoff-5 | b13e00a |
+| quad accepted to burst issued | at most 14 cycles | 13 for depth bursts, 14 for stencil bursts | bench of slice-signoff-5 | b13e00a |
+| SLVT share | at most 28% of cells | slice 3.5%, top 5.1%, block 3.9% | slice-10, top-18 | b13e00a |
+| hold buffers | under 8% of cell area | slice 1.93%, top 5.46% | slice-10, top-18 | b13e00a |
+| scan chains | at most 1,500 flops, within 2% | 40 chains of 1,204 to 1,207 flops | top-18 | b13e00a |
+| slice outline | 1:1.6 at 54% | 1:1.626, 54.0% at the floorplan, 58.1% routed | slice-10 | b13e00a |
+| top outline | 2:1 | 639.36 x 319.68 um, 204,391 um2 against 206,000 | top-18 | b13e00a |
+| channels between slices | at most 12 um | 8.53 um | top-18 | b13e00a |
+| static IR drop | 3% at 1.25 times the workload's power | 1.70% (slice 0.32%, top 1.04% at the workload's power) | slice-signoff-5, top-signoff-3 | b13e00a |
+| size | about 26,000 cells a slice, 16,000 in the top | slice 25,837, top 45,993 (synthesized) | slice-signoff-5, top-signoff-3 | b13e00a |
+| mutants | 85% of all, 70% of control | slice 100% and 95%, top 96.7% and 100% | CI function runs | 68a4508 |
+| coverage | 90% of lines and branches | slice 99.3% and 99.4%, top 99.1% and 97.8% | slice-signoff-5, top-signoff-2 | b13e00a, ff2cb92 |
+| scan shift and BIST on the routed netlists | pass | pass (40 and 5 chains flop by flop; March C- clean and with a planted fault) | top-18, slice-10 | b13e00a |
+| four-state and capture simulations of the RTL | pass | pass | frozen RTL | b13e00a |
 
-The SLVT share of the block and the drop at 1.25 times the workload's power
-come from `make check-targets` on slice-10 and top-14.
+The block's SLVT share weighs eight slices and the top by their cell counts.
+The drop at 1.25 times the workload's power adds the two levels' drops, since
+they add in the chip. Shift and capture power are in the integration notes.
 
 ## Closed and open
 
-- The slice signs off: `SIGNOFF PASS` in run slice-signoff-4, recorded in
-  `runs/signoff.csv`.
-- The top's whole sign-off (run top-signoff-2, run record *Top, second
-  whole sign-off*) passes 23 checks, DRC, LVS, equivalence, IR drop
-  and crossings among them. It fails on 312 unbuffered ports and on hold in
-  shift mode, and its constraint audit timed out, so the top has no passing
-  run to record.
-- Flat timing meets setup in every mode and misses hold at ports only.
-- The top is about three times its cell estimate, for the run windows and
-  fill slots that throughput and the fill port need (*Bateleur-DSA plan*,
-  section *Sizing*).
-- Each miss stands in `signoff/pending` with its figure. *Bateleur-DSA
-  integration notes* say what each means for the chip.
+- The slice signs off: `SIGNOFF PASS` in slice-signoff-5, run by `make
+  signoff` from a clean clone, with the same figures as slice-signoff-4.
+- The top's port buffers and shift hold are closed (run record *Top, shift
+  clock balance and port buffers*): in top-signoff-3 electrical passes 25 of
+  25 items and slack 84 of 84, at SS, TT and FF in all four modes.
+- The top's whole run (top-signoff-3) had passed 23 checks when this page
+  was written, among them bench, crossings, equivalence, gatesim, rtl, LVS,
+  IR drop, power and routing; mutants, DRC and the constraint audit (sdc,
+  exceptions, clocks, constrained) were still running, so the top has no
+  verdict and no recorded run yet (run record *Whole build and sign-off from
+  a clean clone*).
+- Flat timing misses on port paths only. Its reference is the mean arrival
+  over every register, the slices' included, while the budgets count from
+  the top's own registers (*Bateleur-DSA constraints*, section *Reference of
+  the top's port budgets*). It stands in `signoff/pending`.
+- Top mutant 25 and slice mutant 92 survive, each with the reason in
+  *Bateleur-DSA verification*.
+- `make handoff` builds the hand-off views from a signed-off run; release
+  1.0 is not yet marked, because the top has no passing run and neither level
+  has been through `signoff run --release`.
 
 ## Building and testing
 
@@ -100,6 +113,12 @@ versions and which step each runs are in `tools/README.rst`.
   | floorplan check in `make place-slice`, `pnr-slice`, `route-slice`, `route-top` | outline, utilization, keep-outs, pin sides and order, layers, channels, chain lengths and connection | `make check-floorplan-test` |
 
 - `make model` runs the Murphi models (outside CI).
+- `make handoff HANDOFF_RUN=NAME` gathers both levels' views from a routed
+  build and its sign-off results into `build/handoff/` with a manifest
+  (*Bateleur-DSA integration notes*, section *Hand-off views*);
+  `make handoff-test` shows it refusing missing inputs.
+- `make shift-power` prices the shift simulation's activity on the routed
+  netlists; `make shift-power-test` shows it refusing a bad activity file.
 - `make power-sources` writes the top's bump feed points into
   `signoff/bateleur_dsa.power.toml` from the grid stage's `bumps.csv`, and is
   run again when the grid changes.
