@@ -61,7 +61,7 @@ they add in the chip. Shift and capture power are in the integration notes.
 - The top's port buffers and shift hold are closed (run record *Top, shift
   clock balance and port buffers*): in top-signoff-3 electrical passes 25 of
   25 items and slack 84 of 84, at SS, TT and FF in all four modes.
-- The top's whole run (top-signoff-3) had passed 23 checks when this page
+- The top's whole run (top-signoff-3) had passed 21 checks when this page
   was written, among them bench, crossings, equivalence, gatesim, rtl, LVS,
   IR drop, power and routing; mutants, DRC and the constraint audit (sdc,
   exceptions, clocks, constrained) were still running, so the top has no
