@@ -26,14 +26,7 @@ read_kit_lefs $platform $::env(ADDITIONAL_LEFS)
 # budgets take a single reference register for all of them.
 set corner $::env(CORNER)
 set process [dict get {slow SS fast FF} $corner]
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
-  }
-}
-foreach lib $::env(ADDITIONAL_LIBS) {
-  read_liberty $lib
-}
+read_kit_libs $platform $process $::env(ADDITIONAL_LIBS)
 
 # NETLISTS
 # The hierarchy is kept, because read_spef -path takes the nets that leave a

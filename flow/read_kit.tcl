@@ -10,3 +10,16 @@ proc read_kit_lefs {platform extra} {
     read_lef $lef
   }
 }
+
+# Timing views of one process corner (SS, TT or FF) for a session of one
+# corner, with the level's own views after the kit's.
+proc read_kit_libs {platform process extra} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach vt {LVT RVT SLVT} {
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach lib $extra {
+    read_liberty $lib
+  }
+}

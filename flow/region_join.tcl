@@ -79,3 +79,20 @@ proc join_regions {} {
   }
   puts "regions: $joined new cells joined their neighbours' regions"
 }
+
+# EDITS ON THE GLOBAL ROUTE
+# New cells are placed legally and their nets routed again in one
+# incremental pass.
+proc begin_route_edit {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_ROUTING_LAYERS)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+proc end_route_edit {congestion_report} {
+  join_regions
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report
+}

@@ -8,13 +8,8 @@ set reports $::env(REPORTS_DIR)
 # INCREMENTAL ROUTE
 # The stage runs on the global route, whose wires time the trees far closer
 # to the routed design than the placement's estimate, which put the core's
-# tree 40% late. New cells are placed legally and their nets routed again
-# in one incremental pass.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_ROUTING_LAYERS)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-estimate_parasitics -global_routing
-global_route -start_incremental
+# tree 40% late.
+begin_route_edit
 set scan_clock [get_clocks $::env(SCAN_CLOCK_PORT)]
 set scene [lindex $corners 0]
 
@@ -159,9 +154,7 @@ dict for {domain pins} $sinks {
 }
 
 # LEGAL PLACES
-join_regions
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+end_route_edit $reports/route_congestion.rpt
 check_placement -verbose
 global_connect
 source $::env(FLOW_DIR)/supply_check.tcl

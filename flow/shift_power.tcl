@@ -23,14 +23,7 @@ source [file join [file dirname [info script]] read_kit.tcl]
 set platform $::env(PLATFORM_DIR)
 read_kit_lefs $platform $::env(ADDITIONAL_LEFS)
 set process [dict get {typical TT slow SS} $corner]
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*]] 0]
-  }
-}
-foreach lib $::env(ADDITIONAL_LIBS) {
-  read_liberty $lib
-}
+read_kit_libs $platform $process $::env(ADDITIONAL_LIBS)
 
 # NETLISTS
 # The slices are linked from their own routed netlist, so that each of their
