@@ -21,10 +21,13 @@ The top's run (top-signoff-3) passed these checks before this record was
 written: lock, size, structure, design, bench (18 of 18), placement,
 coverage, crossings (16 of 16), grid, macros, parasitics, electrical (25 of
 25), slack (84 of 84), corners, equiv, power, rtl, lvs, gatesim, ir and
-routing. Mutants, DRC and the constraint audit of the routed top (sdc,
-exceptions, clocks, constrained) were still running after 2 hours, the audit
-at SS in three modes for over 80 minutes each, so the top has no verdict in
-this record and ``runs/signoff.csv`` has no row for it.
+routing, and then mutants (8,175 s into the run) and DRC (10,192 s, 410
+sampled windows). The constraint audit of the routed top (sdc, exceptions,
+clocks, constrained) was still running at SS in func, shift and capture after
+more than two hours each, with bist behind them, and levels, goals and
+record follow it. The top therefore has no verdict in this record and
+``runs/signoff.csv`` has no row for it. The time-out of the audit under
+``patience = 3`` is three hours.
 
 The slice's figures equal those of slice-signoff-4: setup +31.0 ps at SS,
 hold +11.6 ps at FF in every mode, drop 0.32%, 15.5 mW, mutants 100% and 95%.

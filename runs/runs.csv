@@ -73,4 +73,4 @@ top-flat-6,bateleur_dsa,top-17 with slice-10,flat timing,-6.0,-6.0,-43.1,,not ru
 top-18,bateleur_dsa,balance stops ahead of the core; shift repair to 15 ps at three corners,routed,-0.0,0,9.7,none,0 router markers,11242,204391,top_shift_clock.rst
 slice-signoff-5,dsa_slice,slice-10 rebuilt by make signoff (commit b13e00a),whole sign-off: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,make_signoff_1.rst
 top-flat-7,bateleur_dsa,top-18 with slice-10,flat timing,0.0,0,-16.7,,not run,11242,204391,make_signoff_1.rst
-top-signoff-3,bateleur_dsa,top-18 rebuilt by make signoff (commit b13e00a),whole sign-off: 21 checks passed when recorded; mutants drc and the constraint audit still running,3.4,0,4.8,none,,11242,204391,make_signoff_1.rst
+top-signoff-3,bateleur_dsa,top-18 rebuilt by make signoff (commit b13e00a),whole sign-off: 23 checks passed when recorded; the constraint audit still running,3.4,0,4.8,none,0 (drc passes),11242,204391,make_signoff_1.rst

@@ -61,12 +61,12 @@ they add in the chip. Shift and capture power are in the integration notes.
 - The top's port buffers and shift hold are closed (run record *Top, shift
   clock balance and port buffers*): in top-signoff-3 electrical passes 25 of
   25 items and slack 84 of 84, at SS, TT and FF in all four modes.
-- The top's whole run (top-signoff-3) had passed 21 checks when this page
-  was written, among them bench, crossings, equivalence, gatesim, rtl, LVS,
-  IR drop, power and routing; mutants, DRC and the constraint audit (sdc,
-  exceptions, clocks, constrained) were still running, so the top has no
-  verdict and no recorded run yet (run record *Whole build and sign-off from
-  a clean clone*).
+- The top's whole run (top-signoff-3) had passed 23 checks when this page
+  was written, among them bench, mutants, crossings, equivalence, gatesim,
+  rtl, DRC, LVS, IR drop, power and routing. The constraint audit of the
+  routed top (sdc, exceptions, clocks, constrained) was still running after
+  more than two hours at SS, so the top has no verdict and no recorded run
+  yet (run record *Whole build and sign-off from a clean clone*).
 - Flat timing misses on port paths only. Its reference is the mean arrival
   over every register, the slices' included, while the budgets count from
   the top's own registers (*Bateleur-DSA constraints*, section *Reference of
