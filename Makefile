@@ -30,12 +30,16 @@ ci:
 # does not stop the ones after it; the target fails at the end. After a change
 # that moves the figures, SIGNOFF_RECORD=--record renews runs/signoff.csv.
 SIGNOFF_RECORD ?=
+# Parallel checks of the sign-off command; the layout keeps THREADS, so a
+# larger SIGNOFF_JOBS leaves the layout unchanged. Twelve lets the top's four
+# constraint audits (about three hours each, single-threaded) run side by side.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff:
 	$(MAKE) synth-slice synth-sdc route-slice THREADS=$(THREADS)
 	$(MAKE) synth-top route-top THREADS=$(THREADS)
 	status=0; \
-	signoff run signoff/dsa_slice.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
-	signoff run signoff/bateleur_dsa.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/dsa_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
+	signoff run signoff/bateleur_dsa.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) || status=1; \
 	for check in xcheck capture-check scan-shift bist-netlist flat-timing check-targets; do \
 	  $(MAKE) $$check THREADS=$(THREADS) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

@@ -1,8 +1,10 @@
 include = ["signoff/bateleur_dsa.limits.toml", "signoff/bateleur_dsa.power.toml"]
 design = "design.json"
-# The constraint audit of the routed top ran past its time-out of 60 minutes
-# at func/SS, so every time-out is tripled.
-patience = 3
+# The constraint audit of the routed top times each of its 1,176 ports on its
+# own, twice (before and after the exceptions), at about 4.4 s a search on the
+# routed top at SS: about three hours a mode on an idle core, against a base
+# time-out of 60 minutes. Every time-out is taken five times.
+patience = 5
 
 [files]
 synth = "build/synth/bateleur_dsa/synth.v"
