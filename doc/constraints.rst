@@ -132,7 +132,7 @@ average 902 ps on the global route. Flat timing therefore measures port
 paths against an earlier point than the budget names. We keep its reference
 as it is and report its port figures unchanged (``signoff/pending``). Its own
 contribution is the paths between the top and the slices, which meet setup
-and hold in every mode at both corners on top-17.
+and hold in every mode at both corners on top-17 (run top-flat-6).
 
 Top port budgets
 ----------------
@@ -218,7 +218,7 @@ two rows of four, a 70 um arm, a trunk of about 300 um), the port edge of slice
 the arm, and about 120 um north of the crossbar, so the wire is about 400 um
 long.
 
-We timed the pieces with the slow Liberty (SS, 0.63 V, 100 C) and the
+We estimated the pieces from the slow Liberty (SS, 0.63 V, 100 C) and the
 platform's wire values:
 
 .. list-table::
@@ -366,7 +366,7 @@ gathers them.
      - with ``scan_en`` high an SDFH cell takes SI, and its Liberty function
        leaves D unread. The cells' unconditional checks on D would time
        functional paths between the ring and core domains, whose trees
-       differ by up to 300 ps in shift.
+       differ in shift (up to 300 ps on run top-15).
 
 Each bound on a crossing is one core period, the shortest period in the block,
 which also keeps the crossing wires short.

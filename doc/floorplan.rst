@@ -468,9 +468,9 @@ ahead of the registers. Their clock pins therefore leave the net while the
 tree is built. Each then hangs on the register leaf whose buffer lies
 nearest, through a ``BUFx8`` of its own in front of the pin. The leaf must
 reach the clock port through buffers alone, so an SRAM never sits behind a
-register bank's clock gate. The buffer keeps the SRAM pin's 25 fF and the
-40 to 46 um of wire off the leaf, whose registers would otherwise see 84 ps
-of clock slew (run record "Slice, clock tree to GDS").
+register bank's clock gate. The buffer keeps the SRAM pin's 25 fF and its
+long wire off the leaf, whose registers would otherwise see 84 ps of clock
+slew (run slice-3, record "Slice, clock tree to GDS").
 
 At the top, the slices' clock pins are sinks whose latency comes from
 their timing views, so the top's own registers are balanced against the
@@ -508,7 +508,7 @@ sees its own paths to the scan enables. In the slice, each hold repair is
 followed by one more with ``scan_en`` free on the core clock, zero input delay
 at the registers' mean arrival, after which it is held low again. Loading the
 shift constraints for that repair instead padded functional paths at the 10 ns
-shift period and cost 89 ps of setup (run slice-7a).
+shift period and left -88.9 ps of setup at global route (run slice-7a).
 
 After the scan stitch, every signal port of the slice gets a buffer of its own
 beside it (``BUFx2``), and an input that the constraints hold constant gets a
@@ -521,11 +521,9 @@ The global route is not allowed congestion, so an edge left over its
 tracks stops the stage. The router does accept edges over their adjusted
 capacity (25% of each layer held back) where tracks are free, and the top
 leaves some at the foot of the upper slices' pins. Detailed routing starts
-only when the worst setup slack at global route is above a limit of the
-level, -47 ps (5% of the period) in the slice and -250 ps at the top, which
-sits under the misses that routing cannot mend. Antennas are checked after
-global route and repaired if any are found. The kit has no antenna rules,
-so none are.
+only when the worst setup slack at global route is above -47 ps (5% of the
+period) at both levels. Antennas are checked after global route and
+repaired if any are found. The kit has no antenna rules, so none are.
 
 Decaps and fillers fill every gap in the rows, widest first and in each
 threshold voltage, so the free area of the trunk and the arm holds
@@ -637,10 +635,12 @@ north edge, and passes only if the check refuses it.
 Open points
 -----------
 
-* The top's flow has port buffering off, so 312 of its ports meet logic with
-  no buffer, and it repairs hold only under the functional constraints, so
-  shift hold misses inside the ring domain and at the ring outputs (run
-  record *Top, second whole sign-off*). ``signoff/pending`` keeps the figures.
+* Up to top-14 the top's flow left its ports unbuffered (312 met logic
+  directly) and repaired hold only under the functional constraints, so
+  shift hold missed inside the ring domain and at the ring outputs (run
+  record *Top, second whole sign-off*). Top-18 buffers every port and
+  repairs shift hold under the shift constraints, and both checks pass in
+  top-signoff-3 (run record *Whole build and sign-off from a clean clone*).
 * The top's tree reached its registers up to 700 ps after the clock port in
   run top-8, and the 5% derates turn that into hold padding at every port. The kit's
   delay cells keep the hold buffers at 4.20% of the top's cell area (top-14),

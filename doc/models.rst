@@ -200,8 +200,8 @@ Left out:
   replaced at every change of tile
 
 With three quads a run instead of four the model has about 1.0 million
-states and takes 7 s. We kept four because R-W-R with a miss of the other
-tile in between needs them.
+states and takes 7 s (recorded at commit 260a438). We kept four because
+R-W-R with a miss of the other tile in between needs them.
 
 Decisions
 ---------

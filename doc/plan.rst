@@ -388,8 +388,9 @@ run gives 0.929 quads per slice cycle (seed 1).
    * - 24
      - 32,967
 
-The table is from the first slice RTL, and the figures above are from later
-RTL.
+The table is from syntheses of the first slice RTL that the plan recorded at
+commit 987df2c, and no run record keeps them apart from slice-1. The figures
+above are from later RTL.
 
 Top
 ~~~
@@ -550,7 +551,8 @@ Bank-aware channel arbitration recovers most of the loss but not all of it. We
 plan for the fabric model above and keep the bank-aware arbiter as the fix if
 the real fabric proves to be in order.
 
-The study is rerun with ``python3 -m model.ref.study --out build/ref``, which
+The figures are those of the study at commit 150920e, where the model
+landed. It is rerun with ``python3 -m model.ref.study --out build/ref``, which
 takes about five minutes on two processes and writes ``throughput.txt``,
 ``throughput.csv``, ``latency.txt`` and ``THROUGHPUT.txt``.
 
@@ -584,9 +586,9 @@ on the RTL (``+test=workload``, same raster, same window of 5,000 cycles after
 These come from the slice with the merge in S4 and work-conserving issue, at
 16 coalescer entries (commit 0a35952), and are not kept as runs. At 17 entries
 the sign-off bench gives 0.929 on seed 1 (slice-signoff-4). With the merge in
-a stage of its own the same runs gave 0.8983, 0.9022 and 0.9123,
-because the room rule then reserved entries for ten parts of two-plane writes
-and left only six of the sixteen entries for bursts.
+a stage of its own (recorded at commit 987df2c) the same runs gave 0.8983,
+0.9022 and 0.9123, because the room rule then reserved entries for ten parts
+of two-plane writes and left only six of the sixteen entries for bursts.
 
 Latency budget
 --------------
@@ -617,16 +619,18 @@ is issued in the cycle that ``fab_req_valid`` is high.
 A quad of one plane makes its burst at cycle 13. A quad of both planes makes
 two bursts that enter the coalescer in one cycle, and the slice issues one a
 cycle, so the second leaves at 14, which meets the limit with no margin. The
-latency run on the RTL (``+test=latency``, seeds 1 to 3) measures 13 cycles for
-depth bursts and 14 for stencil bursts, and prints
-``FIGURE quad_to_burst_cycles 14``, as the study's cycle model gives.
+latency run (``+test=latency``, seeds 1 to 3) on the RTL of commit 0a35952
+measures 13 cycles for depth bursts and 14 for stencil bursts, as the study's
+cycle model gives. The sign-off bench of slice-signoff-4 prints
+``FIGURE quad_to_burst_cycles 14``.
 
 A read whose metadata misses sends its metadata read from S4 through the
 metadata queue. The fill passes the fill router's input register, slot and
 fill register and the slice's own fill register, is written into the miss
 entry and installs in two SRAM cycles. The coalescer entry then issues and the
 crossbar's three stages follow. The latency run measures 69 cycles
-(``FIGURE read_miss_to_burst_cycles``) for a cold read of both planes, with
+(``FIGURE read_miss_to_burst_cycles`` in the sign-off bench of
+slice-signoff-4) for a cold read of both planes, with
 the testbench fabric's fill 39 cycles after the read starts at its bank. The
 study's model gave 60 cycles for a fabric latency of 40.
 
@@ -807,8 +811,8 @@ which must stay at or under 1,500.
      - 370 to 372 + 834 to 835 = 1,204 to 1,207
 
 K was 4 until the slice grew to 17 coalescer entries and registered its
-inputs. Its routed chains then held 1,048 flops each (slice-6), which put
-every top chain over 1,500. K = 5 leaves 293 flops under the limit on the
+inputs. Four chains of its 4,192 flops (slice-6) would hold 1,048 each and
+put every top chain over 1,500. K = 5 leaves 293 flops under the limit on the
 longest chain.
 
 Floorplan

@@ -458,9 +458,10 @@ has the start refused.
 Sign-off mutants
 ~~~~~~~~~~~~~~~~
 
-Sign-off's mutant check on the top left 13 survivors. We answered them with the
-checks above, and ran each survivor with the run that should catch it, on a
-bench built as sign-off builds its mutant bench.
+Sign-off's mutant check on the top left 13 survivors before the cases of
+commit 4873a73. We answered them with the checks above, and ran each survivor
+with the run that should catch it, on a bench built as sign-off builds its
+mutant bench.
 
 .. list-table::
    :header-rows: 1
@@ -541,9 +542,11 @@ with Verilator's start state all ones and random.
      - no port can show it (survivor 92, argued below)
 
 Sign-off's mutant check gave these figures. The first top row comes from the
-CI run of the function sign-off on the frozen RTL with the slice's cases. The
-rows with the top's cases come from sign-off's mutant check alone
-(``--only mutants``) on the bench as it now stands.
+CI run of the function sign-off on the frozen RTL with the slice's cases, and
+top-signoff-2 gives the same. The slice's rows before and with its own cases
+are those of commit 532870c, which added the cases, and slice-signoff-4 gives
+the second. The rows with the top's cases come from sign-off's mutant check
+alone (``--only mutants``) on the bench of commit 787833f, unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -639,15 +642,15 @@ can begin in those 32 cycles is the flush of a commit written during the BIST,
 which reads 128 empty words, sends nothing and ends before the stencil plane's
 flush. No port can tell the mutant from the design.
 
-With the slice's cases the twelve runs take 192,704 core cycles, against
-191,655 before. The ring reset run pays for its new case: it waits for the
-block to go idle where it waited a fixed 3,000 cycles, and it holds the ports
-closed for 1,000 cycles after its core reset instead of 3,000. Sign-off's
-bench check measured 41.7 s for the runs, on a busy machine where the runs as
-they were before took 42.9 s.
+With the slice's cases (commit 532870c) the twelve runs take 192,704 core
+cycles, against 191,655 before. The ring reset run pays for its new case: it
+waits for the block to go idle where it waited a fixed 3,000 cycles, and it
+holds the ports closed for 1,000 cycles after its core reset instead of
+3,000. Sign-off's bench check measured 41.7 s for the runs, on a busy machine
+where the runs as they were before took 42.9 s.
 
-With the cases for the top's survivors the twelve runs take 198,266 core
-cycles, against 192,704 before: 976 more in ``credits``, 3,027 in
+With the cases for the top's survivors (commit 787833f) the twelve runs take
+198,266 core cycles, against 192,704 before: 976 more in ``credits``, 3,027 in
 ``meta_stress`` and 1,559 in ``reset_tap``. On a machine busy with other work,
 sign-off's bench check measured 41 s for the runs at the top, with its note
 that runs over 40 s slow gatesim and mutants, and 40 s at the slice.
@@ -732,7 +735,8 @@ bench deposits 0 into it in all eight slices before the first clock edge, with
 a force that is released 1 ns later. This is a choice of the simulation only,
 and the RTL is unchanged. Without the deposit the run still shows no unknown
 control output, but an unknown generation makes every fill's acceptance
-unknown, and the block then sent 72 fabric requests instead of 104.
+unknown, and the block then sent 72 fabric requests instead of 104
+(recorded at commit c8fa451).
 
 ``tdo`` is not checked outside Shift-DR. It is unknown after ``trst_n`` until
 the first data register capture, which the interface allows because it does
@@ -882,7 +886,7 @@ The netlist runs below took the layouts of runs slice-10 and top-14.
      - pass: IDCODE ``0da5a001``, all 16 SRAMs pass March C- in the clean run;
        the fault run reports only SRAM 11 (slice 5, stencil), at address 77
      - 22 s
-   * - ``make flat-timing`` on top-14 with slice-10
+   * - ``make flat-timing`` on top-14 with slice-10 (top-flat-4)
      - fail, on port paths only: hold at FF -11.5 ps on 164 inputs in
        function, capture and BIST modes, and -188.3 ps at SS on 106 ring
        outputs in shift. Setup passes in every mode (worst +14.1 ps at SS)
