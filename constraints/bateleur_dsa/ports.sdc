@@ -61,9 +61,13 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_max_delay -ignore_clock_latency 1300 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 # A chain whose first flop sits in the ring or TAP domain takes its scan input
-# only in shift. Outside shift the tester holds the scan inputs, so the
-# core-referenced delay would time a crossing that never carries data.
-set_false_path -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
+# only in shift, and outside shift the tester holds it. The core-referenced
+# input is still a crossing into ring_clk or tck, so it keeps a bound and no
+# hold check. The bound counts the core's mean clock arrival (770 ps at SS),
+# the 380 ps input delay and the hold padding that the shift repair puts in
+# front of those chains, about 1,500 ps in all on top-18.
+set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
+set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
 
 # ASYNCHRONOUS RESETS
 # Each reset is asserted asynchronously at the pin and released through its
