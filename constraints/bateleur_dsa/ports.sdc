@@ -65,9 +65,12 @@ set_false_path -hold -to [get_ports scan_out*]
 # input is still a crossing into ring_clk or tck, so it keeps a bound and no
 # hold check. The bound counts the core's mean clock arrival (770 ps at SS),
 # the 380 ps input delay and the hold padding that the shift repair puts in
-# front of those chains, about 1,500 ps in all on top-18.
-set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
-set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
+# front of those chains, about 1,500 ps in all on top-18. The netlist before
+# the layout has no scan flops and no such path yet.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
+  set_max_delay -ignore_clock_latency 2000 -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
+  set_false_path -hold -from [get_ports scan_in*] -to [get_clocks {ring_clk tck}]
+}
 
 # ASYNCHRONOUS RESETS
 # Each reset is asserted asynchronously at the pin and released through its
