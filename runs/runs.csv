@@ -74,3 +74,10 @@ top-18,bateleur_dsa,balance stops ahead of the core; shift repair to 15 ps at th
 slice-signoff-5,dsa_slice,slice-10 rebuilt by make signoff (commit b13e00a),whole sign-off: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,make_signoff_1.rst
 top-flat-7,bateleur_dsa,top-18 with slice-10,flat timing,0.0,0,-16.7,,not run,11242,204391,make_signoff_1.rst
 top-signoff-3,bateleur_dsa,top-18 rebuilt by make signoff (commit b13e00a),whole sign-off: 23 checks passed when recorded; the constraint audit still running,3.4,0,4.8,none,0 (drc passes),11242,204391,make_signoff_1.rst
+slice-signoff-6,dsa_slice,slice-10 rebuilt by make signoff (commit 13638b5),whole sign-off: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,make_signoff_2.rst
+top-signoff-4,bateleur_dsa,top-18 rebuilt by make signoff (commit 13638b5),whole sign-off: SIGNOFF FAIL; 28 pass; constrained fails on 39 unbounded scan-input crossings,3.4,0,4.8,none,0 (drc passes),11242,204391,make_signoff_2.rst
+top-flat-8,bateleur_dsa,top-18 with slice-10 (commit 13638b5),flat timing,0.0,0,-16.7,,not run,11242,204391,top_input_hold.rst
+top-19,bateleur_dsa,input hold repaired 25 ps below the budgets and scan inputs 50 ps below in shift (scratch; branch port-hold-margin a39f370),routed,-0.0,0,10.3,none,0 router markers,11358,204391,top_input_hold.rst
+top-flat-9,bateleur_dsa,top-19 with slice-10,flat timing,-0.0,0,10.3,,not run,11358,204391,top_input_hold.rst
+top-20,bateleur_dsa,scan-input crossings into ring and TAP chains bounded at 2000 ps instead of a false path (commit 1219828),routed,25.4,0,8.0,none,0 router markers,11179,204391,make_signoff_2.rst
+top-flat-10,bateleur_dsa,top-20 with slice-10,flat timing,23.4,0,-27.5,,not run,11179,204391,make_signoff_2.rst
