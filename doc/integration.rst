@@ -2,15 +2,18 @@ Bateleur-DSA integration notes
 ==============================
 
 The block is one hard macro, ``bateleur_dsa``, of 639.36 x 319.68 um (run
-top-14). It holds eight copies of the hardened slice ``dsa_slice``
+top-18). It holds eight copies of the hardened slice ``dsa_slice``
 (``u_slice_0`` to ``u_slice_7``) in two rows of four, with the shared top
 logic in a spine between them. Every signal pin is on the south edge, and the
 supply comes from bumps over the whole block. What the block does at its ports
 is specified in *Bateleur-DSA interface*, and this note covers what the chip
 must provide around it.
 
-The block is not signed off. The slice passes sign-off (run slice-signoff-4),
-and the top's misses are listed under Open items.
+The block is not signed off. In one ``make signoff`` from a clean clone of
+commit 13638b5 the slice passes the sign-off command (run slice-signoff-6),
+and the top passes 28 of its 29 checks (run top-signoff-4, run record *Whole
+build and sign-off, second run*). What is still open is listed under Open
+items, and the state of the release under Release.
 
 Pins
 ----
@@ -19,7 +22,7 @@ All 1,436 signal pins sit on M5 at the south edge, 0.192 um apart, in one run
 at the foot of the trunk between the second and third slice columns. They face
 the depth-test pipe and the memory fabric, which both abut that edge. Within a
 group, ports follow the order listed and each bus starts with bit 0 in the
-west. The positions are those of run top-14, and the flow places the pins
+west. The positions are those of run top-18, and the flow places the pins
 again from ``flow/pin_plan.py`` on every build.
 
 .. list-table::
@@ -208,8 +211,9 @@ flops left off the chains.
      - run
    * - top, with the slices
      - 40
-     - 1,204 to 1,207, with 120 lockup latches in all
-     - top-14
+     - 1,204 to 1,207, through 80 lockup latches of the top and the slices'
+       40
+     - top-18
    * - slice
      - 5
      - 834 to 835
@@ -220,8 +224,9 @@ clocked on the falling edge and adds no shift cycle, so the chain that holds
 it shifts in 1,203. Scan flops have only an inverted output, and the chain map
 (a hand-off view, built from the flow's ``chain_map.csv``) gives each
 element's inversion. ``make
-scan-shift`` shifts every chain of the routed netlists of top-14 and slice-10
-and checks each flop, and it passed on both.
+scan-shift`` shifts every chain of the routed netlists of top-18 and slice-10
+and checks each flop, and it passed on both (run record *Whole build and
+sign-off, second run*).
 
 TAP and memory BIST
 -------------------
@@ -278,7 +283,7 @@ the TAP reset. When the BIST ends, the metadata SRAMs are cleared in 128 core
 cycles before the quad ports open again.
 
 ``make bist-netlist`` runs the BIST through the TAP on the routed netlists of
-top-14 and slice-10. It polls MBIST_STATUS with no wait, in reads of 148 bits
+top-18 and slice-10 (run record *Whole build and sign-off, second run*). It polls MBIST_STATUS with no wait, in reads of 148 bits
 that check that TDI comes back after 132. MBIST_START ended at 1,193.1 ns. The first status read saw
 the BIST running, and the second, ending at 7,713.1 ns, saw it done with all
 16 SRAMs passing. With bit 0 of word 77 of slice 5's stencil SRAM planted
@@ -351,11 +356,11 @@ gives 91 VDD and 72 VSS bumps (16 um pads) over the block. The slices bring
 their grid up to M6 and are joined from M7. ``signoff/bateleur_dsa.power.toml``
 holds the feed points under each bump.
 
-Sign-off of the top (run top-signoff-2) gives 136.8 mW at the sustained
+Sign-off of the top (run top-signoff-4) gives 136.8 mW at the sustained
 workload's activity, with the typical libraries and 0.70 V. The eight slices
-draw 123.9 mW of it, 15.5 mW each as in run slice-signoff-4. That is about
-195 mA on each rail, or 2.1 mA a VDD bump and 2.7 mA a VSS bump on average.
-At 1.25 times the workload's power it is 171 mW. These figures are estimates,
+draw 123.9 mW of it, 15.5 mW each as in run slice-signoff-6. That is about
+195 mA on each rail, or 2.1 mA a VDD bump and 2.7 mA a VSS bump on
+average. At 1.25 times the workload's power it is 171 mW. These figures are estimates,
 because each SRAM is counted at the specification's 3 mW and rests on an
 abstract with a typical view only.
 
@@ -375,17 +380,17 @@ limit is 2.4%.
      - bumps to the slices' M6 pins
      - 2.0%
      - 1.04% VSS, 0.97% VDD
-     - top-signoff-2
+     - top-signoff-4
    * - slice
      - M6 pins to the cells
      - 0.4%
      - 0.32%
-     - slice-signoff-4
+     - slice-signoff-6
    * - block
      - bumps to the cells
      - 2.4% (3.0% at 1.25 times)
      - 1.36% (1.70% at 1.25 times)
-     - ``make check-targets`` on slice-10 and top-14
+     - ``make check-targets`` on slice-signoff-6 and top-signoff-4
 
 All these figures count from the bumps. The drop in the package and in the
 chip's supply ahead of the bumps is not part of them and falls to the chip's
@@ -396,8 +401,8 @@ Shift and capture power
 -----------------------
 
 We estimated the block's power in scan shift from the top's own shift
-simulation on the routed netlists (top-14 with slice-10, ``make
-shift-power``). The simulation fills all 40 chains with random data and keeps
+simulation on the routed netlists (top-18 with slice-10 at commit 13638b5,
+``make shift-power``, run record *Whole build and sign-off, second run*). The simulation fills all 40 chains with random data and keeps
 the activity of the next 400 shift cycles at 100 MHz, in which every chain's
 output is checked. The timer links each slice from its own routed netlist and
 parasitics and prices that activity under the shift constraints.
@@ -413,22 +418,22 @@ parasitics and prices that activity under the shift constraints.
    * - shift at 100 MHz
      - TT
      - 31.1
-     - 2.9
+     - 2.93
      - 23%
    * - shift at 100 MHz
      - SS
-     - 27.8
-     - 2.6
+     - 27.9
+     - 2.65
      - 20%
    * - capture pulses at 943 ps
      - TT
      - 256
-     - 25.1
-     - 187%
+     - 25.05
+     - 188%
    * - capture pulses at 943 ps
      - SS
-     - 216
-     - 21.4
+     - 217
+     - 21.37
      - 158%
 
 Capture is estimated, not simulated. We replay each net's transitions per
@@ -446,10 +451,86 @@ both figures are estimates.
 Hand-off views
 --------------
 
-``make handoff`` builds the hand-off views of each level (GDS, LEF, Liberty
-for each corner, netlist, SPEF and SDC, with the chain map and the BIST
-simulation log) into ``build/handoff/<level>/``, and a manifest in that
-folder lists them.
+``make handoff HANDOFF_RUN=NAME`` gathers the views of both levels from a
+routed and signed-off build into ``build/handoff/<level>/``. It starts no
+layout step and reruns no simulation, so a missing input stops it by name.
+The views are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - taken from
+   * - layout
+     - ``<level>.gds`` (the top merged with the slices' GDS), ``<level>.lef``
+     - the routed database of each level
+   * - timing models
+     - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the flow's views stage, one corner a session
+   * - netlists
+     - ``<level>.v``, and ``<level>_physical.v`` with fill, tap and decap cells
+     - the routed database
+   * - parasitics
+     - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``, and the flow's own
+       ``_flow.spef``
+     - the sign-off run's extraction, the flow's for the last
+   * - constraints
+     - ``<level>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - the committed constraints read on the routed database behind the
+       tree and written out with every clock reference resolved
+   * - scan
+     - ``scan/chain_map.csv`` (each element with its order, clock domain, kind
+       and inversion) and ``scan/chains.csv`` (each chain's ports, length,
+       lockup latches, domains and segments, slice chains expanded)
+     - the flow's chain map and the routed netlists
+   * - test logs
+     - ``tests/bist_clean.log``, ``tests/bist_fault.log``,
+       ``tests/scan_shift.log``
+     - ``make bist-netlist`` and ``make scan-shift`` on the routed netlists
+   * - timing reports
+     - ``timing/<mode>_<corner>_setup.rpt`` and ``_hold.rpt`` at SS and FF,
+       ``timing/summary.txt`` with WNS, TNS and failing endpoints, and
+       ``timing/flat/`` for the top with its slices linked flat
+     - the sign-off run's timing folders and ``make flat-timing``
+   * - IR drop
+     - ``ir/ir_drop.rpt``, each rail's worst and mean drop at the workload's
+       power and at 1.25 times, with the worst terminals
+     - the sign-off run's drop maps
+
+Each written SDC is read back on the hand-off netlist, with the slice's
+hand-off views at the top, and must time like the routed database. It must
+name neither the sign-off installation nor its port-budget helper, so the
+chip can read it without them.
+
+``build/handoff/manifest.csv`` lists every view, one row a file, with these
+columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``path``
+     - the file, relative to ``build/handoff``
+   * - ``kind``
+     - ``gds``, ``lef``, ``liberty``, ``netlist``, ``spef``, ``sdc``,
+       ``chain_map``, ``test_log``, ``timing_report`` or ``ir_report``
+   * - ``level``
+     - ``dsa_slice`` or ``bateleur_dsa``
+   * - ``bytes``, ``sha256``
+     - size and hash of the file as written
+   * - ``source``
+     - the build file it was copied or derived from
+   * - ``run``
+     - the run named by ``HANDOFF_RUN``
+   * - ``commit``, ``tree``
+     - the repository's commit, and ``clean`` or ``modified`` for its
+       working tree
+
+``make handoff-test`` shows the target refusing a build without the slice's
+parasitics or the top's FF extraction, and a clean BIST log that reports a
+failing SRAM.
 
 Slice partition
 ---------------
@@ -567,21 +648,36 @@ dropped on both sides.
 Open items
 ----------
 
-The misses below stand in ``signoff/pending`` with their figures. The first
-three come from the top's whole sign-off (run top-signoff-2, on top-14 with
-slice-10), which passed 23 checks, and the fourth from flat timing.
+* The top's ``constrained`` check failed in top-signoff-4 on the 39 paths
+  from ``scan_in`` into the first flops of the ring and TAP chains, which a
+  false path had left without a bound outside shift. Commit 1219828 bounds
+  them at 2,000 ps with no hold check, met by 470 ps at SS on top-18 in our
+  own timing. With the bound the flow builds run top-20, which needs a whole
+  sign-off run at the top.
+* Flat timing of the top with its slices (run top-flat-8) meets setup in
+  every mode and every path between the top and the slices, but misses hold
+  on port paths: -6.8 ps at FF on 11 fill and quad inputs in the functional,
+  capture and BIST modes, and -15.3 ps (SS) and -16.7 ps (FF) on 7 scan
+  inputs into ring and TAP chains in shift. Its reference is the mean over
+  every register, the slices' included, which the top's tree clocks 51 to
+  101 ps ahead of its own, while the budgets count from the top's own
+  registers (*Bateleur-DSA constraints*, section *Reference of the top's
+  port budgets*). A chip that balances its tree to the earlier point sees
+  these misses. Run top-19 repairs the inputs against a lower minimum delay
+  and passes flat timing in every mode, but has not been signed off (run
+  record *Top, input hold against the flat reference*). On top-20, which
+  the committed flow builds, flat timing meets the functional modes and
+  misses shift hold on scan inputs into ring chains by up to 27.5 ps (run
+  top-flat-10).
+* Top mutant 25 and slice mutant 92 survive the benches, each argued in
+  *Bateleur-DSA verification*.
 
-* Port buffers. 312 of the top's ports meet logic with no buffer between, so
-  the chip sees the internal cells' pin loads and drives at those ports.
-* Hold in shift on scan-input paths inside the ring domain, -39.3 ps at SS
-  and -41.2 ps at FF. Until it closes, shift through those chains is not
-  assured at any scan clock, since hold does not depend on the period.
-* Output hold in shift on ``ring_out_data``, -116.8 ps at SS on 24 outputs.
-  The ring outputs change before the budget's reference in shift.
-* Flat timing of the top with its slices (run top-flat-4) meets setup in
-  every mode but misses hold at ports, -11.5 ps at FF on 164 inputs in the
-  functional, capture and BIST modes, and -188.3 ps at SS on 106 ring outputs
-  in shift.
-* The constraint audit (sdc, exceptions, clocks, constrained) timed out on the
-  routed top and was not judged there. It passes on the synthesized top in
-  the early sign-off that CI runs.
+Release
+-------
+
+Release 1.0 is not marked. It needs a passing whole run of the sign-off
+command at both levels, then ``make handoff`` on that build and ``signoff run
+--release`` at each level. The hand-off views of commit 13638b5 were built
+(``make handoff HANDOFF_RUN=top-signoff-4``, 83 views), and the BIST and
+scan shift simulations pass on those netlists, but they are not signed-off
+views, because the top's run failed ``constrained``.
