@@ -16,39 +16,44 @@ and the spine between them, shaded by cell density (a single slice is in
 [runs/dsa_slice.png](runs/dsa_slice.png)).
 
 The design is **not signed off**. `make signoff` from a clean clone of commit
-b13e00a rebuilt both levels byte for byte as slice-10 and top-18. The slice
-passed the sign-off command (slice-signoff-5). The status of the top's run
-(top-signoff-3) and of the project's own checks is given below; flat timing
-misses on port paths and stays open. The RTL is frozen at commit d4cd4a2
-(*Bateleur-DSA plan*, section *RTL freeze*).
+13638b5 rebuilt slice-10 and top-18 byte for byte. The slice passes the
+sign-off command (slice-signoff-6). The top's whole run (top-signoff-4)
+finished for the first time and passed 28 of its 29 checks. It failed
+`constrained`, because a false path had left the scan inputs' crossings into
+the ring and TAP chains without a bound. Commit 1219828 bounds them, and
+with the bound the flow builds a different top, run top-20, which the
+sign-off command has not yet judged. Flat timing still misses hold on port
+paths (`signoff/pending`), and release 1.0 is not marked. The RTL is frozen
+at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL freeze*).
 
 ## Targets and results
 
 Each figure names its run and the commit it was built from. `runs/runs.csv`
 lists the layout and sign-off runs, `runs/signoff.csv` the recorded sign-off
-figures, and `runs/*.rst` the records. `make signoff` at commit b13e00a
-rebuilt slice-10 and top-18 with the same DEF files, so the layout runs and the
-sign-off runs of that commit describe one layout.
+figures, and `runs/*.rst` the records. `make signoff` at commit 13638b5
+rebuilt slice-10 and top-18 with the same DEF files, so the layout runs and
+the sign-off runs of that commit describe one layout (run record *Whole build
+and sign-off, second run*).
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| setup at SS, every mode | 943 ps | slice +31.0 ps, top +3.4 ps | slice-signoff-5, top-signoff-3 | b13e00a |
-| hold at FF, every mode | met | slice +11.6 ps; top +7.5 ps (func, bist), +8.6 ps (capture), +4.8 ps (shift) | slice-signoff-5, top-signoff-3 | b13e00a |
-| flat timing of the top with its slices | met in every mode | setup met; hold misses on port paths only, -6.8 ps at FF on 11 inputs and -16.7 ps on 7 scan inputs in shift | top-flat-7 (top-18) | b13e00a |
-| sustained workload | at least 0.9 quads per slice cycle | 0.929 (seed 1) | bench of slice-signoff-5 | b13e00a |
-| quad accepted to burst issued | at most 14 cycles | 13 for depth bursts, 14 for stencil bursts | bench of slice-signoff-5 | b13e00a |
-| SLVT share | at most 28% of cells | slice 3.5%, top 5.1%, block 3.9% | slice-10, top-18 | b13e00a |
-| hold buffers | under 8% of cell area | slice 1.93%, top 5.46% | slice-10, top-18 | b13e00a |
-| scan chains | at most 1,500 flops, within 2% | 40 chains of 1,204 to 1,207 flops | top-18 | b13e00a |
-| slice outline | 1:1.6 at 54% | 1:1.626, 54.0% at the floorplan, 58.1% routed | slice-10 | b13e00a |
-| top outline | 2:1 | 639.36 x 319.68 um, 204,391 um2 against 206,000 | top-18 | b13e00a |
-| channels between slices | at most 12 um | 8.53 um | top-18 | b13e00a |
-| static IR drop | 3% at 1.25 times the workload's power | 1.70% (slice 0.32%, top 1.04% at the workload's power) | slice-signoff-5, top-signoff-3 | b13e00a |
-| size | about 26,000 cells a slice, 16,000 in the top | slice 25,837, top 45,993 (synthesized) | slice-signoff-5, top-signoff-3 | b13e00a |
-| mutants | 85% of all, 70% of control | slice 100% and 95%, top 96.7% and 100% | CI function runs | 68a4508 |
-| coverage | 90% of lines and branches | slice 99.3% and 99.4%, top 99.1% and 97.8% | slice-signoff-5, top-signoff-2 | b13e00a, ff2cb92 |
-| scan shift and BIST on the routed netlists | pass | pass (40 and 5 chains flop by flop; March C- clean and with a planted fault) | top-18, slice-10 | b13e00a |
-| four-state and capture simulations of the RTL | pass | pass | frozen RTL | b13e00a |
+| setup at SS, every mode | 943 ps | slice +31.0 ps, top +3.4 ps | slice-signoff-6, top-signoff-4 | 13638b5 |
+| hold at FF, every mode | met | slice +11.6 ps; top +7.5 ps (func, bist), +8.6 ps (capture), +4.8 ps (shift) | slice-signoff-6, top-signoff-4 | 13638b5 |
+| flat timing of the top with its slices | met in every mode | setup met; hold misses on port paths only, -6.8 ps at FF on 11 inputs and -16.7 ps on 7 scan inputs in shift | top-flat-8 | 13638b5 |
+| sustained workload | at least 0.9 quads per slice cycle | 0.929 (seed 1) | bench of slice-signoff-6 | 13638b5 |
+| quad accepted to burst issued | at most 14 cycles | 14 | bench of slice-signoff-6 | 13638b5 |
+| SLVT share | at most 28% of cells | slice 3.5%, top 5.1%, block 3.9% | slice-10, top-18 | 13638b5 |
+| hold buffers | under 8% of cell area | slice 1.93%, top 5.46% | slice-10, top-18 | 13638b5 |
+| scan chains | at most 1,500 flops, within 2% | 40 chains of 1,204 to 1,207 flops | top-18 | 13638b5 |
+| slice outline | 1:1.6 at 54% | 1:1.626, 54.0% at the floorplan, 58.1% of the core (sign-off) | slice-10 | 13638b5 |
+| top outline | 2:1 | 639.36 x 319.68 um, 204,391 um2 against 206,000 | top-18 | 13638b5 |
+| channels between slices | at most 12 um | 8.53 um | top-18 | 13638b5 |
+| static IR drop | 3% at 1.25 times the workload's power | 1.70% (slice 0.32%, top 1.04% at the workload's power) | slice-signoff-6, top-signoff-4 | 13638b5 |
+| size | about 26,000 cells a slice, 16,000 in the top | slice 25,837, top 45,993 (synthesized) | slice-signoff-6, top-signoff-4 | 13638b5 |
+| mutants | 85% of all, 70% of control | slice 100% and 95%, top 96.7% and 100% | slice-signoff-6, top-signoff-4 | 13638b5 |
+| coverage | 90% of lines and branches | slice 99.3% and 99.4%, top 99.1% and 97.8% | slice-signoff-6, top-signoff-4 | 13638b5 |
+| scan shift and BIST on the routed netlists | pass | pass (40 and 5 chains flop by flop; March C- clean and with a planted fault) | top-18, slice-10 | 13638b5 |
+| four-state and capture simulations of the RTL | pass | pass | frozen RTL | 13638b5 |
 
 The block's SLVT share weighs eight slices and the top by their cell counts.
 The drop at 1.25 times the workload's power adds the two levels' drops, since
@@ -56,26 +61,42 @@ they add in the chip. Shift and capture power are in the integration notes.
 
 ## Closed and open
 
-- The slice signs off: `SIGNOFF PASS` in slice-signoff-5, run by `make
-  signoff` from a clean clone, with the same figures as slice-signoff-4.
-- The top's port buffers and shift hold are closed (run record *Top, shift
-  clock balance and port buffers*): in top-signoff-3 electrical passes 25 of
-  25 items and slack 84 of 84, at SS, TT and FF in all four modes.
-- The top's whole run (top-signoff-3) had passed 23 checks when this page
-  was written, among them bench, mutants, crossings, equivalence, gatesim,
-  rtl, DRC, LVS, IR drop, power and routing. The constraint audit of the
-  routed top (sdc, exceptions, clocks, constrained) was still running after
-  more than two hours at SS, so the top has no verdict and no recorded run
-  yet (run record *Whole build and sign-off from a clean clone*).
-- Flat timing misses on port paths only. Its reference is the mean arrival
-  over every register, the slices' included, while the budgets count from
-  the top's own registers (*Bateleur-DSA constraints*, section *Reference of
-  the top's port budgets*). It stands in `signoff/pending`.
+- The slice signs off: `SIGNOFF PASS` in slice-signoff-6, run by `make
+  signoff` from a clean clone, with the figures of slice-signoff-5.
+- The top's whole run finished for the first time in top-signoff-4 (run
+  record *Whole build and sign-off, second run*). Its constraint audit
+  searches every port on its own and took about three hours a mode, so the
+  top's configuration takes five times each time-out. Slack (84 of 84),
+  electrical, clocks, sdc, exceptions, DRC, LVS, IR drop, routing, mutants,
+  levels and goals pass among 28 checks.
+- `constrained` failed on the top in func, capture and BIST: 37 paths from
+  `scan_in` into ring flops and 2 into the TAP's data register had no bound,
+  because a false path replaced the crossing's bound. Commits 60eff01 and
+  1219828 give them a 2,000 ps bound with no hold check once the chains are
+  stitched, which our own timing of top-18 meets by 470 ps at SS. With the
+  bound the flow builds a different layout, run top-20: +25.4 ps of setup at
+  SS and +8.0 ps of hold at FF in the flow, hold buffers 4.58% of cell area,
+  73,097 cells. The early sign-off of the top passes on it, and the
+  sign-off command has not yet judged top-20 whole.
+- The own checks on the same build pass (four-state, capture, scan shift of 40
+  and 5 chains flop by flop, BIST clean and with a planted fault,
+  check-targets), except flat timing.
+- Flat timing misses hold on port paths only, against a reference that takes
+  in the slices' registers, which the top's tree clocks 51 to 101 ps ahead of
+  its own. It stands in `signoff/pending`. Run top-19, on the branch
+  `port-hold-margin`, repairs the top's input paths against a lower minimum
+  delay and passes flat timing in every mode, but has had no sign-off run
+  (run record *Top, input hold against the flat reference*). On top-20 flat
+  timing meets the functional modes and misses shift hold on scan inputs
+  into ring chains by up to 27.5 ps (top-flat-10), the class that top-19
+  repairs.
 - Top mutant 25 and slice mutant 92 survive, each with the reason in
   *Bateleur-DSA verification*.
-- `make handoff` builds the hand-off views from a signed-off run; release
-  1.0 is not yet marked, because the top has no passing run and neither level
-  has been through `signoff run --release`.
+- `make handoff HANDOFF_RUN=top-signoff-4` built the 83 hand-off views of
+  commit 13638b5. They are not signed-off views, because the top's run
+  failed.
+- Release 1.0 is not marked. The top has no passing run, and `signoff run
+  --release` has been run at neither level.
 
 ## Building and testing
 
@@ -93,11 +114,16 @@ versions and which step each runs are in `tools/README.rst`.
   floorplan check, equivalence of the placed netlist with the RTL, the early
   sign-off of both levels and the slice's function sign-off. On commit
   68a4508 it passed 11 of 11 steps in 26 minutes on 8 threads, beside a
-  whole sign-off of the top on the same machine.
+  whole sign-off of the top on the same machine, and on commit e1e148d in
+  38 minutes beside another.
 - `make signoff` rebuilds both levels from the committed files to GDS, LEF,
   per-corner Liberty, netlist and SPEF under `build/`, runs the sign-off
   command whole at the slice and then at the top, and then the project's own
-  checks. A failing step does not stop the ones after it.
+  checks. A failing step does not stop the ones after it. `SIGNOFF_JOBS`
+  sets the sign-off command's parallel checks apart from the layout's
+  `THREADS`; with 12, the top's four constraint audits run side by side. On
+  commit 13638b5 the whole target took 4 h 35 min, 3 h 55 min of it in the
+  top's sign-off run.
 - `make route-slice route-top` builds the layouts alone.
 - The project's own checks, each with a target that shows it failing on a
   planted fault:
