@@ -76,7 +76,7 @@ they add in the chip. Shift and capture power are in the integration notes.
   stitched, which our own timing of top-18 meets by 470 ps at SS. With the
   bound the flow builds a different layout, run top-20: +25.4 ps of setup at
   SS and +8.0 ps of hold at FF in the flow, hold buffers 4.58% of cell area,
-  73,097 cells. The early sign-off of the top passes on it, and the
+  73,097 cells. The early sign-off of the top passes with the bound, and the
   sign-off command has not yet judged top-20 whole.
 - The own checks on the same build pass (four-state, capture, scan shift of 40
   and 5 chains flop by flop, BIST clean and with a planted fault,
