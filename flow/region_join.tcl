@@ -96,3 +96,9 @@ proc end_route_edit {congestion_report} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion_report
 }
+
+# Minimum input delay lowered by a margin, for the hold repair that follows
+# in the same session
+proc widen_input_hold {clock ports margin} {
+  set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $ports
+}

@@ -15,6 +15,7 @@ tee -file $reports/shift_repair.rpt -quiet -append {report_tns -min -digits 1}
 # With the domains balanced, what is left of shift hold is repaired under
 # the shift constraints themselves. Their port budgets count from the scan
 # clock's mean arrival as it now stands.
+widen_input_hold scan_clk [get_ports scan_in*] $::env(SCAN_IN_HOLD_MARGIN)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)

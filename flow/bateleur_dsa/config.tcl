@@ -92,6 +92,15 @@ set ::env(SHIFT_DELAY_BUF) BUFx4_ASAP7_75t_L
 # extracted wires did (top-18), so shift hold is repaired to 15 ps.
 set ::env(SHIFT_HOLD_MARGIN) 15
 
+# INPUT HOLD
+# Flat timing measures the budgets from the mean over every register, the
+# slices' included, which the tree clocks 51 ps (FF) to 113 ps (SS in shift)
+# ahead of the top's own (top-flat-8). Input paths are repaired against a
+# minimum delay lowered by these margins, so that they hold against either
+# reference. Scan inputs into ring and TAP chains take the larger one in shift.
+set ::env(PORT_HOLD_MARGIN) 25
+set ::env(SCAN_IN_HOLD_MARGIN) 50
+
 # ROUTING
 # Detailed routing starts only within 5% of the period of setup.
 set ::env(CLOCK_ROUTING_LAYERS) M4-M7
