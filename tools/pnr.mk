@@ -200,8 +200,11 @@ $(TOP_DIR)/11_shift_clock.odb: $(call content,$(TOP_DIR)/11_route_global.odb too
 $(TOP_DIR)/11_shift_repair.odb: $(call content,$(TOP_DIR)/11_shift_clock.odb tools/pnr.mk flow/shift_repair.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_repair.tcl,$(TOP_DIR)/11_shift_clock.odb,$@,11_shift_repair,$(SHIFT_SETTINGS))
 
-$(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_shift_repair.odb flow/fill.tcl $(TOP_STAGE_INPUTS))
-	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/fill.tcl,$(TOP_DIR)/11_shift_repair.odb,$@,12_fill,$(TREE_SETTINGS))
+$(TOP_DIR)/11_port_hold.odb: $(call content,$(TOP_DIR)/11_shift_repair.odb tools/pnr.mk flow/port_hold.tcl flow/region_join.tcl $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/port_hold.tcl,$(TOP_DIR)/11_shift_repair.odb,$@,11_port_hold,$(SHIFT_SETTINGS))
+
+$(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_port_hold.odb flow/fill.tcl $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/fill.tcl,$(TOP_DIR)/11_port_hold.odb,$@,12_fill,$(TREE_SETTINGS))
 
 $(TOP_DIR)/13_route_detail.odb: $(call content,$(TOP_DIR)/12_fill.odb flow/route_detail.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/route_detail.tcl,$(TOP_DIR)/12_fill.odb,$@,13_route_detail,$(TREE_SETTINGS))
