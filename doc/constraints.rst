@@ -130,9 +130,15 @@ registers well ahead of its own: on run top-17 the flat reference pin lies
 in ``u_slice_4`` at 734.7 ps in shift at SS, while the top's core registers
 average 902 ps on the global route. Flat timing therefore measures port
 paths against an earlier point than the budget names. We keep its reference
-as it is and report its port figures unchanged (``signoff/pending``). Its own
-contribution is the paths between the top and the slices, which meet setup
-and hold in every mode at both corners on top-17 (run top-flat-6).
+as it is. The top's layout allows for it instead: input paths are repaired
+against a minimum input delay lowered by 25 ps in the functional modes and
+by 50 ps for the scan inputs in shift, in the layout sessions only
+(``PORT_HOLD_MARGIN`` and ``SCAN_IN_HOLD_MARGIN`` in the top's flow
+configuration; run record *Top, input hold against the flat reference*).
+The committed budgets are unchanged. With that, flat timing of top-21 with
+slice-10 meets setup and hold in every mode at both corners (run
+top-flat-11, commit 0eafe19), the port paths and the paths between the top
+and the slices included.
 
 Top port budgets
 ----------------

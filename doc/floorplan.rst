@@ -411,6 +411,16 @@ rules in ``tools/pnr.mk``, the results in ``build/pnr/<level>/``.
    * - global route, repair, antennas
      - ``flow/route_global.tcl``
      - ``11_route_global.odb``
+   * - top only: shift clock balance at the scan clock
+     - ``flow/shift_clock.tcl``
+     - ``11_shift_clock.odb``
+   * - top only: shift hold repair under the shift constraints, scan inputs
+       50 ps below their minimum budget
+     - ``flow/shift_repair.tcl``
+     - ``11_shift_repair.odb``
+   * - top only: functional input hold repair 25 ps below the minimum budgets
+     - ``flow/port_hold.tcl``
+     - ``11_port_hold.odb``
    * - decaps and fillers
      - ``flow/fill.tcl``
      - ``12_fill.odb``

@@ -81,3 +81,5 @@ top-19,bateleur_dsa,input hold repaired 25 ps below the budgets and scan inputs 
 top-flat-9,bateleur_dsa,top-19 with slice-10,flat timing,-0.0,0,10.3,,not run,11358,204391,top_input_hold.rst
 top-20,bateleur_dsa,scan-input crossings into ring and TAP chains bounded at 2000 ps instead of a false path (commit 1219828),routed,25.4,0,8.0,none,0 router markers,11179,204391,make_signoff_2.rst
 top-flat-10,bateleur_dsa,top-20 with slice-10,flat timing,23.4,0,-27.5,,not run,11179,204391,make_signoff_2.rst
+top-21,bateleur_dsa,input hold margins of top-19 on top of the scan-input bound (commit 0eafe19),routed,18.7,0,7.8,none,0 router markers,11252,204391,top_input_hold.rst
+top-flat-11,bateleur_dsa,top-21 with slice-10 (commit 0eafe19),flat timing,23.4,0,7.8,,not run,11252,204391,top_input_hold.rst

@@ -4,9 +4,11 @@ Top, input hold against the flat reference
 Flat timing of top-18 with slice-10 (run top-flat-8, commit 13638b5) meets
 setup in every mode and every path between the top and the slices, but
 misses hold on port paths. Run top-19 adds hold margin to the top's input
-paths so that they hold against both references. It is a scratch run on the
-branch ``port-hold-margin`` (commit a39f370) and is not on main, because main
-must rebuild the signed-off top-18 until the top is signed off again.
+paths so that they hold against both references. It was a scratch run on
+the branch ``port-hold-margin`` (commit a39f370), built on the constraints of
+commit 13638b5. Main took the same change at commits dffd1af and 0eafe19, on
+top of the scan-input bound of commit 1219828, and builds run top-21 (section
+*On main: top-21*).
 
 Cause
 -----
@@ -121,12 +123,64 @@ repair 736 with 1,101 (1,018 on top-18). Hold buffers stay under the 8%
 limit. Setup at SS in flat timing is unchanged at -0.0 ps on the path that
 binds top-18 as well, from ``u_distributor`` to a lockup latch.
 
-Not done
---------
+Top-19 was not run through the sign-off command. It was built on the
+constraints of commit 13638b5, before the scan inputs' crossings were
+bounded (commit 1219828, run top-20).
 
-Top-19 has not been through the sign-off command, so its slack, electrical
-and clock checks, the own checks on its netlist and its DRC are unknown. It
-was built on the constraints of commit 13638b5. Main has since bounded the
-scan inputs' crossings (commit 1219828), which gives run top-20, so the
-margins must be built again on top of that change and the result run whole
-at the top.
+On main: top-21
+---------------
+
+Commit 0eafe19 carries the two margins on top of the bound. ``make route-top
+THREADS=8`` built run top-21 from it; ``make signoff`` in a clean clone of the
+same commit built the same ``final.def`` (md5 45a0e7cc...) around the same
+slice-10 (786e2ac1...). Figures from the flow's final report and ``make
+flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow setup, SS (ps)
+     - flow hold, FF (ps)
+     - hold buffers
+     - cells
+     - flat hold, FF (ps)
+     - flat hold in shift, SS and FF (ps)
+   * - top-20 / top-flat-10
+     - +25.4
+     - +8.0
+     - 4.58%
+     - 73,097
+     - +8.0
+     - -27.1, -27.5 (scan inputs)
+   * - top-21 / top-flat-11
+     - +18.7
+     - +7.8
+     - 5.21%
+     - 74,361
+     - +7.8
+     - +26.6, +7.8
+
+.. code-block:: text
+
+   mode     corner  setup WNS   setup TNS  failing  hold WNS   hold TNS  failing  verdict
+   func     slow         23.4         0.0        0      26.6        0.0        0  pass
+   func     fast        218.1         0.0        0       7.8        0.0        0  pass
+   shift    slow        306.1         0.0        0      26.6        0.0        0  pass
+   shift    fast        626.3         0.0        0       7.8        0.0        0  pass
+   capture  slow         23.4         0.0        0      26.6        0.0        0  pass
+   capture  fast        217.6         0.0        0       7.8        0.0        0  pass
+   bist     slow         23.4         0.0        0      26.6        0.0        0  pass
+   bist     fast        218.1         0.0        0       7.8        0.0        0  pass
+   flat timing: PASS                                                    (top-flat-11)
+
+The port hold stage found 61 endpoints short of the margin and inserted 1,216
+delay cells; the shift repair found 857 and inserted 989. Cell area rose
+from 11,178.8 um2 (top-20) to 11,252.3 um2, utilization stays at 43%, and
+detailed routing ended with no markers. The worst hold in every mode is now
+inside the top (+7.8 ps at FF), not on a port path, so ``signoff/pending``
+no longer lists flat timing. On the same build ``make scan-shift`` passed (40
+top chains of 1,203 to 1,207 flops and the slice's 5, flop by flop) and
+``make bist-netlist`` passed (March C- clean on all 16 SRAMs, and the planted
+fault found in SRAM 11 at address 77). Top-21's whole sign-off run is in run record
+*Whole build and sign-off, third run*.
