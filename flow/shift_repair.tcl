@@ -16,18 +16,6 @@ tee -file $reports/shift_repair.rpt -quiet -append {report_tns -min -digits 1}
 # the shift constraints themselves. Their port budgets count from the scan
 # clock's mean arrival as it now stands.
 widen_input_hold scan_clk [get_ports scan_in*] $::env(SCAN_IN_HOLD_MARGIN)
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# LEGAL PLACES
-end_route_edit $reports/route_congestion.rpt
-check_placement -verbose
-global_connect
-source $::env(FLOW_DIR)/supply_check.tcl
-
-estimate_parasitics -global_routing
-tee -file $reports/shift_repair.rpt -quiet -append {report_worst_slack -min -digits 1}
-tee -file $reports/shift_repair.rpt -quiet -append {report_worst_slack -max -digits 1}
-tee -file $reports/shift_repair.rpt -quiet -append {report_design_area}
-write_db $::env(RESULT_DB)
+set report $reports/shift_repair.rpt
+set hold_margin $::env(SHIFT_HOLD_MARGIN)
+source $::env(FLOW_DIR)/hold_on_route.tcl
