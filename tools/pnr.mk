@@ -197,10 +197,10 @@ SHIFT_SETTINGS := CORNERS="slow typical fast" CLOCK_TREE_BUILT=1
 $(TOP_DIR)/11_shift_clock.odb: $(call content,$(TOP_DIR)/11_route_global.odb tools/pnr.mk flow/shift_clock.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_clock.tcl,$(TOP_DIR)/11_route_global.odb,$@,11_shift_clock,$(SHIFT_SETTINGS))
 
-$(TOP_DIR)/11_shift_repair.odb: $(call content,$(TOP_DIR)/11_shift_clock.odb tools/pnr.mk flow/shift_repair.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
+$(TOP_DIR)/11_shift_repair.odb: $(call content,$(TOP_DIR)/11_shift_clock.odb tools/pnr.mk flow/shift_repair.tcl flow/hold_on_route.tcl flow/region_join.tcl $(TOP_SHIFT_SDC) $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SHIFT_SDC),flow/shift_repair.tcl,$(TOP_DIR)/11_shift_clock.odb,$@,11_shift_repair,$(SHIFT_SETTINGS))
 
-$(TOP_DIR)/11_port_hold.odb: $(call content,$(TOP_DIR)/11_shift_repair.odb tools/pnr.mk flow/port_hold.tcl flow/region_join.tcl $(TOP_STAGE_INPUTS))
+$(TOP_DIR)/11_port_hold.odb: $(call content,$(TOP_DIR)/11_shift_repair.odb tools/pnr.mk flow/port_hold.tcl flow/hold_on_route.tcl flow/region_join.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/port_hold.tcl,$(TOP_DIR)/11_shift_repair.odb,$@,11_port_hold,$(SHIFT_SETTINGS))
 
 $(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_port_hold.odb flow/fill.tcl $(TOP_STAGE_INPUTS))
