@@ -48,15 +48,25 @@ slice_lane() {
   step own-checks-fail make check-floorplan-test check-targets-test
   step synth-slice make synth-slice THREADS="$lane_threads"
   step synth-top make synth-top THREADS="$lane_threads"
+  early_top_lane > "$out/early_top_lane.log" 2>&1 &
+  local early_pid=$!
   step place-slice make place-slice THREADS="$lane_threads"
   step stitch-slice make pnr-slice THREADS="$lane_threads"
   step equiv-slice make equiv-slice-placed PLACED_NETLIST=build/pnr/dsa_slice/placed.v
   step early-slice signoff run signoff/dsa_slice.toml --early build/pnr/dsa_slice/placed.def \
     -j "$lane_threads" --out "$out/early-slice"
-  step early-top signoff run signoff/bateleur_dsa.toml --early build/synth/bateleur_dsa/synth.v \
-    -j "$lane_threads" --out "$out/early-top"
   step function-slice signoff run signoff/dsa_slice.toml --only lock,design,bench,mutants,coverage \
     -j "$lane_threads" --out "$out/signoff-slice"
+  wait "$early_pid"
+}
+
+# EARLY TOP
+# The top's early sign-off needs only the synthesized top, so it runs beside
+# the slice's layout steps once synthesis is done. While it runs, CI uses half
+# as many jobs again as THREADS.
+early_top_lane() {
+  step early-top signoff run signoff/bateleur_dsa.toml --early build/synth/bateleur_dsa/synth.v \
+    -j "$top_threads" --out "$out/early-top"
 }
 
 top_lane > "$out/top_lane.log" 2>&1 &
@@ -64,7 +74,7 @@ top_pid=$!
 slice_lane > "$out/slice_lane.log" 2>&1 &
 slice_pid=$!
 wait "$top_pid" "$slice_pid"
-cat "$out/top_lane.log" "$out/slice_lane.log"
+cat "$out/top_lane.log" "$out/slice_lane.log" "$out/early_top_lane.log"
 
 passed=$(grep -lx pass "$out"/*.status 2>/dev/null | wc -l)
 failures=$(grep -lx fail "$out"/*.status 2>/dev/null | xargs -r -n1 basename | sed 's/\.status$//')
