@@ -1,4 +1,22 @@
 name,figure,value
+bateleur_dsa,bench_interleave_quads_per_cycle,0.9517
+bateleur_dsa,bench_quad_to_burst_cycles,14
+bateleur_dsa,bench_quads_per_slice_cycle,0.929
+bateleur_dsa,bench_random_quads_per_slice_cycle,0.8894
+bateleur_dsa,bench_read_miss_to_burst_cycles,69
+bateleur_dsa,cell_area_um2,11252.3
+bateleur_dsa,core_area_um2,200266
+bateleur_dsa,die_area_um2,204391
+bateleur_dsa,excepted_endpoints,24737
+bateleur_dsa,exceptions,40
+bateleur_dsa,hold_slack_ns,0.00702
+bateleur_dsa,max_delays_ns,29.243
+bateleur_dsa,period_ns,0.943
+bateleur_dsa,power_mw,136.986
+bateleur_dsa,setup_slack_ns,0.021434
+bateleur_dsa,synth_cells,45993
+bateleur_dsa,timed_endpoints,111321
+bateleur_dsa,wire_length_um,1.06267e+06
 dsa_slice,bench_interleave_quads_per_cycle,0.9517
 dsa_slice,bench_quad_to_burst_cycles,14
 dsa_slice,bench_quads_per_slice_cycle,0.929
