@@ -2,18 +2,18 @@ Bateleur-DSA integration notes
 ==============================
 
 The block is one hard macro, ``bateleur_dsa``, of 639.36 x 319.68 um (run
-top-18). It holds eight copies of the hardened slice ``dsa_slice``
+top-21). It holds eight copies of the hardened slice ``dsa_slice``
 (``u_slice_0`` to ``u_slice_7``) in two rows of four, with the shared top
 logic in a spine between them. Every signal pin is on the south edge, and the
 supply comes from bumps over the whole block. What the block does at its ports
 is specified in *Bateleur-DSA interface*, and this note covers what the chip
 must provide around it.
 
-The block is not signed off. In one ``make signoff`` from a clean clone of
-commit 13638b5 the slice passes the sign-off command (run slice-signoff-6),
-and the top passes 28 of its 29 checks (run top-signoff-4, run record *Whole
-build and sign-off, second run*). What is still open is listed under Open
-items, and the state of the release under Release.
+Both levels pass the sign-off command. In one ``make signoff`` from a clean
+clone of commit 0eafe19 the slice passes (run slice-signoff-7) and the top
+passes (run top-signoff-5), and the project's own checks pass on the same
+build (run record *Whole build and sign-off, third run*). What is still open
+is listed under Open items, and the state of the release under Release.
 
 Pins
 ----
@@ -22,7 +22,7 @@ All 1,436 signal pins sit on M5 at the south edge, 0.192 um apart, in one run
 at the foot of the trunk between the second and third slice columns. They face
 the depth-test pipe and the memory fabric, which both abut that edge. Within a
 group, ports follow the order listed and each bus starts with bit 0 in the
-west. The positions are those of run top-18, and the flow places the pins
+west. The positions are those of run top-21, and the flow places the pins
 again from ``flow/pin_plan.py`` on every build.
 
 .. list-table::
@@ -213,7 +213,7 @@ flops left off the chains.
      - 40
      - 1,204 to 1,207, through 80 lockup latches of the top and the slices'
        40
-     - top-18
+     - top-21
    * - slice
      - 5
      - 834 to 835
@@ -224,9 +224,9 @@ clocked on the falling edge and adds no shift cycle, so the chain that holds
 it shifts in 1,203. Scan flops have only an inverted output, and the chain map
 (a hand-off view, built from the flow's ``chain_map.csv``) gives each
 element's inversion. ``make
-scan-shift`` shifts every chain of the routed netlists of top-18 and slice-10
+scan-shift`` shifts every chain of the routed netlists of top-21 and slice-10
 and checks each flop, and it passed on both (run record *Whole build and
-sign-off, second run*).
+sign-off, third run*).
 
 TAP and memory BIST
 -------------------
@@ -283,7 +283,7 @@ the TAP reset. When the BIST ends, the metadata SRAMs are cleared in 128 core
 cycles before the quad ports open again.
 
 ``make bist-netlist`` runs the BIST through the TAP on the routed netlists of
-top-18 and slice-10 (run record *Whole build and sign-off, second run*). It polls MBIST_STATUS with no wait, in reads of 148 bits
+top-21 and slice-10 (run record *Whole build and sign-off, third run*). It polls MBIST_STATUS with no wait, in reads of 148 bits
 that check that TDI comes back after 132. MBIST_START ended at 1,193.1 ns. The first status read saw
 the BIST running, and the second, ending at 7,713.1 ns, saw it done with all
 16 SRAMs passing. With bit 0 of word 77 of slice 5's stencil SRAM planted
@@ -356,10 +356,10 @@ gives 91 VDD and 72 VSS bumps (16 um pads) over the block. The slices bring
 their grid up to M6 and are joined from M7. ``signoff/bateleur_dsa.power.toml``
 holds the feed points under each bump.
 
-Sign-off of the top (run top-signoff-4) gives 136.8 mW at the sustained
+Sign-off of the top (run top-signoff-5) gives 137.0 mW at the sustained
 workload's activity, with the typical libraries and 0.70 V. The eight slices
-draw 123.9 mW of it, 15.5 mW each as in run slice-signoff-6. That is about
-195 mA on each rail, or 2.1 mA a VDD bump and 2.7 mA a VSS bump on
+draw 123.9 mW of it, 15.5 mW each as in run slice-signoff-7. That is about
+196 mA on each rail, or 2.2 mA a VDD bump and 2.7 mA a VSS bump on
 average. At 1.25 times the workload's power it is 171 mW. These figures are estimates,
 because each SRAM is counted at the specification's 3 mW and rests on an
 abstract with a typical view only.
@@ -380,17 +380,17 @@ limit is 2.4%.
      - bumps to the slices' M6 pins
      - 2.0%
      - 1.04% VSS, 0.97% VDD
-     - top-signoff-4
+     - top-signoff-5
    * - slice
      - M6 pins to the cells
      - 0.4%
      - 0.32%
-     - slice-signoff-6
+     - slice-signoff-7
    * - block
      - bumps to the cells
      - 2.4% (3.0% at 1.25 times)
      - 1.36% (1.70% at 1.25 times)
-     - ``make check-targets`` on slice-signoff-6 and top-signoff-4
+     - ``make check-targets`` on slice-signoff-7 and top-signoff-5
 
 All these figures count from the bumps. The drop in the package and in the
 chip's supply ahead of the bumps is not part of them and falls to the chip's
@@ -401,8 +401,9 @@ Shift and capture power
 -----------------------
 
 We estimated the block's power in scan shift from the top's own shift
-simulation on the routed netlists (top-18 with slice-10 at commit 13638b5,
-``make shift-power``, run record *Whole build and sign-off, second run*). The simulation fills all 40 chains with random data and keeps
+simulation on the routed netlists (top-21 with slice-10 at commit 0eafe19,
+``make shift-power`` on the build of run record *Whole build and sign-off,
+third run*). The simulation fills all 40 chains with random data and keeps
 the activity of the next 400 shift cycles at 100 MHz, in which every chain's
 output is checked. The timer links each slice from its own routed netlist and
 parasitics and prices that activity under the shift constraints.
@@ -414,34 +415,34 @@ parasitics and prices that activity under the shift constraints.
      - corner
      - block (mW)
      - one slice (mW)
-     - share of the workload's 136.8 mW
+     - share of the workload's 137.0 mW
    * - shift at 100 MHz
      - TT
-     - 31.1
+     - 31.3
      - 2.93
      - 23%
    * - shift at 100 MHz
      - SS
-     - 27.9
+     - 28.1
      - 2.65
-     - 20%
+     - 21%
    * - capture pulses at 943 ps
      - TT
-     - 256
+     - 257
      - 25.05
      - 188%
    * - capture pulses at 943 ps
      - SS
-     - 217
-     - 21.37
-     - 158%
+     - 218
+     - 21.36
+     - 159%
 
 Capture is estimated, not simulated. We replay each net's transitions per
 shift cycle once per core cycle under the capture constraints, so the scan
 flops toggle 0.50 times a cycle as they do with random fill. During the two
 pulses the block then draws about 1.9 times the workload's power, and 1.5
 times the 1.25-fold power at which the static drop target is set. A capture
-takes about 0.48 nJ, about 0.1% of the energy of the 1,207 shift cycles that
+takes about 0.49 nJ, about 0.1% of the energy of the 1,207 shift cycles that
 load a pattern. The figure is an upper bound for random fill, because it
 counts the ring and TAP domains as if they pulsed too, and patterns with a
 lower-toggle fill capture with less. The SRAMs are priced by the kit's
@@ -648,36 +649,20 @@ dropped on both sides.
 Open items
 ----------
 
-* The top's ``constrained`` check failed in top-signoff-4 on the 39 paths
-  from ``scan_in`` into the first flops of the ring and TAP chains, which a
-  false path had left without a bound outside shift. Commit 1219828 bounds
-  them at 2,000 ps with no hold check, met by 470 ps at SS on top-18 in our
-  own timing. With the bound the flow builds run top-20, which needs a whole
-  sign-off run at the top.
-* Flat timing of the top with its slices (run top-flat-8) meets setup in
-  every mode and every path between the top and the slices, but misses hold
-  on port paths: -6.8 ps at FF on 11 fill and quad inputs in the functional,
-  capture and BIST modes, and -15.3 ps (SS) and -16.7 ps (FF) on 7 scan
-  inputs into ring and TAP chains in shift. Its reference is the mean over
-  every register, the slices' included, which the top's tree clocks 51 to
-  101 ps ahead of its own, while the budgets count from the top's own
-  registers (*Bateleur-DSA constraints*, section *Reference of the top's
-  port budgets*). A chip that balances its tree to the earlier point sees
-  these misses. Run top-19 repairs the inputs against a lower minimum delay
-  and passes flat timing in every mode, but has not been signed off (run
-  record *Top, input hold against the flat reference*). On top-20, which
-  the committed flow builds, flat timing meets the functional modes and
-  misses shift hold on scan inputs into ring chains by up to 27.5 ps (run
-  top-flat-10).
 * Top mutant 25 and slice mutant 92 survive the benches, each argued in
   *Bateleur-DSA verification*.
+* ``signoff run --release`` has not been run at the top (run record
+  *Release runs*), so release 1.0 is not marked.
+* The power and drop figures rest on the SRAM abstract's typical view and
+  the specification's 3 mW an SRAM; they are estimates.
 
 Release
 -------
 
-Release 1.0 is not marked. It needs a passing whole run of the sign-off
-command at both levels, then ``make handoff`` on that build and ``signoff run
---release`` at each level. The hand-off views of commit 13638b5 were built
-(``make handoff HANDOFF_RUN=top-signoff-4``, 83 views), and the BIST and
-scan shift simulations pass on those netlists, but they are not signed-off
-views, because the top's run failed ``constrained``.
+Release 1.0 is not marked. Both levels pass the sign-off command in one
+``make signoff`` from a clean clone of commit 0eafe19 (slice-signoff-7,
+top-signoff-5), every own check passes on that build, and ``make handoff
+HANDOFF_RUN=top-signoff-5`` built the 83 hand-off views of that commit from
+it, with the BIST and scan shift logs of its netlists. What remains is
+``signoff run --release`` at the top. At the slice it passes (run
+slice-release-1, run record *Release runs*).

@@ -140,6 +140,6 @@ What was not run
 ----------------
 
 * ``signoff run --release`` was not part of this target; it is run at each
-  level on its own (run record *Release runs*, when made).
+  level on its own (run record *Release runs*).
 * The layout runs repeat exactly at THREADS=8; other thread counts were not
   tried.

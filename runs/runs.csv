@@ -85,3 +85,4 @@ top-21,bateleur_dsa,input hold margins of top-19 on top of the scan-input bound 
 top-flat-11,bateleur_dsa,top-21 with slice-10 (commit 0eafe19),flat timing,23.4,0,7.8,,not run,11252,204391,top_input_hold.rst
 slice-signoff-7,dsa_slice,slice-10 rebuilt by make signoff (commit 0eafe19),whole sign-off: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,make_signoff_3.rst
 top-signoff-5,bateleur_dsa,top-21 rebuilt by make signoff (commit 0eafe19),whole sign-off: SIGNOFF PASS,21.4,0,7.0,none,0 (drc passes),11252,204391,make_signoff_3.rst
+slice-release-1,dsa_slice,slice-10 of make signoff at 0eafe19 (clone of commit 3acfe56),release run: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,release_runs.rst

@@ -9,51 +9,52 @@ caches the per-quad metadata in two 128x64 SRAMs a slice, merges quads into
 channels. It is built in ASAP7 for a 943 ps core clock at SS, as eight
 hardened `dsa_slice` partitions under the `bateleur_dsa` top.
 
-<img src="runs/bateleur_dsa.png" width="480" alt="routed top with its eight slices, run top-18">
+<img src="runs/bateleur_dsa.png" width="480" alt="routed top with its eight slices, run top-21">
 
-The routed top of run top-18, 639 x 320 um, with its eight slices in two rows
+The routed top of run top-21, 639 x 320 um, with its eight slices in two rows
 and the spine between them, shaded by cell density (a single slice is in
 [runs/dsa_slice.png](runs/dsa_slice.png)).
 
-The design is **not signed off**. `make signoff` from a clean clone of commit
-13638b5 rebuilt slice-10 and top-18 byte for byte. The slice passes the
-sign-off command (slice-signoff-6). The top's whole run (top-signoff-4)
-finished for the first time and passed 28 of its 29 checks. It failed
-`constrained`, because a false path had left the scan inputs' crossings into
-the ring and TAP chains without a bound. Commit 1219828 bounds them, and
-with the bound the flow builds a different top, run top-20, which the
-sign-off command has not yet judged. Flat timing still misses hold on port
-paths (`signoff/pending`), and release 1.0 is not marked. The RTL is frozen
-at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL freeze*).
+Both levels pass the sign-off command. `make signoff` from a clean clone of
+commit 0eafe19 built slice-10 and top-21 and gave `SIGNOFF PASS` at
+`dsa_slice` (slice-signoff-7) and at `bateleur_dsa` (top-signoff-5), and
+every own check passed on that build, flat timing of the top with its slices
+included (run record *Whole build and sign-off, third run*).
+`signoff/pending` is empty. Release 1.0 is not marked yet: `signoff run --release`
+passes at the slice (slice-release-1) and has not been run at the top, which
+takes a whole run of about four hours (run record *Release runs*).
+The RTL is frozen at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL
+freeze*).
 
 ## Targets and results
 
 Each figure names its run and the commit it was built from. `runs/runs.csv`
 lists the layout and sign-off runs, `runs/signoff.csv` the recorded sign-off
-figures, and `runs/*.rst` the records. `make signoff` at commit 13638b5
-rebuilt slice-10 and top-18 with the same DEF files, so the layout runs and
-the sign-off runs of that commit describe one layout (run record *Whole build
-and sign-off, second run*).
+figures, and `runs/*.rst` the records. `make signoff` at commit 0eafe19
+built slice-10 and top-21, and the layout runs and the sign-off runs of that
+commit describe one layout (run record *Whole build and sign-off, third
+run*). The later commits up to release change documents, records, CI and one
+shared flow script, with which the top rebuilds to the same `final.def`.
 
 | target | limit | measured | run | commit |
 | --- | --- | --- | --- | --- |
-| setup at SS, every mode | 943 ps | slice +31.0 ps, top +3.4 ps | slice-signoff-6, top-signoff-4 | 13638b5 |
-| hold at FF, every mode | met | slice +11.6 ps; top +7.5 ps (func, bist), +8.6 ps (capture), +4.8 ps (shift) | slice-signoff-6, top-signoff-4 | 13638b5 |
-| flat timing of the top with its slices | met in every mode | setup met; hold misses on port paths only, -6.8 ps at FF on 11 inputs and -16.7 ps on 7 scan inputs in shift | top-flat-8 | 13638b5 |
-| sustained workload | at least 0.9 quads per slice cycle | 0.929 (seed 1) | bench of slice-signoff-6 | 13638b5 |
-| quad accepted to burst issued | at most 14 cycles | 14 | bench of slice-signoff-6 | 13638b5 |
-| SLVT share | at most 28% of cells | slice 3.5%, top 5.1%, block 3.9% | slice-10, top-18 | 13638b5 |
-| hold buffers | under 8% of cell area | slice 1.93%, top 5.46% | slice-10, top-18 | 13638b5 |
-| scan chains | at most 1,500 flops, within 2% | 40 chains of 1,204 to 1,207 flops | top-18 | 13638b5 |
-| slice outline | 1:1.6 at 54% | 1:1.626, 54.0% at the floorplan, 58.1% of the core (sign-off) | slice-10 | 13638b5 |
-| top outline | 2:1 | 639.36 x 319.68 um, 204,391 um2 against 206,000 | top-18 | 13638b5 |
-| channels between slices | at most 12 um | 8.53 um | top-18 | 13638b5 |
-| static IR drop | 3% at 1.25 times the workload's power | 1.70% (slice 0.32%, top 1.04% at the workload's power) | slice-signoff-6, top-signoff-4 | 13638b5 |
-| size | about 26,000 cells a slice, 16,000 in the top | slice 25,837, top 45,993 (synthesized) | slice-signoff-6, top-signoff-4 | 13638b5 |
-| mutants | 85% of all, 70% of control | slice 100% and 95%, top 96.7% and 100% | slice-signoff-6, top-signoff-4 | 13638b5 |
-| coverage | 90% of lines and branches | slice 99.3% and 99.4%, top 99.1% and 97.8% | slice-signoff-6, top-signoff-4 | 13638b5 |
-| scan shift and BIST on the routed netlists | pass | pass (40 and 5 chains flop by flop; March C- clean and with a planted fault) | top-18, slice-10 | 13638b5 |
-| four-state and capture simulations of the RTL | pass | pass | frozen RTL | 13638b5 |
+| setup at SS, every mode | 943 ps | slice +31.0 ps, top +21.4 ps | slice-signoff-7, top-signoff-5 | 0eafe19 |
+| hold at FF, every mode | met | slice +11.6 ps, top +7.0 ps in every mode | slice-signoff-7, top-signoff-5 | 0eafe19 |
+| flat timing of the top with its slices | met in every mode | met: setup +23.4 ps at SS, hold +7.8 ps at FF | top-flat-11 | 0eafe19 |
+| sustained workload | at least 0.9 quads per slice cycle | 0.929 (seed 1) | bench of slice-signoff-7 | 0eafe19 |
+| quad accepted to burst issued | at most 14 cycles | 14 | bench of slice-signoff-7 | 0eafe19 |
+| SLVT share | at most 28% of cells | slice 3.5%, top 6.7%, block 4.3% | slice-10, top-21 | 0eafe19 |
+| hold buffers | under 8% of cell area | slice 1.93%, top 5.21% | slice-10, top-21 | 0eafe19 |
+| scan chains | at most 1,500 flops, within 2% | 40 chains of 1,204 to 1,207 flops | top-21 | 0eafe19 |
+| slice outline | 1:1.6 at 54% | 1:1.626, 54.0% at the floorplan, 58.1% of the core (sign-off) | slice-10 | 0eafe19 |
+| top outline | 2:1 | 639.36 x 319.68 um, 204,391 um2 against 206,000 | top-21 | 0eafe19 |
+| channels between slices | at most 12 um | 8.53 um | top-21 | 0eafe19 |
+| static IR drop | 3% at 1.25 times the workload's power | 1.70% (slice 0.32%, top 1.04% at the workload's power) | slice-signoff-7, top-signoff-5 | 0eafe19 |
+| size | about 26,000 cells a slice, 16,000 in the top | slice 25,837, top 45,993 (synthesized) | slice-signoff-7, top-signoff-5 | 0eafe19 |
+| mutants | 85% of all, 70% of control | slice 100% and 95%, top 96.7% and 100% | slice-signoff-7, top-signoff-5 | 0eafe19 |
+| coverage | 90% of lines and branches | slice 99.3% and 99.4%, top 99.1% and 97.8% | slice-signoff-7, top-signoff-5 | 0eafe19 |
+| scan shift and BIST on the routed netlists | pass | pass (40 and 5 chains flop by flop; March C- clean and with a planted fault) | top-21, slice-10 | 0eafe19 |
+| four-state and capture simulations of the RTL | pass | pass | frozen RTL | 0eafe19 |
 
 The block's SLVT share weighs eight slices and the top by their cell counts.
 The drop at 1.25 times the workload's power adds the two levels' drops, since
@@ -61,42 +62,32 @@ they add in the chip. Shift and capture power are in the integration notes.
 
 ## Closed and open
 
-- The slice signs off: `SIGNOFF PASS` in slice-signoff-6, run by `make
-  signoff` from a clean clone, with the figures of slice-signoff-5.
-- The top's whole run finished for the first time in top-signoff-4 (run
-  record *Whole build and sign-off, second run*). Its constraint audit
-  searches every port on its own and took about three hours a mode, so the
-  top's configuration takes five times each time-out. Slack (84 of 84),
-  electrical, clocks, sdc, exceptions, DRC, LVS, IR drop, routing, mutants,
-  levels and goals pass among 28 checks.
-- `constrained` failed on the top in func, capture and BIST: 37 paths from
-  `scan_in` into ring flops and 2 into the TAP's data register had no bound,
-  because a false path replaced the crossing's bound. Commits 60eff01 and
-  1219828 give them a 2,000 ps bound with no hold check once the chains are
-  stitched, which our own timing of top-18 meets by 470 ps at SS. With the
-  bound the flow builds a different layout, run top-20: +25.4 ps of setup at
-  SS and +8.0 ps of hold at FF in the flow, hold buffers 4.58% of cell area,
-  73,097 cells. The early sign-off of the top passes with the bound, and the
-  sign-off command has not yet judged top-20 whole.
-- The own checks on the same build pass (four-state, capture, scan shift of 40
-  and 5 chains flop by flop, BIST clean and with a planted fault,
-  check-targets), except flat timing.
-- Flat timing misses hold on port paths only, against a reference that takes
-  in the slices' registers, which the top's tree clocks 51 to 101 ps ahead of
-  its own. It stands in `signoff/pending`. Run top-19, on the branch
-  `port-hold-margin`, repairs the top's input paths against a lower minimum
-  delay and passes flat timing in every mode, but has had no sign-off run
-  (run record *Top, input hold against the flat reference*). On top-20 flat
-  timing meets the functional modes and misses shift hold on scan inputs
-  into ring chains by up to 27.5 ps (top-flat-10), the class that top-19
-  repairs.
+- Both levels pass the sign-off command in one `make signoff` from a clean
+  clone of commit 0eafe19 (4 h 30 min): the slice in slice-signoff-7 with the
+  figures of slice-signoff-5 and -6, and the top in top-signoff-5, its first
+  passing whole run, whose 18 figures are now in `runs/signoff.csv`. The
+  top's constraint audit searches every port on its own, about three hours a
+  mode, so the top's configuration takes five times each time-out.
+- The scan inputs' crossings into the ring and TAP chains, which failed
+  `constrained` in top-signoff-4, keep a 2,000 ps bound and no hold check
+  (commits 60eff01 and 1219828).
+- The top's input paths are repaired against a minimum input delay 25 ps
+  lower in the functional modes and 50 ps lower for the scan inputs in shift,
+  so that they also hold against flat timing's reference, which takes in the
+  slices' registers (*Bateleur-DSA constraints*, section *Reference of the
+  top's port budgets*; run record *Top, input hold against the flat
+  reference*). The committed budgets are unchanged.
+- The own checks on that build pass: four-state, capture, scan shift of 40
+  and 5 chains flop by flop, BIST clean and with a planted fault, flat timing
+  in every mode at both corners (top-flat-11) and check-targets.
 - Top mutant 25 and slice mutant 92 survive, each with the reason in
   *Bateleur-DSA verification*.
-- `make handoff HANDOFF_RUN=top-signoff-4` built the 83 hand-off views of
-  commit 13638b5. They are not signed-off views, because the top's run
-  failed.
-- Release 1.0 is not marked. The top has no passing run, and `signoff run
-  --release` has been run at neither level.
+- `make handoff HANDOFF_RUN=top-signoff-5` built the 83 hand-off views of
+  commit 0eafe19 from that build (*Bateleur-DSA integration notes*, section
+  *Hand-off views*).
+- Release 1.0 is not marked. `signoff run --release` passes at the slice
+  (slice-release-1, with all 19 recorded figures compared) and has not been
+  run at the top.
 
 ## Building and testing
 
@@ -106,24 +97,29 @@ counts as signed off; the project's own scripts cover what it does not
 measure. The synthesis, layout, simulation and equivalence tools, their
 versions and which step each runs are in `tools/README.rst`.
 
-- `make ci` is the test command, which `.ci/run` calls. It runs two lanes
-  side by side on half the threads each. One runs the top's function
-  sign-off (lock, design, bench, mutants and coverage), the longest step.
-  The other runs the reference model's tests, the failing cases of the own
-  checks, synthesis of both levels, the slice's stitched placement with the
-  floorplan check, equivalence of the placed netlist with the RTL, the early
-  sign-off of both levels and the slice's function sign-off. On commit
-  68a4508 it passed 11 of 11 steps in 26 minutes on 8 threads, beside a
-  whole sign-off of the top on the same machine, and on commit e1e148d in
-  38 minutes beside another.
+- `make ci` is the test command, which `.ci/run` calls. It runs three lanes
+  side by side. One runs the top's function sign-off (lock, design, bench,
+  mutants and coverage), the longest step, on half the threads. The second
+  runs the reference model's tests, the failing cases of the own checks,
+  synthesis of both levels, the slice's stitched placement with the
+  floorplan check, equivalence of the placed netlist with the RTL, the
+  slice's early sign-off and its function sign-off. The third starts once
+  synthesis is done and runs the top's early sign-off. On commit 2ab00c0,
+  which set the lanes this way, it passed 11 of 11 steps in 17 minutes with
+  THREADS=8 (12 jobs while the top's early sign-off runs), beside a whole
+  sign-off of the top on the same machine.
 - `make signoff` rebuilds both levels from the committed files to GDS, LEF,
   per-corner Liberty, netlist and SPEF under `build/`, runs the sign-off
   command whole at the slice and then at the top, and then the project's own
   checks. A failing step does not stop the ones after it. `SIGNOFF_JOBS`
   sets the sign-off command's parallel checks apart from the layout's
   `THREADS`; with 12, the top's four constraint audits run side by side. On
-  commit 13638b5 the whole target took 4 h 35 min, 3 h 55 min of it in the
+  commit 0eafe19 the whole target took 4 h 30 min, 3 h 46 min of it in the
   top's sign-off run.
+- `signoff run signoff/NAME.toml --release` applies the release bars at a
+  level. It compares the figures with `runs/signoff.csv`, so it runs on its
+  own after a `make signoff` with `SIGNOFF_RECORD=--record` whose figures are
+  committed (run record *Release runs*).
 - `make route-slice route-top` builds the layouts alone.
 - The project's own checks, each with a target that shows it failing on a
   planted fault:
