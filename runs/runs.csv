@@ -56,6 +56,7 @@ top-10,bateleur_dsa,TAP start request cleared at trst_n (commit 9c3f5dd) with sl
 top-11,bateleur_dsa,commit 2d69ec8 with slice-8 views,routed,15.7,0,7.8,none,0 router markers,11353,204391,top_lockup_clock.rst
 top-flat-1,bateleur_dsa,top-11 with slice-8,flat timing,-4251.5,-24541,-330.8,,not run,11353,204391,top_flat_timing_1.rst
 slice-9,dsa_slice,repair slew and load margins (commit 5439dec),routed,21.5,0,11.6,none,0 router markers,4154,9321,slice_signoff_2.rst
+slice-signoff-3,dsa_slice,slice-9 (commit 5439dec),whole sign-off (stopped): electrical fails; lvs routing equiv rtl slack bench passed,,,,,not reported,4154,9321,slice_signoff_2.rst
 top-12,bateleur_dsa,chains end in the core domain and controller registers off the tree (commit bb5c13e) with slice-9 views,routed,16.1,0,6.3,none,0 router markers,11033,204391,top_flat_timing_1.rst
 top-flat-2,bateleur_dsa,top-12 with slice-9,flat timing,18.0,0,-215.2,,not run,11033,204391,top_flat_timing_1.rst
 slice-10,dsa_slice,scan enable tree repaired with scan_en free (commit 8dfee5d),routed,23.4,0,11.5,none,0 router markers,4166,9321,slice_signoff_2.rst
