@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all ci signoff model ref-test lint bench handoff clean check-targets check-targets-test power-sources
+.PHONY: all ci signoff release model ref-test lint bench handoff clean check-targets check-targets-test power-sources
 all: ci
 
 include tools/synth.mk
@@ -44,6 +44,18 @@ signoff:
 	  $(MAKE) $$check THREADS=$(THREADS) || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# RELEASE RUNS
+# The release bars at each level, on the layouts as the same rules build them.
+# The slice's run goes first and into its default folder: the top's levels
+# check needs a passing run of the slice on the same GDS there, and the top's
+# power counts each slice with that run's power. Without it the top's run
+# fails levels and record (run record *Release runs*, top-release-1).
+release:
+	$(MAKE) synth-slice synth-sdc route-slice THREADS=$(THREADS)
+	$(MAKE) synth-top route-top THREADS=$(THREADS)
+	signoff run signoff/dsa_slice.toml --release -j $(SIGNOFF_JOBS)
+	signoff run signoff/bateleur_dsa.toml --release -j $(SIGNOFF_JOBS)
 
 # TARGETS THE SIGN-OFF COMMAND LEAVES OUT
 # SLVT share, hold buffers and the static drop at 1.25 times the workload's

@@ -651,8 +651,10 @@ Open items
 
 * Top mutant 25 and slice mutant 92 survive the benches, each argued in
   *Bateleur-DSA verification*.
-* ``signoff run --release`` has not been run at the top (run record
-  *Release runs*), so release 1.0 is not marked.
+* ``signoff run --release`` has not passed at the top, so release 1.0 is
+  not marked. Its one run (top-release-1) failed ``levels`` and ``record``
+  because no run of the slice had been made in its build folder; ``make
+  release`` runs the slice first (run record *Release runs*).
 * The power and drop figures rest on the SRAM abstract's typical view and
   the specification's 3 mW an SRAM; they are estimates.
 
@@ -665,4 +667,6 @@ top-signoff-5), every own check passes on that build, and ``make handoff
 HANDOFF_RUN=top-signoff-5`` built the 83 hand-off views of that commit from
 it, with the BIST and scan shift logs of its netlists. What remains is
 ``signoff run --release`` at the top. At the slice it passes (run
-slice-release-1, run record *Release runs*).
+slice-release-1). At the top, run top-release-1 on the same layouts passed
+28 checks and failed ``levels`` and ``record``, since no run of the slice
+had been made in its build folder (run record *Release runs*).

@@ -23,8 +23,49 @@ both commits), with ``-j 8`` and its own output folder. It took 2,377 s.
 Every other check passed as in slice-signoff-7, with the same figures
 (setup +31.0 ps at SS, hold +11.6 ps at FF, drop 0.316%).
 
-Top
----
+Top (top-release-1)
+-------------------
 
-Not run. The top's whole run takes about 3 h 46 min (top-signoff-5), and
-the release run of the top is still to be made on the same build.
+Run in a clean clone of commit b0950ea, whose recorded figures are those of
+commit 3acfe56. ``make synth-slice synth-sdc route-slice`` and ``make
+synth-top route-top`` with ``THREADS=8`` built both levels into an empty
+build folder in 7 min 30 s, and the two ``final.def`` came out byte for byte
+as slice-10 and top-21 of run record *Whole build and sign-off, third run*
+(MD5 786e2ac1ccb93d3f3f0599e014822704 and 45a0e7ccbda66c2c8da10f864997fe00).
+The top's release run followed at once, with ``-j 12`` and its own output
+folder; no run of the slice had been made in that build folder. It took
+10,202 s (2 h 50 min) and failed:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed
+           fail dsa_slice: no run of its own has judged this GDS
+   FAIL  record       19 of 20 items passed
+           fail power_mw: 13.068, recorded as 136.99 (within 2.74)
+   SIGNOFF FAIL bateleur_dsa (not signed off): 28 passed; failed: levels,
+         record; not applicable: frozen, antenna, rebuilt, faults
+
+Both failures have one cause. The top's ``levels`` check looks for a passing
+run of the slice on the same GDS under ``build/signoff``, and the top's
+power counts each slice with that run's power (``signoff help levels``). In
+``make signoff`` the slice's run comes first; here it had not been made, so
+``levels`` found none and the power held the top's own cells alone:
+13.07 mW against 136.99 mW recorded, which with the slice's 15.5 mW a copy
+(slice-signoff-7) is the eight slices' 124 mW. Every other check passed, 28
+in all, with the figures of top-signoff-5: setup +21.4 ps at SS, hold
++7.0 ps at FF, electrical 25 of 25, slack 84 of 84, drc 3 of 3 on 410
+sampled windows, and the four constraint audits (constrained 33 of 33,
+exceptions 3 of 3, clocks 38 of 38, sdc 41 of 41).
+
+In the same build folder the slice's release run was then made into its
+default folder (slice-release-2, ``-j 14``, 1,225 s): ``SIGNOFF PASS
+dsa_slice``, 29 passed, record 19 of 19, setup +31.0 ps at SS, hold
++11.6 ps at FF, power 15.49 mW. After it, the top's ``levels`` and
+``power`` alone (``--only levels,power`` into a folder of its own, which is
+no sign-off) passed: ``levels`` read ``build/signoff/dsa_slice/report.json
+says PASS``, and the power came to 136.99 mW with the note ``each dsa_slice
+counts with the 15.49 mW of its own run``, the recorded figure. The top's
+whole release run was not made again: it takes about three hours.
+
+``make release`` now runs the slice's release run into its default folder
+before the top's, on one build. It has not yet run whole.

@@ -21,8 +21,11 @@ commit 0eafe19 built slice-10 and top-21 and gave `SIGNOFF PASS` at
 every own check passed on that build, flat timing of the top with its slices
 included (run record *Whole build and sign-off, third run*).
 `signoff/pending` is empty. Release 1.0 is not marked yet: `signoff run --release`
-passes at the slice (slice-release-1) and has not been run at the top, which
-takes a whole run of about four hours (run record *Release runs*).
+passes at the slice (slice-release-1, slice-release-2), and the top's release
+run (top-release-1) failed `levels` and `record` because no run of the slice
+had been made in its build folder; every other check passed (run record
+*Release runs*). `make release` runs both levels in order on one build; it
+has not yet run whole.
 The RTL is frozen at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL
 freeze*).
 
@@ -86,8 +89,17 @@ they add in the chip. Shift and capture power are in the integration notes.
   commit 0eafe19 from that build (*Bateleur-DSA integration notes*, section
   *Hand-off views*).
 - Release 1.0 is not marked. `signoff run --release` passes at the slice
-  (slice-release-1, with all 19 recorded figures compared) and has not been
-  run at the top.
+  (slice-release-1, with all 19 recorded figures compared). At the top
+  (top-release-1, on a rebuild from a clean clone of commit b0950ea whose
+  layouts are byte for byte slice-10 and top-21) it failed `levels`, which
+  found no run of the slice in that build folder, and `record`, whose power
+  of 13.07 mW left out the eight slices that the slice's run supplies
+  (136.99 mW recorded). The other 28 checks passed with the figures of
+  top-signoff-5. Once the slice's release run had been made in the same
+  folder (slice-release-2, `SIGNOFF PASS`), the top's `levels` and `power`
+  alone passed, at 136.99 mW. `make release`, which runs the slice first,
+  has not yet run whole; the top's whole release run, about three hours, is
+  what remains.
 
 ## Building and testing
 
@@ -116,10 +128,13 @@ versions and which step each runs are in `tools/README.rst`.
   `THREADS`; with 12, the top's four constraint audits run side by side. On
   commit 0eafe19 the whole target took 4 h 30 min, 3 h 46 min of it in the
   top's sign-off run.
-- `signoff run signoff/NAME.toml --release` applies the release bars at a
-  level. It compares the figures with `runs/signoff.csv`, so it runs on its
-  own after a `make signoff` with `SIGNOFF_RECORD=--record` whose figures are
-  committed (run record *Release runs*).
+- `make release` rebuilds both levels and runs `signoff run
+  signoff/NAME.toml --release` at the slice and then at the top, which
+  applies the release bars at a level. It compares the figures with
+  `runs/signoff.csv`, so it runs on its own after a `make signoff` with
+  `SIGNOFF_RECORD=--record` whose figures are committed. The top's run needs
+  the slice's passing run in `build/signoff/dsa_slice` on the same GDS (run
+  record *Release runs*).
 - `make route-slice route-top` builds the layouts alone.
 - The project's own checks, each with a target that shows it failing on a
   planted fault:
