@@ -13,7 +13,7 @@ Both levels pass the sign-off command. In one ``make signoff`` from a clean
 clone of commit 0eafe19 the slice passes (run slice-signoff-7) and the top
 passes (run top-signoff-5), and the project's own checks pass on the same
 build (run record *Whole build and sign-off, third run*). What is still open
-is listed under Open items, and the state of the release under Release.
+is listed under Open items, and release 1.0 under Release.
 
 Pins
 ----
@@ -651,22 +651,20 @@ Open items
 
 * Top mutant 25 and slice mutant 92 survive the benches, each argued in
   *Bateleur-DSA verification*.
-* ``signoff run --release`` has not passed at the top, so release 1.0 is
-  not marked. Its one run (top-release-1) failed ``levels`` and ``record``
-  because no run of the slice had been made in its build folder; ``make
-  release`` runs the slice first (run record *Release runs*).
 * The power and drop figures rest on the SRAM abstract's typical view and
   the specification's 3 mW an SRAM; they are estimates.
 
 Release
 -------
 
-Release 1.0 is not marked. Both levels pass the sign-off command in one
-``make signoff`` from a clean clone of commit 0eafe19 (slice-signoff-7,
-top-signoff-5), every own check passes on that build, and ``make handoff
-HANDOFF_RUN=top-signoff-5`` built the 83 hand-off views of that commit from
-it, with the BIST and scan shift logs of its netlists. What remains is
-``signoff run --release`` at the top. At the slice it passes (run
-slice-release-1). At the top, run top-release-1 on the same layouts passed
-28 checks and failed ``levels`` and ``record``, since no run of the slice
-had been made in its build folder (run record *Release runs*).
+Release 1.0 is marked. Its design is that of commit 0eafe19, which ``make
+signoff`` signed off at both levels (slice-signoff-7, top-signoff-5) with
+every own check passing on the same build, flat timing included
+(top-flat-11). ``make handoff HANDOFF_RUN=top-signoff-5`` built the 83
+hand-off views of that commit from it, with the BIST and scan shift logs of
+its netlists. ``make release`` from a clean clone of commit 0887158 rebuilt
+both layouts byte for byte and passed the release bars at the slice
+(slice-release-3) and then at the top (top-release-2), with every recorded
+figure compared (run record *Release runs*). The commits after 0eafe19
+change documents, records, CI, flow scripts and make rules that rebuild
+the same layouts. What release 1.0 leaves open is listed under Open items.

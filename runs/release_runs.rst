@@ -68,4 +68,49 @@ counts with the 15.49 mW of its own run``, the recorded figure. The top's
 whole release run was not made again: it takes about three hours.
 
 ``make release`` now runs the slice's release run into its default folder
-before the top's, on one build. It has not yet run whole.
+before the top's, on one build.
+
+Release 1.0 (slice-release-3, top-release-2)
+--------------------------------------------
+
+``make release THREADS=8 SIGNOFF_JOBS=12`` ran whole in a clean clone of
+commit 0887158 with an empty build folder, and exited 0 after
+4 h 33 min (16,364 s wall clock, measured by ``/usr/bin/time``). The two
+builds took 12 min, and both ``final.def`` came out byte for byte as
+slice-10 and top-21 (the MD5 sums above).
+
+The slice's release run (slice-release-3, 1,732 s) passed with the figures
+of slice-signoff-7:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS dsa_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+         levels, faults
+
+Setup +31.0 ps at SS and hold +11.6 ps at FF in every mode, power 15.49 mW,
+drop 0.316%, mutants 100% and 95%, ``release`` true in its report.
+
+The top's release run followed in the same build folder (top-release-2,
+13,886 s):
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS bateleur_dsa: 30 passed; not applicable: frozen, antenna,
+         rebuilt, faults
+
+Its figures are those of top-signoff-5: setup +21.4 ps at SS, hold +7.0 ps
+at FF, power 136.99 mW (``each dsa_slice counts with the 15.49 mW of its own
+run``), drop 1.044%, electrical 25 of 25, slack 84 of 84, drc 3 of 3 on 410
+sampled windows with no judged marker, routing 6 of 6, constrained 33 of
+33, exceptions 3 of 3, clocks 38 of 38, sdc 41 of 41, mutants 96.7% and
+100%, coverage 99.1% of lines and 97.8% of branches. Its report says
+``release`` true with no check left unrun. Mutant 25 survives as before
+(*Bateleur-DSA verification*).
+
+The top's run took 3,684 s longer than top-release-1. Its ``routing``
+check ended at 13,738 s against 9,905 s there, and its four constraint
+audits, run side by side, at 13,880 s against 10,185 s; the cause of the
+slower audits was not looked into.

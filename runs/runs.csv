@@ -89,3 +89,5 @@ top-signoff-5,bateleur_dsa,top-21 rebuilt by make signoff (commit 0eafe19),whole
 slice-release-1,dsa_slice,slice-10 of make signoff at 0eafe19 (clone of commit 3acfe56),release run: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,release_runs.rst
 top-release-1,bateleur_dsa,top-21 with slice-10 rebuilt from a clean clone of commit b0950ea,release run: SIGNOFF FAIL (levels and record; no slice run in its build folder),21.4,0,7.0,none,0 (drc passes),11252,204391,release_runs.rst
 slice-release-2,dsa_slice,slice-10 rebuilt from a clean clone of commit b0950ea,release run: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,release_runs.rst
+slice-release-3,dsa_slice,slice-10 rebuilt by make release from a clean clone of commit 0887158,release run: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,release_runs.rst
+top-release-2,bateleur_dsa,top-21 with slice-10 rebuilt by make release from a clean clone of commit 0887158,release run: SIGNOFF PASS,21.4,0,7.0,none,0 (drc passes),11252,204391,release_runs.rst

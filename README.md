@@ -20,12 +20,13 @@ commit 0eafe19 built slice-10 and top-21 and gave `SIGNOFF PASS` at
 `dsa_slice` (slice-signoff-7) and at `bateleur_dsa` (top-signoff-5), and
 every own check passed on that build, flat timing of the top with its slices
 included (run record *Whole build and sign-off, third run*).
-`signoff/pending` is empty. Release 1.0 is not marked yet: `signoff run --release`
-passes at the slice (slice-release-1, slice-release-2), and the top's release
-run (top-release-1) failed `levels` and `record` because no run of the slice
-had been made in its build folder; every other check passed (run record
-*Release runs*). `make release` runs both levels in order on one build; it
-has not yet run whole.
+`signoff/pending` is empty. Release 1.0 is marked: `make release` from a
+clean clone of commit 0887158 rebuilt slice-10 and top-21 byte for byte and
+gave `SIGNOFF PASS` with the release bars at `dsa_slice` (slice-release-3)
+and at `bateleur_dsa` (top-release-2), every recorded figure compared (run
+record *Release runs*). The design of release 1.0 is that of commit 0eafe19;
+the commits after it change documents, records, CI, flow scripts and make
+rules that rebuild the same layouts.
 The RTL is frozen at commit d4cd4a2 (*Bateleur-DSA plan*, section *RTL
 freeze*).
 
@@ -88,18 +89,17 @@ they add in the chip. Shift and capture power are in the integration notes.
 - `make handoff HANDOFF_RUN=top-signoff-5` built the 83 hand-off views of
   commit 0eafe19 from that build (*Bateleur-DSA integration notes*, section
   *Hand-off views*).
-- Release 1.0 is not marked. `signoff run --release` passes at the slice
-  (slice-release-1, with all 19 recorded figures compared). At the top
-  (top-release-1, on a rebuild from a clean clone of commit b0950ea whose
-  layouts are byte for byte slice-10 and top-21) it failed `levels`, which
-  found no run of the slice in that build folder, and `record`, whose power
-  of 13.07 mW left out the eight slices that the slice's run supplies
-  (136.99 mW recorded). The other 28 checks passed with the figures of
-  top-signoff-5. Once the slice's release run had been made in the same
-  folder (slice-release-2, `SIGNOFF PASS`), the top's `levels` and `power`
-  alone passed, at 136.99 mW. `make release`, which runs the slice first,
-  has not yet run whole; the top's whole release run, about three hours, is
-  what remains.
+- Release 1.0 is marked. `make release THREADS=8 SIGNOFF_JOBS=12` ran whole
+  from a clean clone of commit 0887158 with an empty build folder in
+  4 h 33 min: its layouts came out byte for byte as slice-10 and top-21, the
+  slice's release run passed (slice-release-3, record 19 of 19) and then the
+  top's (top-release-2, 3 h 51 min, 30 passed, record 20 of 20, power
+  136.99 mW with each slice counted at the 15.49 mW of its own run). The
+  release's runs are slice-signoff-7, top-signoff-5, top-flat-11,
+  slice-release-3 and top-release-2, and its hand-off views are those of
+  top-signoff-5. An earlier release run of the top (top-release-1) had
+  failed `levels` and `record` because no run of the slice had been made in
+  its build folder; `make release` runs the slice first.
 
 ## Building and testing
 
@@ -134,7 +134,9 @@ versions and which step each runs are in `tools/README.rst`.
   `runs/signoff.csv`, so it runs on its own after a `make signoff` with
   `SIGNOFF_RECORD=--record` whose figures are committed. The top's run needs
   the slice's passing run in `build/signoff/dsa_slice` on the same GDS (run
-  record *Release runs*).
+  record *Release runs*). From a clean clone of commit 0887158 the whole
+  target took 4 h 33 min with `THREADS=8 SIGNOFF_JOBS=12`, 3 h 51 min of it in
+  the top's run.
 - `make route-slice route-top` builds the layouts alone.
 - The project's own checks, each with a target that shows it failing on a
   planted fault:
