@@ -293,6 +293,7 @@ module meta_cache #(
   logic        clean_go;
   logic [2:0]  clean_tile;
   logic        any_dirty;
+  logic        port_taken;
   logic        flush_read;
   logic        flush_check;
   logic        flush_push;
@@ -314,8 +315,12 @@ module meta_cache #(
   assign clean_go = !clearing && !change && !install_start && !install_write && any_dirty
                     && (evictable_count <= 4'd2 || flush_state == FLUSH_CLEAN);
 
-  assign flush_read  = (flush_state == FLUSH_READ) && meta_room;
-  assign flush_check = (flush_state == FLUSH_CHECK);
+  // The scan takes the port only when nothing ahead of it in the order does, and
+  // moves on only with a read or write that it was given. The port's own order
+  // below needs only the state, since the scan comes last in it.
+  assign port_taken  = clearing || change || install_start || install_done || clean_go;
+  assign flush_read  = (flush_state == FLUSH_READ) && meta_room && !port_taken;
+  assign flush_check = (flush_state == FLUSH_CHECK) && meta_room && !port_taken;
 
   // victim of an install
   logic [31:0] victim_word_bits;
@@ -372,10 +377,10 @@ module meta_cache #(
       ram_we    = 1'b1;
       ram_addr  = index_of(tb_key[clean_tile]);
       ram_wdata = word_of(tb_key[clean_tile], tb_bits[clean_tile], 1'b1);
-    end else if (flush_read) begin
+    end else if (flush_state == FLUSH_READ && meta_room) begin
       ram_ce    = 1'b1;
       ram_addr  = flush_index;
-    end else if (flush_check && meta_room) begin
+    end else if (flush_state == FLUSH_CHECK && meta_room) begin
       ram_ce    = 1'b1;
       ram_we    = 1'b1;
       ram_addr  = flush_index;
@@ -390,8 +395,8 @@ module meta_cache #(
 
   assign scan_dirty = ram_rdata[14] && ram_rdata[15];
   assign scan_key   = {ram_rdata[13:11], ram_rdata[10:2], flush_index, ram_rdata[1:0]};
-  assign flush_push = flush_check && meta_room && scan_dirty;
-  assign send_go    = meta_room && any_send && !install_write && !flush_check;
+  assign flush_push = flush_check && scan_dirty;
+  assign send_go    = meta_room && any_send && !install_write && flush_state != FLUSH_CHECK;
 
   // Both kinds name their plane in offset[21], where the crossbar picks the base
   always_comb begin
@@ -769,7 +774,7 @@ module meta_cache #(
           end
         end
         FLUSH_CHECK: begin
-          if (!meta_room) begin
+          if (!flush_check) begin
             flush_state <= FLUSH_READ;
           end else if (flush_index == 7'd127) begin
             flush_state <= FLUSH_DONE;

@@ -75,25 +75,29 @@ module cfg_ring
   logic       pending;
   logic [2:0] quiet_cycles;   // core busy seen low, counted after a ring reset
   logic       settled;
+  logic       reload_start;
   logic       accept;
   logic       set_write;
 
-  assign pending   = commit_req | ack_seen;
-  assign settled   = (quiet_cycles == 3'd4);
-  assign accept    = write & settled & ~pending;
-  assign set_write = accept & ((address[11:6] == 6'd0 && address[2:0] < 3'd6) || address == ADDR_CONTROL);
+  assign pending      = commit_req | ack_seen;
+  assign settled      = (quiet_cycles == 3'd4);
+  assign reload_start = reload_seen & committed & ~pending;
+  assign accept       = write & settled & ~pending & ~reload_start;
+  assign set_write    = accept & ((address[11:6] == 6'd0 && address[2:0] < 3'd6) || address == ADDR_CONTROL);
 
+  // Counted once after a ring reset, so later commits and reloads refuse writes
+  // only through pending
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quiet_cycles <= '0;
-    end else if (busy_seen) begin
-      quiet_cycles <= '0;
     end else if (!settled) begin
-      quiet_cycles <= quiet_cycles + 3'd1;
+      quiet_cycles <= busy_seen ? 3'd0 : quiet_cycles + 3'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Cleared as the ring reset is asserted, without ring_clk, since the core may
+  // leave its own reset while the ring clock is stopped
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_req <= 1'b0;
       committed  <= 1'b0;
@@ -104,7 +108,7 @@ module cfg_ring
         committed  <= 1'b1;
       end else if (accept && address == ADDR_COMMIT && data[0]) begin
         commit_req <= 1'b1;
-      end else if (reload_seen && committed && !pending) begin
+      end else if (reload_start) begin
         commit_req <= 1'b1;
       end
       if (set_write) begin

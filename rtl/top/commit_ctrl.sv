@@ -78,9 +78,13 @@ module commit_ctrl
             state <= FLUSH;
           end
         end
+        // A slice's flush scan, once started, runs to its end, so a withdrawn
+        // commit keeps the ports closed until every scan and its write-backs are out.
         FLUSH: begin
           if (!request_seen) begin
-            state <= loaded ? IDLE : RELOAD;
+            if ((&slice_flush_done) && xbar_idle) begin
+              state <= loaded ? IDLE : RELOAD;
+            end
           end else if (load) begin
             state  <= ACK;
             loaded <= 1'b1;

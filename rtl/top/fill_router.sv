@@ -50,26 +50,26 @@ module fill_router
   logic [SLICES*SLOTS-1:0] full;
 
   // FILL MATCH
-  // Of two fills for one slot in one cycle the lower channel is taken and the other counts
-  // as stale. Each slot checks its own state against the fills aimed at it, so that no
+  // Only fills that name a waiting slot of their generation compete for it. Of two
+  // such fills in one cycle the lower channel is taken and the other counts as stale.
+  // Each slot checks its own state against the fills aimed at it, so that no
   // decision is broadcast back to all slots.
-  logic [CHANNELS-1:0]                    fill_first;
-  logic [CHANNELS-1:0][SLICES*SLOTS-1:0]  fill_aim;     // one-hot, first fill for the slot
-  logic [CHANNELS-1:0][SLICES*SLOTS-1:0]  fill_hit;
+  logic [CHANNELS-1:0][SLICES*SLOTS-1:0]  fill_match;   // names the slot, which waits for its generation
+  logic [CHANNELS-1:0][SLICES*SLOTS-1:0]  fill_hit;     // one-hot, the match that is written
   logic [CHANNELS-1:0]                    fill_taken;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      fill_first[c] = fill_valid[c];
-      for (int k = 0; k < c; k++) begin
-        if (fill_valid[k] && fill_target[k] == fill_target[c]) begin
-          fill_first[c] = 1'b0;
-        end
-      end
       for (int i = 0; i < SLICES * SLOTS; i++) begin
-        fill_aim[c][i] = fill_first[c] & (fill_target[c] == 6'(i));
+        fill_match[c][i] = fill_valid[c] & (fill_target[c] == 6'(i)) & waiting[i]
+                           & (generation[i] == fill_generation[c]);
       end
-      fill_hit[c]   = fill_aim[c] & waiting & ~(generation ^ {(SLICES*SLOTS){fill_generation[c]}});
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      fill_hit[c] = fill_match[c];
+      for (int k = 0; k < c; k++) begin
+        fill_hit[c] = fill_hit[c] & ~fill_match[k];
+      end
       fill_taken[c] = |fill_hit[c];
     end
   end
@@ -127,7 +127,7 @@ module fill_router
     always_comb begin
       write_data = '0;
       for (int c = 0; c < CHANNELS; c++) begin
-        write_data = write_data | ({32{fill_aim[c][i]}} & fill_half[c]);
+        write_data = write_data | ({32{fill_hit[c][i]}} & fill_half[c]);
       end
     end
 
