@@ -38,7 +38,8 @@ Testbench
      - TCK, instruction and data scans, TAP reset with TCK stopped
 
 ``clk`` runs at ``+period_ns`` (0.943 ns unless given), ``ring_clk`` at 5 ns
-and ``tck`` at 20 ns, with unrelated phases. ``scan_clk`` stays low with
+and ``tck`` at 20 ns, with unrelated phases. The ``bist`` run keeps
+``ring_clk`` stopped low at first (see below). ``scan_clk`` stays low with
 ``test_mode``, ``scan_en`` and ``capture_domain`` at 0. Each quad port has a
 queue that its driver presents in order, holding valid and data until the quad
 is taken. Stimulus comes from the bench's own random generator, seeded with
@@ -174,8 +175,16 @@ Runs
        after 500, no goal
    * - ``reset_core``
      - raster traffic, a core reset with requests and fills in flight, a quad
-       offered in the first cycle after it, and a second reset later
-     - STATUS still shows the set committed, and the ports reopen on it
+       offered in the first cycle after it, and a second reset later. Then a
+       core reset with a write to DEPTH_BASE of surface 4 in the ring cycle
+       after STATUS shows the reload done, and six core resets, each followed
+       by that write 24 to 29 ring cycles after ``rst_n`` rises (see below)
+     - STATUS still shows the set committed, and the ports reopen on it. The
+       write after the reload is taken, and STATUS then reads 0 in bits
+       [2:0]. Each write of the sweep is either refused, with the register
+       unchanged and the committed set reloaded, or taken, with the ports
+       closed and STATUS showing neither committed nor pending until a new
+       COMMIT. The run prints the outcome of each
      -
    * - ``reset_ring``
      - packets for another node, an unused address, a ring reset in
@@ -183,12 +192,15 @@ Runs
        after, a ring reset followed by a packet in each of the five ring cycles
        after its release, a ring reset while a commit drains the block, a ring
        reset three cycles after the last write-back of a commit's flush (see
-       below), then a core reset
+       below), then a core reset, then seven commits withdrawn by a ring
+       reset 0 to 30 ring cycles after COMMIT while the block flushes (see
+       below)
      - quads keep flowing through the ring reset, registers keep their
        contents, STATUS shows neither committed nor pending, the core keeps one
        set or the other after each ring reset during a commit and the bench
        reports which, and after the core reset the ports stay closed until a
-       new commit
+       new commit. Each withdrawn COMMIT closes the ports, and the commit after
+       the last one finds every write in memory
      -
    * - ``reset_tap``
      - MBIST_START shifted in while the core is held in reset, with
@@ -204,13 +216,18 @@ Runs
      - a commit while one write-only miss of each slice waits 600 cycles for
        its fill, a new set written and committed in mid-traffic, with a write sent while
        the commit is pending, a commit on an idle block followed by a software
-       clear of the metadata, and a commit back under random traffic
-     - the write is refused, STATUS shows it until read, and the register keeps
-       its value. After the clear, reads find every quad clear. The first
+       clear of the metadata, a commit with a write to DEPTH_BASE of surface
+       4 in the ring cycle after STATUS shows it done, and a commit back under
+       random traffic
+     - the write during the pending commit is refused, STATUS shows it until
+       read, and the register keeps its value. The write after the commit is
+       taken, and STATUS then reads 0 in bits [2:0]. After the clear, reads find every quad clear. The first
        commit ends only after the fills, with the written bits in memory
      -
    * - ``bist``
-     - MBIST_START on a clean block holding clean pairs, whose SRAMs last read
+     - the tester's sequence with ``ring_clk`` stopped and ``ring_rst_n``
+       asserted, from power-up and again with a COMMIT left in the ring (see
+       below), then MBIST_START on a clean block holding clean pairs, whose SRAMs last read
        a valid word (a tile of each slice evicted from the tile buffer and read
        back), with a quad waiting, then writes to those pairs and misses on their SRAM words, a
        start that waits for a held fill with COMMIT written once the start
@@ -218,8 +235,9 @@ Runs
        starts against single reads 20 to 34
        cycles apart, a start on an idle block that holds dirty metadata, a
        start in mid-traffic, and a start cut short by a core reset
-     - the ports stay closed for at least the 1,280 cycles of March C- over 128
-       words, MBIST_STATUS shows done and pass, no written bit is lost over
+     - both tester's sequences read done and pass, the ports stay closed for
+       at least the 1,280 cycles of March C- over 128 words, MBIST_STATUS shows
+       done and pass, no written bit is lost over
        the clear pass, the start that waits for the fill is accepted and
        passes, and the commit written during its wait ends after the BIST
        with every later burst on the new set, each start against single
@@ -235,7 +253,9 @@ Runs
        interleaving writes to tiles (0,0) and (2,2) of slice 0, reads of metadata that
        memory already marks written, twelve cold pairs of one slice with slow
        fills, two misses on one pair, stale fills, four stale fills in one
-       cycle and four in the next, a write then a read of one quad (and a
+       cycle and four in the next, a real fill on channel 1 and a fill of the
+       other generation for the same slice, plane and entry on channel 0 in
+       the same cycle, then the same with the channels swapped, a write then a read of one quad (and a
        read then a write) while its pair is fetched, writes and reads of a
        pair and of its victim sent 38 to 61 cycles after the miss that
        installs them, eviction of words made dirty only by written bits, 320
@@ -246,7 +266,8 @@ Runs
        pair in S3 in the next cycle (see below)
      - STATUS counts every stale fill: one of the other generation that
        arrives before the real fill with wrong data, one for an entry with no
-       read, and all eight of the two busy cycles. Evicting the eight
+       read, all eight of the two busy cycles, and exactly one for each real
+       fill that meets a stale one, whose read must issue. Evicting the eight
        written-only words gives at least 16 write-backs. The log prints the
        write-backs of each eviction case. The final commit finds the bit of
        every write that followed a load
@@ -406,6 +427,53 @@ run reads back.
 The bench reaches nothing inside the block, so we confirmed with a scratch copy
 of the bench that watched internal signals, outside the repository, that each
 of the four cases above reaches its state in all eight slices.
+
+The ``bist`` run starts with ``ring_clk`` held low and ``ring_rst_n``
+asserted from power-up, as in memory BIST, where only ``clk`` and ``tck`` run.
+Once ``trst_n`` and ``rst_n`` are released and the clear pass has had 300
+cycles, the tester's sequence runs: MBIST_START with a 1, 64 TCK cycles in
+Run-Test/Idle, and one MBIST_STATUS scan, which must read done, not running,
+not refused and no fail. With the ring clock stopped from power-up the ring's
+flops keep their start state, so this first pass depends on the simulator's
+start values. The run therefore repeats the sequence with the ring's commit
+request known to be set. With the core held in reset, the ring clock runs
+through a ring reset, the set is written and COMMIT is sent, and the clock is
+stopped before ``ring_rst_n`` is asserted again. ``trst_n`` is pulsed with TCK
+stopped, ``rst_n`` is released, and the same sequence must again read done and
+pass. The ring clock then starts, ``ring_rst_n`` is released, and the run
+commits its set as the others do.
+
+The reload sweep of ``reset_core`` asserts ``rst_n`` for six cycles on a
+committed set, then writes DEPTH_BASE of surface 4 a fixed number of ring
+cycles after ``rst_n`` rises, from 24 to 29, and reads STATUS at once. A
+refused write must leave the register as it was, and STATUS must then show the
+set committed with no commit pending before the ports open. A taken write must
+read back, and the ports must stay closed while STATUS shows neither committed
+nor pending, for 200 cycles after the last pending commit has cleared. The
+register is then restored and the set committed again. In this run the writes
+up to 26 ring cycles after the release are taken and those from 27 on refused,
+so the sweep covers the ring cycle in which the reload request first reaches
+the ring.
+
+The withdrawn commits of ``reset_ring`` run after its core reset, with the
+first descriptor set written back into the ring. In each round every slice gets
+16 writes of both planes, one in each block row of surface 0, so that its dirty
+pairs sit on SRAM words over the whole index range. Once the block is idle,
+COMMIT is sent, and a ring reset of five cycles is asserted k ring cycles later
+for k = 0, 5, ..., 30. As soon as the ports close, each slice gets a read and a
+write of eight other pairs, which wait at the ports and are taken as soon as
+they reopen, while a flush may still be under way. The scoreboard checks every
+write-back against the pairs that quads used and the bits that they wrote, and
+each read's clear bit. The commit after the last round must find every write in
+memory. The run prints how many rounds had loaded the new set (none in this
+run).
+
+The fill case of ``meta_stress`` takes a cold depth pair of surface 4 whose
+element is on channel 1. The fabric model sends a fill with the same slice,
+plane and entry, the other generation and inverted data on channel 0, in the
+cycle of the real fill. The read must issue and STATUS must count one stale
+fill. The case is then repeated with a pair on channel 0 and the stale fill on
+channel 1.
 
 Planted faults
 --------------
@@ -654,6 +722,46 @@ With the cases for the top's survivors (commit 787833f) the twelve runs take
 ``meta_stress`` and 1,559 in ``reset_tap``. On a machine busy with other work,
 sign-off's bench check measured 41 s for the runs at the top, with its note
 that runs over 40 s slow gatesim and mutants, and 40 s at the slice.
+
+With the cases for withdrawn commits, BIST without the ring clock, writes
+around a commit or a reload, and a real and a stale fill in one cycle, the
+twelve runs take 223,257 core cycles, against 198,266 before: 10,610 more in
+``bist``, 7,545 in ``reset_ring``, 5,642 in ``reset_core``, 780 in
+``meta_stress`` and 414 in ``commit``. Run one at a time in Verilator, as
+sign-off builds them, they took 29.3 s against 25.4 s, and sign-off's bench
+check at the top measured 31.5 s. Each of these cases fails on the RTL of
+commit 04092fc, where the first failure of each run is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - first failure printed
+   * - BIST with a COMMIT left pending and the ring clock stopped
+     - ``bist``
+     - MBIST_STATUS ...004 with ring_clk stopped and ring_rst_n asserted
+       after a COMMIT left pending
+   * - write after STATUS shows the commit done
+     - ``commit``
+     - the write left STATUS 00000005 and DEPTH_BASE 01c00000, expected
+       01c04000
+   * - write after STATUS shows the reload done
+     - ``reset_core``
+     - the write left STATUS 00000005 and DEPTH_BASE 01400000, expected
+       01404000
+   * - write at the start of the reload
+     - ``reset_core``
+     - a write taken 27 ring cycles after the core reset, then STATUS
+       00000001 and the quad ports opened without a COMMIT
+   * - real and stale fill for one slot in one cycle
+     - ``meta_stress``
+     - the read whose real fill came on channel 1 never issued, and STATUS
+       counts 12 stale fills, expected 11
+   * - commits withdrawn during the flush
+     - ``reset_ring``
+     - after the commit, metadata 00190002e holds 0000000000002000 and lacks
+       written bits 0000020000000000
 
 What the runs do not check
 --------------------------

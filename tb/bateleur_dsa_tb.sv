@@ -7,6 +7,12 @@ module bateleur_dsa_tb;
 
   localparam int CHAINS = dsa_pkg::TOP_CHAINS;
 
+  // SWEEPS
+  localparam int RELOAD_FIRST  = 24;   // ring cycles from the end of a core reset to a ring write
+  localparam int RELOAD_LAST   = 29;
+  localparam int WITHDRAW_LAST = 30;   // ring cycles from COMMIT to a ring reset
+  localparam int WITHDRAW_STEP = 5;
+
   // CLOCKS AND RESETS
   real  period_ns = 0.943;
   logic clk;
@@ -113,6 +119,7 @@ module bateleur_dsa_tb;
   longint      release_cycle;
   bit          commit_written;
   bit          powered;
+  bit          ring_clock_on;       // ring_clk stops while low when cleared
   bit          keep_busy;
   bit          expect_closed;
   int          stale_expected;
@@ -149,6 +156,7 @@ module bateleur_dsa_tb;
     release_cycle     = -1000;
     commit_written    = 0;
     powered           = 0;
+    ring_clock_on     = 1;
     keep_busy         = 0;
     expect_closed     = 0;
     stale_expected    = 0;
@@ -165,6 +173,8 @@ module bateleur_dsa_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_name == "bist")
+      ring_clock_on = 0;
     random = new(longint'(seed));
     board  = new();
     if ($value$plusargs("trace=%h", board.trace_address))
@@ -196,7 +206,8 @@ module bateleur_dsa_tb;
     #1.7;
     forever begin
       #2.5;
-      ring_clk = ~ring_clk;
+      if (ring_clock_on || ring_clk)
+        ring_clk = ~ring_clk;
     end
   end
 
@@ -411,6 +422,52 @@ module bateleur_dsa_tb;
     wait_ready(4000);
   endtask
 
+  // Memory BIST needs only clk and tck. The ring clock first stays stopped from power-up with
+  // ring_rst_n asserted. It then runs long enough to leave a COMMIT pending while the core is in
+  // reset, and stops again before ring_rst_n is asserted, so that the ring's commit request is
+  // set as it may be at power-up. Each time the tester's sequence must find the BIST done and passed.
+  task automatic tester_bist(string when);
+    logic [131:0] status;
+    u_tap.run(u_tap.OP_MBIST_START);
+    u_tap.run(u_tap.OP_IDLE);
+    u_tap.mbist_status(status);
+    if (status[3:0] !== 4'b0001 || status[19:4] !== 16'd0)
+      bench_error($sformatf("MBIST_STATUS %h with ring_clk stopped and ring_rst_n asserted %s: expected done, not running, not refused, no fail",
+                            status, when));
+  endtask
+
+  task automatic bist_power_up(config_t cfg);
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n   = 1'b1;
+    powered = 1;
+    u_tap.run(u_tap.OP_RELEASE);
+    wait_cycles(300);
+    tester_bist("from power-up");
+
+    // Commit request left set
+    assert_core_reset();
+    ring_clock_on = 1;
+    u_ring.release_power_up();
+    repeat (4) @(posedge ring_clk);
+    write_set(cfg);
+    u_ring.write(REG_COMMIT, 32'd1);
+    @(negedge ring_clk);
+    ring_clock_on = 0;
+    #3;
+    u_ring.hold_reset();
+    u_tap.run(u_tap.OP_RESET_STOPPED);
+    release_core_reset();
+    wait_cycles(300);
+    tester_bist("after a COMMIT left pending");
+
+    ring_clock_on = 1;
+    u_ring.release_power_up();
+    repeat (4) @(posedge ring_clk);
+    commit(cfg, 0);
+    wait_ready(4000);
+  endtask
+
   // ENDING
   task automatic final_flush();
     wait_idle(60000);
@@ -609,6 +666,87 @@ module bateleur_dsa_tb;
     final_flush();
   endtask
 
+  // DEPTH_BASE of surface 4 is written once STATUS shows that a commit or reload is no longer
+  // pending. The write must be taken, and then restored.
+  task automatic write_after_pending(bit send_commit, string when);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] old;
+    old = ring_set.surface[4].depth_base;
+    if (send_commit) begin
+      board.commit_begin(ring_set);
+      commit_written = 1;
+    end
+    u_ring.write_after_commit(send_commit, 12'h020, old ^ 32'h0000_4000, status);
+    if (send_commit)
+      board.commit_end(1);
+    u_ring.read(12'h020, value);
+    if (status[2:0] !== 3'b000 || value !== (old ^ 32'h0000_4000))
+      bench_error($sformatf("a write in the ring cycle after STATUS showed the %s done left STATUS %h and DEPTH_BASE %h, expected %h",
+                            when, status, value, old ^ 32'h0000_4000));
+    u_ring.write_checked(12'h020, old, '1);
+  endtask
+
+  // A ring write the given number of ring cycles after a core reset ends, around the cycle in which
+  // the ring first sees the reload request. Either it is refused and the core reloads the committed
+  // set, or it is taken and the core waits with closed ports for a new COMMIT.
+  task automatic write_during_reload(int offset, ref int taken);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] old;
+    logic [31:0] fresh;
+    old   = ring_set.surface[4].depth_base;
+    fresh = old ^ 32'h0000_4000;
+    core_reset(6);
+    u_ring.write_later(offset, 12'h020, fresh, status);
+    u_ring.read(12'h020, value);
+    if (status[2] === 1'b1) begin
+      $display("reset_core: write %0d ring cycles after the core reset refused", offset);
+      if (value !== old)
+        bench_error($sformatf("a write refused %0d ring cycles after the core reset changed DEPTH_BASE to %h",
+                              offset, value));
+      for (int poll = 0; poll < 400; poll++) begin
+        read_status(status);
+        if (status[1:0] === 2'b01)
+          break;
+      end
+      if (status[1:0] !== 2'b01)
+        bench_error($sformatf("STATUS %h: the reload after a write refused %0d ring cycles after the core reset never completed",
+                              status, offset));
+      wait_ready(4000);
+    end else begin
+      bit done;
+      bit opened;
+      $display("reset_core: write %0d ring cycles after the core reset taken", offset);
+      if (value !== fresh)
+        bench_error($sformatf("a write %0d ring cycles after the core reset was neither refused nor taken: DEPTH_BASE %h, STATUS %h",
+                              offset, value, status));
+      done   = 0;
+      opened = 0;
+      fork
+        begin
+          for (int poll = 0; poll < 400 && status[1] !== 1'b0; poll++)
+            read_status(status);
+          wait_cycles(200);
+          read_status(status);
+          done = 1;
+        end
+        while (!done) begin
+          @(posedge clk);
+          if (quad_ready !== 8'h00)
+            opened = 1;
+        end
+      join
+      if (opened || status[1:0] !== 2'b00)
+        bench_error($sformatf("a write taken %0d ring cycles after the core reset, then STATUS %h and the quad ports %s without a COMMIT",
+                              offset, status, opened ? "opened" : "closed"));
+      u_ring.write_checked(12'h020, old, '1);
+      commit(board.current, 0);
+      wait_ready(4000);
+      taken++;
+    end
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] status;
 
@@ -629,6 +767,23 @@ module bateleur_dsa_tb;
     wait_accepted(accepted_total + 1200);
     core_reset(4);
     wait_ready(4000);
+    wait_idle(60000);
+
+    // Write after the reload
+    core_reset(4);
+    write_after_pending(0, "reload");
+    wait_ready(4000);
+    commit(board.current, 0);
+
+    // Write at the start of the reload
+    begin
+      int taken;
+      taken = 0;
+      for (int offset = RELOAD_FIRST; offset <= RELOAD_LAST; offset++)
+        write_during_reload(offset, taken);
+      $display("reset_core: %0d of %0d writes during the reload taken", taken, RELOAD_LAST - RELOAD_FIRST + 1);
+    end
+    source.raster_top_up(300);
     final_flush();
   endtask
 
@@ -727,8 +882,55 @@ module bateleur_dsa_tb;
     expect_closed = 0;
     commit(ring_set, 0);
     wait_ready(4000);
+
+    // Commits withdrawn during their flush
+    withdrawn_flushes(old_set);
     source.raster_top_up(300);
     final_flush();
+  endtask
+
+  // Each round leaves dirty pairs on SRAM words over the whole index range of every slice, commits
+  // the other set, and withdraws the commit with a ring reset k ring cycles after COMMIT. Reads and
+  // writes of other pairs wait at the ports, so they are taken as soon as the ports reopen and meet
+  // any flush still under way. Every write-back must carry its own pair's bits, and the commit at the
+  // end must find every write in memory.
+  task automatic withdrawn_flushes(config_t other);
+    int loaded;
+    write_set(other);
+    loaded = 0;
+    for (int k = 0; k <= WITHDRAW_LAST; k += WITHDRAW_STEP) begin
+      for (int slice = 0; slice < 8; slice++)
+        for (int y = 0; y < 16; y++)
+          source.push(slice, source.slice_block_quad(slice, (3 * y + k) % 8, y, 0, 3, 1));
+      wait_idle(4000);
+      board.commit_begin(other);
+      fork
+        u_ring.commit_withdrawn(k);
+        begin
+          int count;
+          for (count = 0; count < 1000 && quad_ready !== 8'h00; count++)
+            @(posedge clk);
+          if (count == 1000)
+            bench_error($sformatf("COMMIT before a ring reset %0d ring cycles later never closed the quad ports", k));
+          for (int slice = 0; slice < 8; slice++)
+            for (int y = 0; y < 16; y += 2) begin
+              quad_t quad;
+              quad = source.slice_block_quad(slice, (3 * y + k + 4) % 8, y, 0, 3, 0);
+              source.push(slice, quad);
+              quad.write = 1'b1;
+              source.push(slice, quad);
+            end
+        end
+      join
+      wait_idle(20000);
+      if (board.have_new)
+        loaded++;
+      board.commit_end(board.have_new);
+    end
+    $display("reset_ring: %0d of %0d withdrawn commits had loaded the new set", loaded,
+             WITHDRAW_LAST / WITHDRAW_STEP + 1);
+    commit(ring_set, 0);
+    wait_ready(4000);
   endtask
 
   task automatic test_reset_tap();
@@ -1046,6 +1248,9 @@ module bateleur_dsa_tb;
     source.raster_top_up(300);
     wait_idle(80000);
 
+    // Write in the ring cycle after STATUS shows the commit done
+    write_after_pending(1, "commit");
+
     // Back under random traffic
     write_set(first);
     source.random_traffic(first, 100);
@@ -1344,6 +1549,24 @@ module bateleur_dsa_tb;
       bench_error($sformatf("STATUS counts %0d stale fills after eight more in two cycles, expected %0d",
                             status[15:8], base_stale + 10));
     fabric.fill_latency = 40;
+
+    // A real fill and one of the other generation for the same slot in one cycle, the real one on
+    // the higher channel and then on the lower
+    for (int real_channel = 1; real_channel >= 0; real_channel--) begin
+      quad_t quad;
+      quad = source.element_channel_tile(cfg, 4, 30, real_channel);
+      fabric.stale_twin = 1 - real_channel;
+      source.push(2, quad);
+      wait_idle(2000);
+      if (board.outstanding > 0)
+        bench_error($sformatf("a read whose real fill came on channel %0d beside a stale fill on channel %0d never issued",
+                              real_channel, 1 - real_channel));
+      stale_expected++;
+      read_status(status);
+      if (int'(status[15:8]) != stale_expected)
+        bench_error($sformatf("STATUS counts %0d stale fills after a real fill on channel %0d and a stale one on channel %0d in one cycle, expected %0d",
+                              status[15:8], real_channel, 1 - real_channel, stale_expected));
+    end
 
     // Read after write of one quad while its pair is fetched
     fabric.fill_latency = 80;
@@ -1658,9 +1881,11 @@ module bateleur_dsa_tb;
     #0.002;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "workload", "latency", "random", "reset_core", "reset_ring", "reset_tap", "commit", "bist",
+      "workload", "latency", "random", "reset_core", "reset_ring", "reset_tap", "commit",
       "meta_stress", "credits", "models", "mbist_fault":
         power_up(test_name == "random" ? source.random_config() : source.base_config(0));
+      "bist":
+        bist_power_up(source.base_config(0));
       default:
         bench_error($sformatf("unknown test %s", test_name));
     endcase

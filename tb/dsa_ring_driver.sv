@@ -103,14 +103,18 @@ module dsa_ring_driver (
 
   // REQUESTS
   // Every access goes through one process, so that each step is compiled once.
-  localparam int OP_SEND    = 0;
-  localparam int OP_WRITE   = 1;
-  localparam int OP_READ    = 2;
-  localparam int OP_CHECKED = 3;
-  localparam int OP_RESET   = 4;
-  localparam int OP_RELEASE = 5;
-  localparam int OP_COMMIT  = 6;
-  localparam int OP_EDGE    = 7;
+  localparam int OP_SEND     = 0;
+  localparam int OP_WRITE    = 1;
+  localparam int OP_READ     = 2;
+  localparam int OP_CHECKED  = 3;
+  localparam int OP_RESET    = 4;
+  localparam int OP_RELEASE  = 5;
+  localparam int OP_COMMIT   = 6;
+  localparam int OP_EDGE     = 7;
+  localparam int OP_POLL     = 8;
+  localparam int OP_LATER    = 9;
+  localparam int OP_WITHDRAW = 10;
+  localparam int OP_HOLD     = 11;
 
   typedef struct {
     int          op;
@@ -165,29 +169,26 @@ module dsa_ring_driver (
     access(request, data, answered);
   endtask
 
-  task automatic reset(input int cycles, input bit send_during);
+  // Requests that carry no word and return no data
+  task automatic control(input int op, input int cycles, input bit send_during);
     request_t    request;
     logic [31:0] data;
     bit          answered;
-    request = '{op: OP_RESET, word: '0, mask: '0, cycles: cycles, send_during: send_during};
+    request = '{op: op, word: '0, mask: '0, cycles: cycles, send_during: send_during};
     access(request, data, answered);
+  endtask
+
+  task automatic reset(input int cycles, input bit send_during);
+    control(OP_RESET, cycles, send_during);
   endtask
 
   // Packets in every cycle after the release, the first two lost
   task automatic reset_edge(input int cycles);
-    request_t    request;
-    logic [31:0] data;
-    bit          answered;
-    request = '{op: OP_EDGE, word: '0, mask: '0, cycles: cycles, send_during: 0};
-    access(request, data, answered);
+    control(OP_EDGE, cycles, 0);
   endtask
 
   task automatic release_power_up();
-    request_t    request;
-    logic [31:0] data;
-    bit          answered;
-    request = '{op: OP_RELEASE, word: '0, mask: '0, cycles: 4, send_during: 0};
-    access(request, data, answered);
+    control(OP_RELEASE, 4, 0);
   endtask
 
   // With try_refused_write set, a write to ARRAY_PITCH of surface 0 follows COMMIT at once and must be refused.
@@ -197,6 +198,38 @@ module dsa_ring_driver (
     bit          answered;
     request = '{op: OP_COMMIT, word: {16'd0, array_pitch}, mask: '0, cycles: 0, send_during: try_refused_write};
     access(request, data, answered);
+  endtask
+
+  // A write whose ring cycle the request sets, answered by a STATUS read
+  task automatic timed_write(input int op, input int cycles, input bit send_during, input logic [11:0] address,
+                             input logic [31:0] value, output logic [31:0] status);
+    request_t request;
+    bit       answered;
+    request = '{op: op, word: {2'd1, 2'd0, address, value}, mask: '0, cycles: cycles, send_during: send_during};
+    access(request, status, answered);
+  endtask
+
+  // Polls STATUS back to back until commit pending has been seen and has cleared, then sends the
+  // write in the next ring cycle and reads STATUS. With send_commit set, COMMIT goes first.
+  task automatic write_after_commit(input bit send_commit, input logic [11:0] address, input logic [31:0] value,
+                                    output logic [31:0] status);
+    timed_write(OP_POLL, 0, send_commit, address, value, status);
+  endtask
+
+  // A write sent a given number of ring cycles after the call, then a STATUS read
+  task automatic write_later(input int cycles, input logic [11:0] address, input logic [31:0] value,
+                             output logic [31:0] status);
+    timed_write(OP_LATER, cycles, 0, address, value, status);
+  endtask
+
+  // COMMIT, then a ring reset of five cycles asserted the given number of ring cycles after it
+  task automatic commit_withdrawn(input int cycles);
+    control(OP_WITHDRAW, cycles, 0);
+  endtask
+
+  // ring_rst_n asserted at once, for a ring clock that is stopped
+  task automatic hold_reset();
+    control(OP_HOLD, 0, 0);
   endtask
 
   // SERVICE
@@ -276,6 +309,47 @@ module dsa_ring_driver (
           ring_in_valid = 1'b0;
           ring_in_data  = '0;
           repeat (2) @(negedge ring_clk);
+        end
+        OP_POLL: begin
+          bit seen;
+          bit done;
+          seen = 0;
+          done = 0;
+          if (request.send_during)
+            packet({2'd1, 2'd0, REG_COMMIT, 32'd1});
+          for (int poll = 0; poll < 4000 && !done; poll++) begin
+            packet({2'd2, 2'd0, REG_STATUS, 32'd0});
+            if (answer_data[1] === 1'b1)
+              seen = 1;
+            else if (seen || request.send_during)
+              done = 1;
+          end
+          if (!done)
+            bench_error($sformatf("STATUS never showed a commit pending and then done: %h", answer_data));
+          packet(request.word);
+          packet({2'd2, 2'd0, REG_STATUS, 32'd0});
+          result_data = answer_data;
+        end
+        OP_LATER: begin
+          repeat (request.cycles) @(posedge ring_clk);
+          packet(request.word);
+          packet({2'd2, 2'd0, REG_STATUS, 32'd0});
+          result_data = answer_data;
+        end
+        OP_WITHDRAW: begin
+          packet({2'd1, 2'd0, REG_COMMIT, 32'd1});
+          repeat (request.cycles) @(posedge ring_clk);
+          @(negedge ring_clk);
+          #1.3;
+          ring_rst_n  = 1'b0;
+          reset_edges = 0;
+          repeat (5) @(posedge ring_clk);
+          #0.7;
+          ring_rst_n = 1'b1;
+        end
+        OP_HOLD: begin
+          ring_rst_n  = 1'b0;
+          reset_edges = 0;
         end
         OP_RELEASE: begin
           repeat (request.cycles) @(posedge ring_clk);

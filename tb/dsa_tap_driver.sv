@@ -43,6 +43,7 @@ module dsa_tap_driver (
   localparam int OP_IDCODE_LONG   = 9;   // 48 bits through IDCODE
   localparam int OP_RESET_HOLD    = 10;  // TCK stopped and trst_n left asserted until OP_RELEASE
   localparam int OP_STATUS_FLAGS  = 11;  // the four flags at the start of MBIST_STATUS
+  localparam int OP_IDLE          = 12;  // 64 TCK cycles in Run-Test/Idle
 
   int           requests [$];
   int           issued    = 0;
@@ -224,6 +225,8 @@ module dsa_tap_driver (
           value = 132'(wide[3:0]);
           shift_ir(IR_IDCODE);
         end
+        OP_IDLE:
+          steps(8'b0000_0000, 64);
         OP_STATUS_PART: begin
           shift_ir(IR_MBIST_STATUS);
           shift_dr(60, '0, 0, wide);

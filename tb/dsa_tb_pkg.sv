@@ -1146,6 +1146,26 @@ package dsa_tb_pkg;
       return make_quad(0, 0, surface, 3, 0);
     endfunction
 
+    // Depth read of member A of pair 0 of the first block in row y whose metadata element is on the channel
+    function quad_t element_channel_tile(config_t cfg, int surface, int y, int channel);
+      for (int x = 0; x < int'(cfg.surface[surface].pitch_blocks); x++) begin
+        quad_t quad;
+        quad = make_quad(8 * x, 8 * y, surface, 1, 0);
+        if (int'(meta_element(cfg, quad, 0) % 4) == channel)
+          return quad;
+      end
+      bench_error($sformatf("bench: no block in row %0d of surface %0d has its metadata on channel %0d", y, surface, channel));
+      return make_quad(0, 8 * y, surface, 1, 0);
+    endfunction
+
+    // One quad in member A of the pair of the given slice in block (x, y), where x is the slice's
+    // c-th candidate of the row: pair d is slice[0], and (x ^ y) % 4 is slice[2:1]
+    function quad_t slice_block_quad(int slice, int c, int y, int surface, int planes, bit write);
+      int x;
+      x = 4 * c + (((slice >> 1) ^ y) & 3);
+      return make_quad(8 * x + random.below(4), 8 * y + 4 * (slice & 1) + random.below(4), surface, planes, write);
+    endfunction
+
     // Data and metadata areas of every surface and of both variants are disjoint
     function config_t base_config(int variant);
       config_t cfg;
@@ -1291,6 +1311,7 @@ package dsa_tb_pkg;
     bit              hold_fills;
     longint          injected_cycle;
     bit              stale_next;        // a fill of the other generation ahead of the next real one
+    int              stale_twin;        // channel of a fill of the other generation beside the next real one
     int              fill_latencies [$]; // for the next metadata reads, in order
     int              element_latency [longint]; // for every read of one metadata element, by address
     bit              keep_fills;        // fills outlive the next core reset
@@ -1310,6 +1331,7 @@ package dsa_tb_pkg;
       hold_fills       = 0;
       injected_cycle   = -1;
       stale_next       = 0;
+      stale_twin       = -1;
       overflow_returns = 0;
       keep_fills       = 0;
       kept_fills       = 0;
@@ -1448,6 +1470,13 @@ package dsa_tb_pkg;
                   fill.tag       = fill.tag ^ 8'h02;
                   fill.real_fill = 0;
                   insert_fill(channel, fill);
+                end
+                if (stale_twin >= 0) begin
+                  fill.data      = ~fill.data;
+                  fill.tag       = fill.tag ^ 8'h02;
+                  fill.real_fill = 0;
+                  insert_fill(stale_twin, fill);
+                  stale_twin = -1;
                 end
               end
               pending[channel].delete(index);
