@@ -102,3 +102,16 @@ proc end_route_edit {congestion_report} {
 proc widen_input_hold {clock ports margin} {
   set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $ports
 }
+
+# Maximum delay of the fabric request outputs raised by the level's margin for
+# the setup repair that follows in the same session (on), and set back to the
+# budget of ports.sdc (off). Only a level whose configuration names the budget
+# is touched.
+proc tighten_fabric_outputs {state} {
+  if {![info exists ::env(FABRIC_OUTPUT_DELAY)]} {
+    return
+  }
+  set margin [expr {$state eq "on" ? $::env(FABRIC_OUTPUT_MARGIN) : 0}]
+  set_output_delay {*}[at_mean_arrival clk] -max [expr {$::env(FABRIC_OUTPUT_DELAY) + $margin}] \
+    [get_ports {fab_req_valid* fab_req_data*}]
+}

@@ -14,7 +14,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_scan_enable
 
 # SETUP AT SS
+tighten_fabric_outputs on
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+tighten_fabric_outputs off
 
 # HOLD AT FF
 # Both corners are loaded, so hold buffers are sized against the fast one

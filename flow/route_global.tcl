@@ -22,7 +22,9 @@ tee -file $reports/route_global.rpt -quiet -append {report_worst_slack -min -dig
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_scan_enable
+tighten_fabric_outputs on
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+tighten_fabric_outputs off
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -25,7 +25,7 @@ UTILIZATION_GROWTH = 6.0      # points that taps and repair may add before the c
 BAND_USE_MAX = 0.10           # share of a hold-buffer band that logic may take
 
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SCAN_FLOP = re.compile(r"^SDFH")
 
@@ -362,7 +362,7 @@ def check_chains(results, design, chain_map, expected_chains, settings):
             for inst, pin in design["nets"].get(net, ()):
                 master = design["components"].get(inst, {}).get("master", "")
                 if pin == "A" and BUFFER.match(master):
-                    step = 1 if master.startswith("INV") else 0
+                    step = 1 if master.startswith(("INV", "CKINV")) else 0
                     pending.append((pin_of.get((inst, "Y")), inversions + step))
         return False
 

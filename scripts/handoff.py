@@ -13,6 +13,7 @@ from pathlib import Path
 SLICE = "dsa_slice"
 TOP = "bateleur_dsa"
 LEVELS = (SLICE, TOP)
+FINAL_DATABASE = {SLICE: "13_route_detail.odb", TOP: "14_eco.odb"}
 MODES = ("func", "shift", "capture", "bist")
 LIBRARY_CORNERS = ("slow", "typical", "fast")
 EXTRACTION_CORNERS = ("SS", "TT", "FF")
@@ -68,7 +69,7 @@ class Build:
     def readings(self):
         rows = []
         for level in LEVELS:
-            rows.append(("database", level, self.level_dir(level) / "13_route_detail.odb"))
+            rows.append(("database", level, self.level_dir(level) / FINAL_DATABASE[level]))
             rows.append(("chain map", level, self.level_dir(level) / "chain_map.csv"))
             rows.append(("sign-off report", level, self.signoff / level / "report.json"))
             rows.append(("constraints", level, Path("constraints") / level / "ports.sdc"))

@@ -81,6 +81,9 @@ set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(HOLD_DELAY_CELLS) {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 set ::env(SHIFT_HOLD_REPAIR) 0
 
+# Setup slack that the sizing on the routed wires aims for
+set ::env(ECO_SETUP_MARGIN) 8
+
 # SHIFT CLOCK
 # In shift the scan clock reaches the ring and TAP trees through buffers on
 # their scan gates' branch, so that they fire with the core's tree. Shift
@@ -100,6 +103,14 @@ set ::env(SHIFT_HOLD_MARGIN) 15
 # reference. Scan inputs into ring and TAP chains take the larger one in shift.
 set ::env(PORT_HOLD_MARGIN) 25
 set ::env(SCAN_IN_HOLD_MARGIN) 50
+
+# OUTPUT SETUP
+# The same reference makes the fabric request outputs' budget end earlier in
+# flat timing: a register-to-port path at +0.5 ps in the layout read -8.1 ps
+# flat at SS. Setup repair sees their maximum delay of ports.sdc raised by
+# this margin.
+set ::env(FABRIC_OUTPUT_DELAY) 470
+set ::env(FABRIC_OUTPUT_MARGIN) 20
 
 # ROUTING
 # Detailed routing starts only within 5% of the period of setup.

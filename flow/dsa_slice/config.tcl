@@ -11,6 +11,9 @@ set ::env(CORE_MARGIN) 2.16
 set ::env(PLACE_SITE) asap7sc7p5t
 set ::env(MAKE_TRACKS) $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# Core of the outline frozen with the RTL (slice-10), 440 rows of 1,322 sites
+set ::env(CORE_SIZE) {71.388 118.800}
+
 # MACROS AND PINS
 set ::env(SRAM_MASTER) fakeram7_128x64
 set ::env(MACRO_PLACE_HALO) {0.54 0.54}

@@ -56,6 +56,12 @@ foreach rows [list [expr {$row_step * int(floor($core_height / $row_height / $ro
     set core_width $width
   }
 }
+
+# A frozen outline overrides the derived one, so that a netlist change after
+# the freeze can not tip the choice of row count and move the top's floorplan.
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
