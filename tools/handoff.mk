@@ -48,9 +48,13 @@ HANDOFF_WRITE_SETTINGS = $(TREE_SETTINGS) HANDOFF_STEP=write HANDOFF_SDC=$@ SLAC
 HANDOFF_READ_SETTINGS = CORNERS="slow fast" SLICE_VIEWS=$(HANDOFF_DIR)/dsa_slice HANDOFF_STEP=read \
   SLACK_FILE=$(HANDOFF_SLACK) SDC_REMARKS="$(HANDOFF_SDC_REMARKS)"
 
+# Last database of each level, before the hand-off layout is written
+FINAL_DB_dsa_slice := 13_route_detail.odb
+FINAL_DB_bateleur_dsa := 14_eco.odb
+
 # $(1) level, $(2) mode
 define handoff_sdc
-	$(call pnr_stage,$(HANDOFF_WORK)/$(1),$(1),,constraints/$(1)/$(2).sdc,flow/handoff.tcl,$(PNR_DIR)/$(1)/13_route_detail.odb,,$(2)_write,$(HANDOFF_WRITE_SETTINGS))
+	$(call pnr_stage,$(HANDOFF_WORK)/$(1),$(1),,constraints/$(1)/$(2).sdc,flow/handoff.tcl,$(PNR_DIR)/$(1)/$(FINAL_DB_$(1)),,$(2)_write,$(HANDOFF_WRITE_SETTINGS))
 	@test -s $@ || { echo "handoff: no constraints written for $(1) $(2)"; exit 1; }
 	@if grep -nE '$(HANDOFF_SDC_FORBIDDEN)' $@; then echo "handoff: $@ names the sign-off installation"; exit 1; fi
 	$(call pnr_stage,$(HANDOFF_WORK)/$(1),$(1),$(HANDOFF_DIR)/$(1)/$(1).v,$@,flow/handoff.tcl,,,$(2)_read,$(HANDOFF_READ_SETTINGS))

@@ -209,11 +209,14 @@ $(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_port_hold.odb flow/fill.tcl
 $(TOP_DIR)/13_route_detail.odb: $(call content,$(TOP_DIR)/12_fill.odb flow/route_detail.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/route_detail.tcl,$(TOP_DIR)/12_fill.odb,$@,13_route_detail,$(TREE_SETTINGS))
 
-$(TOP_DIR)/final.def: $(call content,$(TOP_DIR)/13_route_detail.odb flow/final.tcl $(TOP_STAGE_INPUTS))
-	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/final.tcl,$(TOP_DIR)/13_route_detail.odb,,14_final,$(TREE_SETTINGS))
+$(TOP_DIR)/14_eco.odb: $(call content,$(TOP_DIR)/13_route_detail.odb flow/eco.tcl $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/eco.tcl,$(TOP_DIR)/13_route_detail.odb,$@,14_eco,$(TREE_SETTINGS))
+
+$(TOP_DIR)/final.def: $(call content,$(TOP_DIR)/14_eco.odb flow/final.tcl $(TOP_STAGE_INPUTS))
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/final.tcl,$(TOP_DIR)/14_eco.odb,,15_final,$(TREE_SETTINGS))
 
 $(TOP_DIR)/bateleur_dsa_%.lib: $(call content,$(TOP_DIR)/final.def $(SYNTH_DIR)/bateleur_dsa/func_views.sdc flow/views.tcl $(TOP_STAGE_INPUTS))
-	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(SYNTH_DIR)/bateleur_dsa/func_views.sdc,flow/views.tcl,$(TOP_DIR)/13_route_detail.odb,,15_views_$*,CORNERS=$* CLOCK_TREE_BUILT=1)
+	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(SYNTH_DIR)/bateleur_dsa/func_views.sdc,flow/views.tcl,$(TOP_DIR)/14_eco.odb,,16_views_$*,CORNERS=$* CLOCK_TREE_BUILT=1)
 
 $(TOP_DIR)/final.gds: $(call content,$(TOP_DIR)/final.def $(SLICE_DIR)/final.gds flow/gds.py $(TOP_STAGE_INPUTS))
 	$(call gds_merge,$(TOP_DIR),$(SLICE_DIR)/dsa_slice.lef,$(SLICE_DIR)/final.gds)
