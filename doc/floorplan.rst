@@ -306,8 +306,8 @@ Scan
 Every flop is on a chain but the clock controllers' own flops
 (``u_core_occ``, ``u_ring_occ``, ``u_tap_occ``). After the floorplan, each
 ``DFFHQNx1`` to ``x3`` becomes the ``SDFHx1`` to ``x3`` of the same threshold
-voltage; the flops with an asynchronous reset (``DFFASRHQNx1``: TAP and reset
-synchronizers) keep their cell and get an ``AO22`` mux on D. Until the
+voltage; the flops with an asynchronous reset (``DFFASRHQNx1``: TAP, reset
+synchronizers and the ring's commit state) keep their cell and get an ``AO22`` mux on D. Until the
 stitch each scan input takes its flop's own data net, so no endpoint is left
 open.
 

@@ -152,7 +152,8 @@ Modes
      - 0
      - 0
      - any
-     - ``clk`` at 943 ps and ``tck``
+     - ``clk`` at 943 ps and ``tck``, with ``ring_rst_n`` held low while
+       ``ring_clk`` is stopped
    * - shift
      - 1
      - 1
@@ -265,8 +266,8 @@ must be idle, with no traffic, no commit and no metadata held dirty, or the
 start is refused after 64 core cycles and MBIST_STATUS shows the refusal. The
 tester's sequence is:
 
-#. Reset the TAP (``trst_n``, or five TCK cycles with TMS high) and release
-   ``rst_n``.
+#. With ``ring_rst_n`` low as in Modes, reset the TAP (``trst_n``, or five
+   TCK cycles with TMS high) and release ``rst_n``.
 #. Scan MBIST_START into the instruction register and a 1 into its data
    register (16 TCK cycles). Update-DR raises the start request.
 #. Wait at least 64 TCK cycles in Run-Test/Idle.

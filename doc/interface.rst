@@ -39,7 +39,10 @@ Clocks and resets
 two-flop synchronizer of their own domain; the logic behind them resets
 synchronously, so the clock must run for at least four cycles of a reset.
 ``trst_n`` resets the TAP controller, the instruction register and the BIST
-start request asynchronously.
+start request asynchronously. ``ring_rst_n`` clears the ring's commit request,
+``committed`` and ``write refused`` as soon as it is asserted, whether or not
+``ring_clk`` runs, so a core that leaves reset while the ring is held in reset
+never sees a commit request.
 The three functional clocks are asynchronous to each other.
 
 Quad request port
@@ -72,7 +75,7 @@ a ``clk`` cycle in which both ``quad_valid[p]`` and ``quad_ready[p]`` are high.
      - descriptor index
    * - [47:46]
      - ``planes``
-     - bit 0 depth, bit 1 stencil; a quad with neither is accepted and dropped
+     - bit 0 depth, bit 1 stencil
    * - [48]
      - ``write``
      - 1 write, 0 read
@@ -96,7 +99,8 @@ Ordering. Consecutive quads of one port that belong to one tile and share every
 field but the quad position form a run, and leave for the slice in any order.
 Otherwise quads of one port that go to one slice keep their order. Quads of one
 port that go to different slices, and quads of different ports, may be
-reordered. Every rule below about "older" and "younger" quads refers to the
+reordered. A quad with no plane is taken and dropped at the port, and does not
+end a run. Every rule below about "older" and "younger" quads refers to the
 order in which a slice receives them, which for two ports is free.
 
 Addresses
@@ -112,7 +116,13 @@ Each descriptor describes a surface in blocks of 2x2 tiles. Block index
 
 Every mip level shares the pitch of mip 0 and starts at its own block row.
 Software keeps a surface within 2^18 blocks; beyond that the index wraps, for
-the data and the metadata alike.
+the data and the metadata alike. Quads lie inside their surface (``X`` below
+``pitch_blocks``, ``Y`` below ``ceil(height_blocks / 2^mip)``), and array
+slices do not overlap (``array_pitch`` at least ``rows(n) * pitch_blocks`` for
+the ``n`` mip levels in use).
+
+The planes and metadata areas of the descriptors in use must not overlap in
+memory. Requests of different surfaces are not ordered against each other.
 
 Burst offsets, in 64-byte units, before hashing:
 
@@ -188,11 +198,13 @@ Four channels. A request is sent in a cycle with ``fab_req_valid[c]`` high;
 there is no ready. The block sends on channel ``c`` only while it holds a
 credit for it. Each channel starts with 8 credits after a core reset, spends
 one for each request and gets one back for each cycle in which
-``fab_req_credit[c]`` is high. A credit returned while the counter holds 8 is ignored and
-sets ``credit_overflow`` in STATUS, even if a request spends a credit in the same
-cycle. The fabric end of every
-channel is reset with the core: a core reset drops requests in flight, and no
-fill arrives for a request made before it.
+``fab_req_credit[c]`` is high. A credit returned in a cycle in which every
+request that left on the channel before that cycle has had its credit back is
+ignored and sets ``credit_overflow`` in STATUS.
+
+The fabric end of every channel is reset with the core and drops the requests
+in flight. ``fab_req_valid`` can be high in the first cycle of a core reset,
+from a register loaded before it, and the fabric end drops that request too.
 
 .. list-table:: Request word (``fab_req_data[72*c+71 : 72*c]``)
    :header-rows: 1
@@ -233,6 +245,7 @@ Fill return port
 ----------------
 
 A fill arrives in a cycle with ``fab_fill_valid[c]`` high and is always taken.
+A fill may arrive on any channel.
 ``fab_fill_data[64*c+63 : 64*c]`` is the 8-byte metadata element and
 ``fab_fill_tag[8*c+7 : 8*c]`` the tag of its read:
 
@@ -253,11 +266,16 @@ A fill arrives in a cycle with ``fab_fill_valid[c]`` high and is always taken.
      - pair ``d``
 
 A fill whose tag names no outstanding read, or an outstanding read of the
-other generation, is dropped and counted in STATUS. The generation changes once
-at the end of each core reset, so it guards against a fill that outlives one
-core reset. The fabric must drop every fill older than the last core reset; a
-fill that outlives two would be taken as current. The generation has no reset
-value, since a reset must not clear it, so its power-up value is arbitrary.
+other generation, is dropped and counted in STATUS. When several fills in one
+cycle name the same slice, plane and miss entry, the one on the lowest channel
+among those of the outstanding read's generation is taken, and every other one
+is dropped and counted.
+
+The fabric end drops every fill of a request made before the last core reset.
+A fill that outlives one core reset anyway is dropped by its generation and
+counted. One that outlives two is taken as current. The generation changes
+once at the end of each core reset and has no reset value, so its power-up
+value is arbitrary.
 
 Outcomes where requests meet
 ----------------------------
@@ -269,14 +287,14 @@ Outcomes where requests meet
      - outcome
    * - two quads of one plane, same burst address, same direction
      - may share one request; each quad is in exactly one request
-   * - same burst address, different direction (R-W-R, W-R-W)
-     - requests issue in the slice's order of the quads: a quad never joins a request that issues ahead of a request holding an older quad of the same address and other direction, nor one of another surface
+   * - same surface, same burst address, different direction (R-W-R, W-R-W)
+     - requests issue in the slice's order of the quads: a quad never joins a request that issues ahead of a request holding an older quad of the same address and other direction
    * - two quads at one position of one burst, same direction
      - the second goes into a new request, issued after the first
    * - same quad read after a write, same slice
      - the read's clear bit is 0: the write counts, cached or not
    * - same tile, reads behind a metadata miss
-     - reads wait for the fill; later reads of other tiles may pass them, later reads of the same tile may not
+     - reads wait for the fill; later reads of other tiles, or of the tile's other plane, may pass them; later reads of the same tile and plane may not pass them, and a read that joins an older read's request issues with it
    * - same metadata word in two slices
      - cannot happen: a pair of tiles goes to one slice
    * - write-back and a later read of one metadata element
@@ -290,7 +308,7 @@ Outcomes where requests meet
    * - commit against traffic
      - ports close, every quad already taken is issued, dirty metadata is written back, the new set loads, ports open; no request mixes two sets
    * - BIST against traffic
-     - MBIST_START closes the quad ports; the BIST starts once the block is drained, its caches are flushed and no commit is under way, and is refused if that has not happened within 64 cycles, after which the ports reopen; MBIST_STATUS reports the refusal
+     - MBIST_START closes the quad ports; the BIST starts once the block is drained, its caches are flushed and no commit is under way (the reload after a core reset counts as a commit under way), and is refused if that has not happened within 64 cycles, after which the ports reopen; MBIST_STATUS reports the refusal
    * - commit during a BIST
      - the commit waits until the BIST and the clear pass after it have ended; a BIST counts as under way from the moment MBIST_START closes the quad ports, so a commit written while the start waits for the block to drain waits too
 
@@ -305,7 +323,7 @@ Resets of one domain
    * - core (``rst_n``)
      - every quad, request, miss and credit of the core is dropped; credits return to 8; cached metadata, dirty or not, is lost; the clear pass writes every metadata word; the core then asks the ring for the committed set and loads it; ports open after that. A core reset during BIST ends the BIST and is followed by the clear pass.
    * - ring (``ring_rst_n``)
-     - a pending commit is withdrawn; the core keeps the set it holds, and keeps running; the ring's registers keep their contents but are marked uncommitted, so a later core reset waits for a new commit
+     - a pending commit is withdrawn (see Configuration ring); the core keeps the set it holds, and keeps running; the ring's registers keep their contents but are marked uncommitted, so a later core reset waits for a new commit
    * - TAP (``trst_n``)
      - the TAP goes to Test-Logic-Reset with IDCODE selected; a BIST under way goes on and its result stays readable
 
@@ -315,8 +333,9 @@ Configuration ring
 ------------------
 
 The ring is one node: a packet on ``ring_in`` leaves on ``ring_out`` one
-``ring_clk`` cycle later, changed or not. The node takes packets from the third
-``ring_clk`` cycle after ``ring_rst_n`` rises; earlier ones are lost.
+``ring_clk`` cycle later, changed or not. Packets sampled at the first two
+rising edges of ``ring_clk`` after ``ring_rst_n`` rises are lost, and from the
+third on they are taken.
 
 .. list-table:: Ring word (``ring_in_data[47:0]``, ``ring_out_data[47:0]``)
    :header-rows: 1
@@ -332,9 +351,10 @@ The ring is one node: a packet on ``ring_in`` leaves on ``ring_out`` one
    * - [31:0]
      - data
 
-A write or read with a hop count of 0 is for this block. A write is applied and
-leaves as command 0. A read leaves as a read response with the register's value
-in the data field. Other packets, command 0 included, leave with the hop count
+A write or read with a hop count of 0 is for this block. A write is applied,
+unless it is refused, and leaves as command 0. A read leaves as a read response
+with the register's value in the data field. The other fields of both leave
+unchanged. Other packets, command 0 included, leave with the hop count
 less one; read responses pass unchanged. COMMIT reads as zero.
 
 .. list-table:: Registers
@@ -371,17 +391,35 @@ less one; read responses pass unchanged. COMMIT reads as zero.
      - STATUS (read only)
      - [0] committed, [1] commit pending, [2] write refused, [3] credit overflow, [15:8] stale fills (saturating at 255); a core reset clears bits [15:8] and [3]
 
-Other addresses read as zero and ignore writes. A write changes the ring's set
-and clears ``committed``. Writes are refused (and set ``write refused``, cleared
-by a STATUS read) while a commit is pending, and after a ring reset until the
-core has shown that it is not loading. ``committed`` is set when the core has
-loaded the set whole.
+Other addresses, and bits outside the fields, read as zero and ignore writes.
+Writes to STATUS, and to COMMIT with bit 0 clear, change nothing. A write to a
+descriptor register or CONTROL changes the ring's set and clears
+``committed``. ``committed`` is set when the core has loaded the set whole.
+
+Writes are refused (and set ``write refused``, cleared by a STATUS read) while
+a commit is pending. After a ring reset they are also refused until the core
+has shown for four ``ring_clk`` cycles that it is not loading. After that first
+settle only a pending commit refuses writes, so a write in the ring cycle after
+the STATUS read that shows the commit complete is taken.
 
 Commit. Writing COMMIT raises a request to the core. The core closes the quad
 ports, lets every taken quad issue, writes back and invalidates its metadata,
-loads the descriptors and CONTROL, acknowledges, and opens the ports. A commit
-whose request a ring reset withdraws before the load leaves the core on its
-old set.
+loads the descriptors and CONTROL, acknowledges, and opens the ports.
+
+A ring reset that withdraws the request before the load leaves the core on its
+old set, or waiting for a commit if it has none loaded. A withdrawal during the
+drain, before any slice has started its flush, takes effect at once. Once a
+flush has started, the core keeps its ports closed until every slice has
+finished it (write-backs sent, metadata cache zeroed) and the fabric requests
+have left.
+
+Reload. After a core reset the core loads the committed set again (see Resets
+of one domain). The reload shows as a commit pending: STATUS bit 1 is set and
+writes are refused until it completes. A write or COMMIT that arrives in the
+ring cycle in which the ring starts the reload is refused too, and the core
+loads the committed set whole. A register write taken before that cycle
+clears ``committed``, and the core then waits with its ports closed for a
+commit.
 
 TAP
 ---
@@ -424,6 +462,9 @@ IEEE 1149.1, with a 4-bit instruction register that captures ``0001``.
      - fail of SRAM ``n`` = slice ``n/2``, plane ``n%2``
    * - [131:20]
      - first failing address of SRAM ``n`` at ``[20+7n+6 : 20+7n]``
+
+A refused start leaves done and the fail fields as the last BIST left them. A
+core reset clears done and refused.
 
 A start is accepted only while no quad is in flight, no miss is outstanding and
 no dirty metadata is held; during BIST the quad ports are closed. When the BIST

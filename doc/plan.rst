@@ -248,7 +248,9 @@ fill that names an idle entry or the other generation is dropped and pulses
 
 A flush for a commit first writes the dirty buffer entries to their words. It
 then reads every word, queues a write-back for each dirty one and writes the
-word to zero.
+word to zero. The scan comes last in the SRAM port's order and can lose any
+cycle to another user, so each of its steps moves on only after the port has
+granted the read or write it asked for.
 
 Coalescer
 ~~~~~~~~~
@@ -297,8 +299,10 @@ does not change them.
 
 Each channel has a round-robin arbiter over the slices that moves only while
 the channel holds a credit, and a credit counter that starts at 8. Returned
-credits are registered before they count. A return while the counter holds 8
-is ignored and sets ``credit_overflow``.
+credits are registered before they count. A return is judged against the
+credits the block held in the cycle it came back, which include the requests
+granted but not yet at the pins. A return that finds all 8 held is ignored and
+sets ``credit_overflow``.
 
 The channel register holds the granted request and the one-hot select of its
 base among the 32 of the descriptor table (surface, data or metadata, plane),
@@ -319,9 +323,9 @@ outstanding, one for each slice, plane and miss entry (64 slots of 32 bits).
   sends the read.
 * A fill input register on each channel keeps the pair's 32-bit half, which
   ``fab_fill_tag[0]`` picks.
-* A fill that names a waiting slot of its generation is written into it.
-  Other fills are dropped and counted. Of two fills for one slot in one cycle
-  the lower channel wins.
+* Of the fills for one slot in one cycle, only those that name a waiting slot
+  of its generation are candidates. The lowest channel among them is written
+  into the slot, and every other fill is dropped and counted.
 * Each slice's fill register takes one full slot a cycle.
 * The stale count adds the router's drops and the slices' ``stale_fill``
   pulses, saturates at 255 and crosses to the ring in Gray code.
@@ -667,16 +671,24 @@ the commit handshake, while they are held still. The stale-fill count crosses
 to the ring in Gray code.
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously at the pin and
-released through a two-flop synchronizer of their own domain. Every other flop
-uses the synchronized reset synchronously, because ASAP7 scan flops have no
-asynchronous reset. The clock must therefore run while a reset is held. ``trst_n``
-resets the TAP controller and instruction register asynchronously, as IEEE
-1149.1 requires, and the BIST start request with them, since the core samples
-it before TCK may have run. Those flops are DFFASRHQNx1, reached in scan through a mux on
-D. The fabric end of each channel is reset with the core. Each miss tag
-carries a generation bit, with which a fill that outlives one core reset is
-dropped. The fabric must drop every fill older than the last core reset
-(*Bateleur-DSA interface*, section *Fill return port*).
+released through a two-flop synchronizer of their own domain. Most flops use
+the synchronized reset synchronously, because ASAP7 scan flops have no
+asynchronous reset. The clock must therefore run while a reset is held. A few
+flops are cleared asynchronously instead, because the other side samples them
+while their own clock may be stopped:
+
+* ``trst_n`` resets the TAP controller and instruction register, as IEEE
+  1149.1 requires, and the BIST start request with them, since the core
+  samples it before TCK may have run.
+* ``ring_rst_n`` clears the ring's commit request, ``committed`` and
+  ``refused`` as soon as it is asserted, since the core can leave its own
+  reset while ``ring_clk`` is stopped (memory BIST).
+
+Those flops are DFFASRHQNx1, reached in scan through a mux on D.
+
+The fabric end of each channel is reset with the core, and each miss tag
+carries a generation bit. What becomes of a fill of a request made before a
+core reset is given in *Bateleur-DSA interface*, section *Fill return port*.
 
 .. list-table::
    :header-rows: 1
@@ -742,14 +754,17 @@ its idle state.
 * With every slice done and the crossbar idle, the core loads the descriptors
   and CONTROL, acknowledges and opens the ports.
 * A ring reset that withdraws the request before the load leaves the core on
-  its old set, or waiting for a set if it has none.
+  its old set, or waiting for a set if it has none. During the drain, before
+  ``flush_req`` rises, the core returns at once. Once ``flush_req`` has risen,
+  it stays in the flush until every slice has raised ``flush_done`` and the
+  crossbar is idle, since a slice's flush scan, once started, runs to its end.
 
 ``mbist_ctrl`` waits for the top to be idle and starts a BIST only while every
 slice reports ``clean`` and no commit is under way. Otherwise it records a
 refusal. The clear pass runs after each BIST and each core reset before the
-ports open. The ring node takes packets from the third ``ring_clk`` cycle after
-``ring_rst_n`` rises. After a ring reset it refuses writes until it has seen
-the core not busy for four ``ring_clk`` cycles.
+ports open. When the ring node takes packets after a ring reset, and when it
+refuses writes, is given in *Bateleur-DSA interface*, section *Configuration
+ring*.
 
 Power and IR drop
 -----------------
