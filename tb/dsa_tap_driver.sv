@@ -77,6 +77,7 @@ module dsa_tap_driver (
     out = tdo;
   endtask
 
+  // At most eight steps, one TMS bit each
   task automatic steps(input logic [7:0] modes, input int count);
     logic out;
     for (int index = 0; index < count; index++)
@@ -226,7 +227,7 @@ module dsa_tap_driver (
           shift_ir(IR_IDCODE);
         end
         OP_IDLE:
-          steps(8'b0000_0000, 64);
+          repeat (8) steps(8'b0000_0000, 8);
         OP_STATUS_PART: begin
           shift_ir(IR_MBIST_STATUS);
           shift_dr(60, '0, 0, wide);
