@@ -106,9 +106,9 @@ set ::env(SCAN_IN_HOLD_MARGIN) 50
 
 # OUTPUT SETUP
 # The same reference makes the fabric request outputs' budget end earlier in
-# flat timing: a register-to-port path at +0.5 ps in the layout read -8.1 ps
-# flat at SS. Setup repair sees their maximum delay of ports.sdc raised by
-# this margin.
+# flat timing. Repaired without a margin, fab_req_data[105] and [106] read
+# -8.1 ps flat at SS (top-flat-12). Setup repair sees their maximum delay of
+# ports.sdc raised by this margin.
 set ::env(FABRIC_OUTPUT_DELAY) 470
 set ::env(FABRIC_OUTPUT_MARGIN) 20
 
