@@ -876,12 +876,17 @@ counterexample there is a testbench case.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d4cd4a2 (the contents of ``rtl/`` as of that
-commit). The last design changes before it came from the layout and the
-simulations of the first full pass: one age-order module for the coalescer and
-the metadata cache (commit d4ca87c), and the BIST start request cleared at
-``trst_n`` (commit 9c3f5dd), which the BIST simulation of the routed netlist
-showed unknown. Commit d4cd4a2 changed only the SRAM's simulation model.
+The RTL is frozen at commit cf04358 (the contents of ``rtl/`` as of that
+commit). It was first frozen at commit d4cd4a2, the RTL of release 1.0. The
+last design changes before that came from the layout and the simulations of
+the first full pass: one age-order module for the coalescer and the metadata
+cache (commit d4ca87c), and the BIST start request cleared at ``trst_n``
+(commit 9c3f5dd), which the BIST simulation of the routed netlist showed
+unknown. Commit cf04358 repairs five faults seen at the ports, each with a
+bench case that fails on the RTL before it (*Bateleur-DSA verification*,
+section *Run time*): the commit withdrawn during the flush, the ring's commit
+state without ``ring_clk``, the refusal after a commit or a reload, two fills
+for one slot, and the write at the start of a reload.
 
 From here an RTL change needs a reason from a report, a review or a failing
 test, and the function sign-off in CI includes coverage.

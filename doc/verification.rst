@@ -785,6 +785,16 @@ What the runs do not check
   here, and ``test_mode`` stays low throughout.
 * Throughput figures are judged against their goals by sign-off, not by the
   bench. A run that misses its goal still passes if every check passes.
+* Sign-off builds the runs in two states. In four states every run fails
+  once a fill is judged against a slice's ``generation`` flop, which has no
+  reset and starts unknown: the four-state check deposits it (section
+  *Four-state check*), but the bench reaches nothing inside ``dut`` and does
+  not. Without a deposit the ``bist`` run's two tester's sequences with
+  ``ring_clk`` stopped read done and pass before its first fill. With the same
+  deposit made from a scratch module outside the repository, all twelve runs
+  passed in four states: eleven on the bench of commit 43792f3 and ``bist`` on
+  that of commit f3c14e0, whose TAP driver no longer drives TMS unknown in
+  Run-Test/Idle. Those runs are not part of CI or sign-off.
 
 Test-structure simulations
 --------------------------
