@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/region_join.tcl
+source $::env(FLOW_DIR)/route_count.tcl
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -70,19 +71,7 @@ dict for {name net} $nets {
 puts "eco: $changed cells changed, [dict size $nets] nets routed again"
 
 # ROUTE AGAIN
-detailed_route \
-  -output_drc $reports/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
-
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set handle [open $reports/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+lassign [route_and_count $reports/eco_drc.rpt $reports/eco_antenna.rpt] markers antennas
 set handle [open $report a]
 puts $handle "eco_cells_changed $changed"
 puts $handle "router_markers $markers"
