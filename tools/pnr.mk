@@ -114,7 +114,7 @@ $(SLICE_DIR)/11_route_global.odb: $(call content,$(SLICE_DIR)/10_repair_timing.o
 $(SLICE_DIR)/12_fill.odb: $(call content,$(SLICE_DIR)/11_route_global.odb flow/fill.tcl $(SLICE_STAGE_INPUTS))
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/fill.tcl,$(SLICE_DIR)/11_route_global.odb,$@,12_fill,$(TREE_SETTINGS))
 
-$(SLICE_DIR)/13_route_detail.odb: $(call content,$(SLICE_DIR)/12_fill.odb flow/route_detail.tcl $(SLICE_STAGE_INPUTS))
+$(SLICE_DIR)/13_route_detail.odb: $(call content,$(SLICE_DIR)/12_fill.odb flow/route_detail.tcl flow/route_count.tcl $(SLICE_STAGE_INPUTS))
 	$(call pnr_stage,$(SLICE_DIR),dsa_slice,$(SLICE_NETLIST),$(SLICE_SDC),flow/route_detail.tcl,$(SLICE_DIR)/12_fill.odb,$@,13_route_detail,$(TREE_SETTINGS))
 
 $(SLICE_DIR)/final.def: $(call content,$(SLICE_DIR)/13_route_detail.odb flow/final.tcl $(SLICE_STAGE_INPUTS))
@@ -206,10 +206,10 @@ $(TOP_DIR)/11_port_hold.odb: $(call content,$(TOP_DIR)/11_shift_repair.odb tools
 $(TOP_DIR)/12_fill.odb: $(call content,$(TOP_DIR)/11_port_hold.odb flow/fill.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/fill.tcl,$(TOP_DIR)/11_port_hold.odb,$@,12_fill,$(TREE_SETTINGS))
 
-$(TOP_DIR)/13_route_detail.odb: $(call content,$(TOP_DIR)/12_fill.odb flow/route_detail.tcl $(TOP_STAGE_INPUTS))
+$(TOP_DIR)/13_route_detail.odb: $(call content,$(TOP_DIR)/12_fill.odb flow/route_detail.tcl flow/route_count.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/route_detail.tcl,$(TOP_DIR)/12_fill.odb,$@,13_route_detail,$(TREE_SETTINGS))
 
-$(TOP_DIR)/14_eco.odb: $(call content,$(TOP_DIR)/13_route_detail.odb flow/eco.tcl $(TOP_STAGE_INPUTS))
+$(TOP_DIR)/14_eco.odb: $(call content,$(TOP_DIR)/13_route_detail.odb flow/eco.tcl flow/region_join.tcl flow/route_count.tcl $(TOP_STAGE_INPUTS))
 	$(call pnr_stage,$(TOP_DIR),bateleur_dsa,$(TOP_NETLIST),$(TOP_SDC),flow/eco.tcl,$(TOP_DIR)/13_route_detail.odb,$@,14_eco,$(TREE_SETTINGS))
 
 $(TOP_DIR)/final.def: $(call content,$(TOP_DIR)/14_eco.odb flow/final.tcl $(TOP_STAGE_INPUTS))
