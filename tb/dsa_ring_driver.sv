@@ -140,42 +140,39 @@ module dsa_ring_driver (
     answered = result_answered;
   endtask
 
+  // One request, answered with its data
+  task automatic ask(input int op, input logic [47:0] word, input logic [31:0] mask, input int cycles,
+                     input bit send_during, output logic [31:0] data);
+    request_t request;
+    bit       answered;
+    request = '{op: op, word: word, mask: mask, cycles: cycles, send_during: send_during};
+    access(request, data, answered);
+  endtask
+
   task automatic send(input logic [47:0] word, output bit answered, output logic [31:0] data);
     request_t request;
-    request      = '{op: OP_SEND, word: word, mask: '0, cycles: 0, send_during: 0};
+    request = '{op: OP_SEND, word: word, mask: '0, cycles: 0, send_during: 0};
     access(request, data, answered);
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] value);
-    request_t    request;
     logic [31:0] data;
-    bit          answered;
-    request = '{op: OP_WRITE, word: {2'd1, 2'd0, address, value}, mask: '0, cycles: 0, send_during: 0};
-    access(request, data, answered);
+    ask(OP_WRITE, {2'd1, 2'd0, address, value}, '0, 0, 0, data);
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] value);
-    request_t request;
-    bit       answered;
-    request = '{op: OP_READ, word: {2'd2, 2'd0, address, 32'd0}, mask: '0, cycles: 0, send_during: 0};
-    access(request, value, answered);
+    ask(OP_READ, {2'd2, 2'd0, address, 32'd0}, '0, 0, 0, value);
   endtask
 
   task automatic write_checked(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
-    request_t    request;
     logic [31:0] data;
-    bit          answered;
-    request = '{op: OP_CHECKED, word: {2'd1, 2'd0, address, value}, mask: mask, cycles: 0, send_during: 0};
-    access(request, data, answered);
+    ask(OP_CHECKED, {2'd1, 2'd0, address, value}, mask, 0, 0, data);
   endtask
 
   // Requests that carry no word and return no data
   task automatic control(input int op, input int cycles, input bit send_during);
-    request_t    request;
     logic [31:0] data;
-    bit          answered;
-    request = '{op: op, word: '0, mask: '0, cycles: cycles, send_during: send_during};
-    access(request, data, answered);
+    ask(op, '0, '0, cycles, send_during, data);
   endtask
 
   task automatic reset(input int cycles, input bit send_during);
@@ -193,20 +190,14 @@ module dsa_ring_driver (
 
   // With try_refused_write set, a write to ARRAY_PITCH of surface 0 follows COMMIT at once and must be refused.
   task automatic commit(input bit try_refused_write, input logic [31:0] array_pitch);
-    request_t    request;
     logic [31:0] data;
-    bit          answered;
-    request = '{op: OP_COMMIT, word: {16'd0, array_pitch}, mask: '0, cycles: 0, send_during: try_refused_write};
-    access(request, data, answered);
+    ask(OP_COMMIT, {16'd0, array_pitch}, '0, 0, try_refused_write, data);
   endtask
 
   // A write whose ring cycle the request sets, answered by a STATUS read
   task automatic timed_write(input int op, input int cycles, input bit send_during, input logic [11:0] address,
                              input logic [31:0] value, output logic [31:0] status);
-    request_t request;
-    bit       answered;
-    request = '{op: op, word: {2'd1, 2'd0, address, value}, mask: '0, cycles: cycles, send_during: send_during};
-    access(request, status, answered);
+    ask(op, {2'd1, 2'd0, address, value}, '0, cycles, send_during, status);
   endtask
 
   // Polls STATUS back to back until commit pending has been seen and has cleared, then sends the
