@@ -135,10 +135,13 @@ against a minimum input delay lowered by 25 ps in the functional modes and
 by 50 ps for the scan inputs in shift, in the layout sessions only
 (``PORT_HOLD_MARGIN`` and ``SCAN_IN_HOLD_MARGIN`` in the top's flow
 configuration; run record *Top, input hold against the flat reference*).
-The committed budgets are unchanged. With that, flat timing of top-21 with
-slice-10 meets setup and hold in every mode at both corners (run
-top-flat-11, commit 0eafe19), the port paths and the paths between the top
-and the slices included.
+The same earlier point ends the fabric request outputs' budget sooner, so the
+setup repairs of the top see the maximum output delay of ``fab_req_valid``
+and ``fab_req_data`` raised by 20 ps (``FABRIC_OUTPUT_MARGIN``; run record
+*Layout and sign-off of the repaired RTL*). The committed budgets are
+unchanged. With that, flat timing of top-24 with slice-13 meets setup and
+hold in every mode at both corners (run top-flat-13), the port paths and the
+paths between the top and the slices included.
 
 Top port budgets
 ----------------

@@ -42,6 +42,14 @@ ideal height, the flow takes the one whose outline comes nearer 1:1.6, and
 the site count then restores the area. A step is 1.8% of the height, so the
 outline stays within 2% of 1.6.
 
+That outline, derived from the netlist of slice-10, is now fixed: the slice's
+flow configuration gives its core as ``CORE_SIZE`` (71.388 x 118.800 um),
+which overrides the derivation. The repaired RTL's netlist differs from it by
+a few square microns, which tipped the row choice to another outline and moved
+the slice's pins under the top's floorplan (run record *Layout and sign-off of
+the repaired RTL*). Slice-13 holds 3,864 um2 of cells after scan in this core,
+54.1% with the SRAMs.
+
 SRAMs and keep-outs
 ~~~~~~~~~~~~~~~~~~~
 

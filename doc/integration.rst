@@ -2,18 +2,18 @@ Bateleur-DSA integration notes
 ==============================
 
 The block is one hard macro, ``bateleur_dsa``, of 639.36 x 319.68 um (run
-top-21). It holds eight copies of the hardened slice ``dsa_slice``
+top-24). It holds eight copies of the hardened slice ``dsa_slice``
 (``u_slice_0`` to ``u_slice_7``) in two rows of four, with the shared top
 logic in a spine between them. Every signal pin is on the south edge, and the
 supply comes from bumps over the whole block. What the block does at its ports
 is specified in *Bateleur-DSA interface*, and this note covers what the chip
 must provide around it.
 
-Both levels pass the sign-off command. In one ``make signoff`` from a clean
-clone of commit 0eafe19 the slice passes (run slice-signoff-7) and the top
-passes (run top-signoff-5), and the project's own checks pass on the same
-build (run record *Whole build and sign-off, third run*). What is still open
-is listed under Open items, and release 1.0 under Release.
+Both levels pass the sign-off command on the layouts of the RTL frozen at
+commit cf04358: the slice (run slice-signoff-8 on slice-13) and the top (run
+top-signoff-6 on top-24), and the project's own checks pass on the same build
+(run record *Layout and sign-off of the repaired RTL*). What is still open is
+listed under Open items, and the releases under Release.
 
 Pins
 ----
@@ -22,7 +22,7 @@ All 1,436 signal pins sit on M5 at the south edge, 0.192 um apart, in one run
 at the foot of the trunk between the second and third slice columns. They face
 the depth-test pipe and the memory fabric, which both abut that edge. Within a
 group, ports follow the order listed and each bus starts with bit 0 in the
-west. The positions are those of run top-21, and the flow places the pins
+west. The positions are those of run top-24, and the flow places the pins
 again from ``flow/pin_plan.py`` on every build.
 
 .. list-table::
@@ -214,20 +214,20 @@ flops left off the chains.
      - 40
      - 1,204 to 1,207, through 80 lockup latches of the top and the slices'
        40
-     - top-21
+     - top-24
    * - slice
      - 5
      - 834 to 835
-     - slice-10
+     - slice-13
 
 A load therefore takes at most 1,207 shift cycles. The TAP's ``tdo`` flop is
 clocked on the falling edge and adds no shift cycle, so the chain that holds
 it shifts in 1,203. Scan flops have only an inverted output, and the chain map
 (a hand-off view, built from the flow's ``chain_map.csv``) gives each
 element's inversion. ``make
-scan-shift`` shifts every chain of the routed netlists of top-21 and slice-10
-and checks each flop, and it passed on both (run record *Whole build and
-sign-off, third run*).
+scan-shift`` shifts every chain of the routed netlists of top-24 and slice-13
+and checks each flop, and it passed on both (run record *Layout and sign-off
+of the repaired RTL*).
 
 TAP and memory BIST
 -------------------
@@ -284,7 +284,7 @@ the TAP reset. When the BIST ends, the metadata SRAMs are cleared in 128 core
 cycles before the quad ports open again.
 
 ``make bist-netlist`` runs the BIST through the TAP on the routed netlists of
-top-21 and slice-10 (run record *Whole build and sign-off, third run*). It polls MBIST_STATUS with no wait, in reads of 148 bits
+top-24 and slice-13 (run record *Layout and sign-off of the repaired RTL*). It polls MBIST_STATUS with no wait, in reads of 148 bits
 that check that TDI comes back after 132. MBIST_START ended at 1,193.1 ns. The first status read saw
 the BIST running, and the second, ending at 7,713.1 ns, saw it done with all
 16 SRAMs passing. With bit 0 of word 77 of slice 5's stencil SRAM planted
@@ -357,11 +357,11 @@ gives 91 VDD and 72 VSS bumps (16 um pads) over the block. The slices bring
 their grid up to M6 and are joined from M7. ``signoff/bateleur_dsa.power.toml``
 holds the feed points under each bump.
 
-Sign-off of the top (run top-signoff-5) gives 137.0 mW at the sustained
+Sign-off of the top (run top-signoff-6) gives 137.5 mW at the sustained
 workload's activity, with the typical libraries and 0.70 V. The eight slices
-draw 123.9 mW of it, 15.5 mW each as in run slice-signoff-7. That is about
+draw 124.4 mW of it, 15.5 mW each as in run slice-signoff-8. That is about
 196 mA on each rail, or 2.2 mA a VDD bump and 2.7 mA a VSS bump on
-average. At 1.25 times the workload's power it is 171 mW. These figures are estimates,
+average. At 1.25 times the workload's power it is 172 mW. These figures are estimates,
 because each SRAM is counted at the specification's 3 mW and rests on an
 abstract with a typical view only.
 
@@ -380,18 +380,18 @@ limit is 2.4%.
    * - top
      - bumps to the slices' M6 pins
      - 2.0%
-     - 1.04% VSS, 0.97% VDD
-     - top-signoff-5
+     - 1.05% VSS, 0.97% VDD
+     - top-signoff-6
    * - slice
      - M6 pins to the cells
      - 0.4%
      - 0.32%
-     - slice-signoff-7
+     - slice-signoff-8
    * - block
      - bumps to the cells
      - 2.4% (3.0% at 1.25 times)
-     - 1.36% (1.70% at 1.25 times)
-     - ``make check-targets`` on slice-signoff-7 and top-signoff-5
+     - 1.36% (1.705% at 1.25 times)
+     - ``make check-targets`` on slice-signoff-8 and top-signoff-6
 
 All these figures count from the bumps. The drop in the package and in the
 chip's supply ahead of the bumps is not part of them and falls to the chip's
@@ -402,9 +402,9 @@ Shift and capture power
 -----------------------
 
 We estimated the block's power in scan shift from the top's own shift
-simulation on the routed netlists (top-21 with slice-10 at commit 0eafe19,
-``make shift-power`` on the build of run record *Whole build and sign-off,
-third run*). The simulation fills all 40 chains with random data and keeps
+simulation on the routed netlists (top-24 with slice-13, ``make
+shift-power`` on the build of run record *Layout and sign-off of the
+repaired RTL*). The simulation fills all 40 chains with random data and keeps
 the activity of the next 400 shift cycles at 100 MHz, in which every chain's
 output is checked. The timer links each slice from its own routed netlist and
 parasitics and prices that activity under the shift constraints.
@@ -416,26 +416,26 @@ parasitics and prices that activity under the shift constraints.
      - corner
      - block (mW)
      - one slice (mW)
-     - share of the workload's 137.0 mW
+     - share of the workload's 137.5 mW
    * - shift at 100 MHz
      - TT
-     - 31.3
-     - 2.93
+     - 31.2
+     - 2.94
      - 23%
    * - shift at 100 MHz
      - SS
-     - 28.1
-     - 2.65
+     - 28.4
+     - 2.71
      - 21%
    * - capture pulses at 943 ps
      - TT
-     - 257
-     - 25.05
-     - 188%
+     - 258
+     - 25.22
+     - 187%
    * - capture pulses at 943 ps
      - SS
      - 218
-     - 21.36
+     - 21.60
      - 159%
 
 Capture is estimated, not simulated. We replay each net's transitions per
@@ -654,18 +654,19 @@ Open items
   *Bateleur-DSA verification*.
 * The power and drop figures rest on the SRAM abstract's typical view and
   the specification's 3 mW an SRAM; they are estimates.
+* The repaired design has had no release run (see Release).
 
 Release
 -------
 
-Release 1.0 is marked. Its design is that of commit 0eafe19, which ``make
-signoff`` signed off at both levels (slice-signoff-7, top-signoff-5) with
-every own check passing on the same build, flat timing included
-(top-flat-11). ``make handoff HANDOFF_RUN=top-signoff-5`` built the 83
-hand-off views of that commit from it, with the BIST and scan shift logs of
-its netlists. ``make release`` from a clean clone of commit 0887158 rebuilt
-both layouts byte for byte and passed the release bars at the slice
-(slice-release-3) and then at the top (top-release-2), with every recorded
-figure compared (run record *Release runs*). The commits after 0eafe19
-change documents, records, CI, flow scripts and make rules that rebuild
-the same layouts. What release 1.0 leaves open is listed under Open items.
+Release 1.0 is the design of commit 0eafe19 (slice-10 and top-21), which
+``make signoff`` signed off at both levels (slice-signoff-7, top-signoff-5)
+and ``make release`` from a clean clone of commit 0887158 passed with the
+release bars (slice-release-3, top-release-2; run record *Release runs*).
+
+The design of this note, the RTL of commit cf04358 laid out as slice-13 and
+top-24, repairs five faults of release 1.0 (*Bateleur-DSA plan*, section
+*RTL freeze*). It passes the sign-off command at both levels (slice-signoff-8,
+top-signoff-6) with every own check, flat timing included (top-flat-13), and
+``make handoff HANDOFF_RUN=top-signoff-6`` built its 83 hand-off views. No
+release run has been made on it.

@@ -884,9 +884,9 @@ cache (commit d4ca87c), and the BIST start request cleared at ``trst_n``
 (commit 9c3f5dd), which the BIST simulation of the routed netlist showed
 unknown. Commit cf04358 repairs five faults seen at the ports, each with a
 bench case that fails on the RTL before it (*Bateleur-DSA verification*,
-section *Run time*): the commit withdrawn during the flush, the ring's commit
-state without ``ring_clk``, the refusal after a commit or a reload, two fills
-for one slot, and the write at the start of a reload.
+section *Cases for the RTL repairs*): the commit withdrawn during the flush,
+the ring's commit state without ``ring_clk``, the refusal after a commit or a
+reload, two fills for one slot, and the write at the start of a reload.
 
 From here an RTL change needs a reason from a report, a review or a failing
 test, and the function sign-off in CI includes coverage.

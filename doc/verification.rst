@@ -723,6 +723,9 @@ With the cases for the top's survivors (commit 787833f) the twelve runs take
 sign-off's bench check measured 41 s for the runs at the top, with its note
 that runs over 40 s slow gatesim and mutants, and 40 s at the slice.
 
+Cases for the RTL repairs
+-------------------------
+
 With the cases for withdrawn commits, BIST without the ring clock, writes
 around a commit or a reload, and a real and a stale fill in one cycle, the
 twelve runs take 223,257 core cycles, against 198,266 before: 10,610 more in

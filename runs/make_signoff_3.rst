@@ -100,8 +100,10 @@ Figures
   its bench covers 99.1% of lines and 97.8% of branches. The floorplan
   check reads 40 chains of 1,204 to 1,207 flops with 80 lockup latches
   placed, and channels of 8.53 um between the slices.
-* Layout pictures: ``runs/bateleur_dsa.png`` (top-21) and
-  ``runs/dsa_slice.png`` (slice-10), drawn by ``make route-pictures``.
+* Layout pictures of top-21 and slice-10 were drawn by ``make
+  route-pictures`` into ``runs/bateleur_dsa.png`` and ``runs/dsa_slice.png``;
+  those files now hold top-24 and slice-13 (run record *Layout and sign-off of
+  the repaired RTL*).
 
 Shift power on this build (``make shift-power``, priced against
 top-signoff-5's workload power of 137.0 mW):

@@ -91,3 +91,13 @@ top-release-1,bateleur_dsa,top-21 with slice-10 rebuilt from a clean clone of co
 slice-release-2,dsa_slice,slice-10 rebuilt from a clean clone of commit b0950ea,release run: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,release_runs.rst
 slice-release-3,dsa_slice,slice-10 rebuilt by make release from a clean clone of commit 0887158,release run: SIGNOFF PASS,31.0,0,11.6,none,0,4166,9321,release_runs.rst
 top-release-2,bateleur_dsa,top-21 with slice-10 rebuilt by make release from a clean clone of commit 0887158,release run: SIGNOFF PASS,21.4,0,7.0,none,0 (drc passes),11252,204391,release_runs.rst
+slice-11,dsa_slice,repaired RTL with the granted scan terms in the SRAM port's selects; outline derived (scratch),floorplan,,,,,,,,rtl_repairs.rst
+top-22,bateleur_dsa,repaired RTL with slice-11 (scratch; stopped at global route),global route,-75.1,,,,,,204391,rtl_repairs.rst
+slice-12,dsa_slice,slice-11 netlist in the outline of slice-10 (CORE_SIZE; scratch),routed,8.0,0,9.9,none,0 router markers,,9321,rtl_repairs.rst
+top-23,bateleur_dsa,repaired RTL with slice-12 and the ECO stage (scratch),routed and ECO,0.5,0,4.2,none,0 router markers,,204391,rtl_repairs.rst
+top-flat-12,bateleur_dsa,top-23 with slice-12,flat timing,-8.1,,,,not run,,204391,rtl_repairs.rst
+slice-13,dsa_slice,repaired RTL (commit cf04358) in the outline of slice-10,routed,20.2,0,9.7,none,0 router markers,4178,9321,rtl_repairs.rst
+top-24,bateleur_dsa,repaired RTL with slice-13; fabric outputs repaired 20 ps above their budget (commit af32475),routed and ECO,6.4,0,7.0,none,0 router markers,11348,204391,rtl_repairs.rst
+top-flat-13,bateleur_dsa,top-24 with slice-13 (commit af32475),flat timing,10.8,0,7.0,,not run,11348,204391,rtl_repairs.rst
+slice-signoff-8,dsa_slice,slice-13 (commit f3c14e0),whole sign-off: SIGNOFF PASS,36.9,0,9.7,none,0,4178,9321,rtl_repairs.rst
+top-signoff-6,bateleur_dsa,top-24 with slice-13 (commit f3c14e0),whole sign-off: SIGNOFF PASS,24.0,0,7.4,none,0 (drc passes),11348,204391,rtl_repairs.rst
