@@ -286,7 +286,8 @@ what prevents it.
      - A credit returned while the block holds 8, in a cycle in which a
        request spends one, is counted instead of flagged.
      - moderate
-     - The overflow is judged against the count held at the pins' cycle.
+     - The request at the pins in the cycle of the return counts as held
+       (*Bateleur-DSA interface*, section *Fabric request port*).
      - ``+test=credits``
    * - 33
      - The stale-fill count can step by more than one a cycle across a Gray

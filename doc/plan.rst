@@ -299,10 +299,9 @@ does not change them.
 
 Each channel has a round-robin arbiter over the slices that moves only while
 the channel holds a credit, and a credit counter that starts at 8. Returned
-credits are registered before they count. A return is judged against the
-credits the block held in the cycle it came back, which include the requests
-granted but not yet at the pins. A return that finds all 8 held is ignored and
-sets ``credit_overflow``.
+credits are registered before they count. Which returns are ignored and set
+``credit_overflow`` is the rule of *Bateleur-DSA interface*, section *Fabric
+request port*.
 
 The channel register holds the granted request and the one-hot select of its
 base among the 32 of the descriptor table (surface, data or metadata, plane),
@@ -887,6 +886,12 @@ bench case that fails on the RTL before it (*Bateleur-DSA verification*,
 section *Cases for the RTL repairs*): the commit withdrawn during the flush,
 the ring's commit state without ``ring_clk``, the refusal after a commit or a
 reload, two fills for one slot, and the write at the start of a reload.
+
+Since cf04358 only a comment in ``rtl/`` has changed: the one over the
+crossbar's credit logic in ``rtl/top/xbar.sv`` now names the request at the
+pins among the credits held at a return. Synthesis of the top from the new
+text gives the netlist of cf04358 byte for byte, and the layout built from it
+gives top-24's ``final.def`` byte for byte.
 
 From here an RTL change needs a reason from a report, a review or a failing
 test, and the function sign-off in CI includes coverage.

@@ -77,9 +77,11 @@ module xbar
   end
 
   // CREDITS
-  // A returned credit is judged against what the block held in the cycle it came
-  // back, which still counts the requests granted but not yet at the pins and the
-  // return registered a cycle before. The fabric sees the counter that way.
+  // A returned credit is judged against the credits held in the cycle it came
+  // back: the counter, the return registered a cycle before, every request
+  // still inside the block (mid_valid) and the one at the pins in that cycle
+  // (out_valid). A return that finds 8 held is ignored and sets credit_overflow
+  // (Bateleur-DSA interface, section Fabric request port).
   logic [CHANNELS-1:0]      credit_return;
   logic [CHANNELS-1:0]      return_full;       // the block held 8 when the credit came
   logic [CHANNELS-1:0]      return_counted;
